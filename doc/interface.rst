@@ -207,7 +207,10 @@ every operand of the steps whose records are accepted after run is set.
 
 Lanes take operands (fab_in<b>_ready may be 1) only while run is 1 and the
 base and width copy is not running, or while run is 0 and held steps are
-still being fired. They never take operands during a core reset.
+still being fired. They never take operands during a core reset. While a lane
+is closed for these reasons the fabric may withdraw an operand that it offers
+(lower fab_in<b>_valid without a transfer), since the operand belongs to a
+step that will not be accepted before run is set again.
 
 Register map
 ------------
@@ -281,7 +284,10 @@ code  meaning
 ====  ==========================================================
 
 Writes to entries and base words, and a write of 1 to run, are performed only
-while run is 0 and status shows idle, else they get code 1. A write of 1 to
+while run is 0 and status shows idle, else they get code 1. Status shows
+idle only when no record is held in u_sched or in the edge intake, so a
+record accepted at the block edge is always fired, whatever the value of
+run when it reaches u_sched. A write of 1 to
 run derives the slots and narrow flags, copies every valid entry's base and
 width word into its tile, and is acknowledged when the copy has ended (code 0
 with run 1, or code 3 with run 0). Setting run also clears the step count and
@@ -400,7 +406,9 @@ cfg_lane_enable    in   1       lane_in_ready may be 1
 =================  ===  ======  ============================================
 
 A tile reports each operand that it writes into a row, one cycle later, on
-staged_. The scheduler sets its staged bit for that entry and parity, clears
+staged_. u_sched ignores staged_ from cfg_clear until the end of the copy,
+because a report still in flight when run is set belongs to a discarded
+operand. The scheduler sets its staged bit for that entry and parity, clears
 it when it picks the entry, and picks only entries whose bit is set. The tile
 frees the row when the pick reads it, so the release always follows the
 scheduler's clear.
