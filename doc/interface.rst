@@ -54,8 +54,15 @@ scan_out                   out  24               chain outputs
 =========================  ===  ======  =======  =====================================
 
 Every output is driven by a register in ume_top and every input goes first to
-a register in ume_top. The return lanes have no ready. The fabric must take
-every read that is returned.
+a register in ume_top (an operand or record buffer's head register is loaded
+from the port or from the buffer's second entry). The return lanes have no
+ready, so the fabric must take every read that is returned. fab_out<b>_tag and
+fab_out<b>_data are undefined while fab_out<b>_valid is 0.
+
+edge_ready and every fab_in<b>_ready are registered. They follow the
+conditions that open and close them (run, the copy, idle, reset) one cycle
+late, and every record or operand accepted at the port is kept, so a record
+accepted in the cycle after run was cleared is still fired.
 
 Edge record
 ~~~~~~~~~~~
@@ -319,15 +326,24 @@ contents are kept but not trusted. While it lasts, edge_ready, every
 fab_in<b>_ready, every fab_out<b>_valid and step_done are 0, and a control
 request waits without acknowledge. The core-side acknowledge and read data
 are kept until the synchronized request falls, so that a request acknowledged
-before the reset is seen to complete with its own data. After the reset ends
-the first record accepted has parity 0.
+before the reset is seen to complete with its own data. A request that was
+being performed when the reset began, and is still raised when it ends, is
+performed again from the start after the reset, and acknowledged then. After
+the reset ends the first record accepted has parity 0.
 
-A control reset (ctl_rst_n low) clears the control side of the handshake and
-reg_ack. A request not yet acknowledged is dropped: its action still
+Both resets pass through two synchronizer flops and one distribution
+register, so the engine enters reset in the third or fourth cycle of its
+clock after the reset input falls, and leaves it in the third or fourth cycle
+after it rises. The ports named above are 0 from the cycle in which the
+engine enters reset.
+
+A control reset (ctl_rst_n low) clears the control side of the handshake,
+reg_ack and reg_rdata. A request not yet acknowledged is dropped: its action still
 completes in the core, but it is not acknowledged, and the next request is
 taken only after it. After a control reset the control side waits until it
-sees the core's acknowledge at 0 before it passes a new request. Steps and
-lanes carry on.
+sees the core's acknowledge at 0 before it passes a new request. If reg_req
+is still 1 when the control reset ends, it is taken as a new request. Steps
+and lanes carry on.
 
 Partition ports
 ---------------
