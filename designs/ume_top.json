@@ -40,15 +40,31 @@
   "bench": {
     "top": "ume_tb",
     "files": [
-      "model/*.sv",
-      "tb/*.sv"
+      "model/ume_reference.sv",
+      "tb/ume_bench.sv",
+      "tb/ume_fabric.sv",
+      "tb/ume_lane.sv",
+      "tb/ume_edge_source.sv",
+      "tb/ume_control_port.sv",
+      "tb/ume_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +ctl_period_ns=2.5",
+      "+test=random +seed=1 +ctl_period_ns=2.5",
+      "+test=random +seed=2 +ctl_period_ns=2.5",
+      "+test=random +seed=3 +ctl_period_ns=2.5",
+      "+test=ordering",
+      "+test=staging",
+      "+test=table",
+      "+test=reset_status",
+      "+test=reset_control +ctl_period_ns=3.1",
+      "+test=reset_core +ctl_period_ns=3.1",
+      "+test=reset_traffic"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ume_reference.sv",
@@ -61,9 +77,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/ume_top.tcl",
+    "config": "Makefile",
     "sdc": [
-      "constraints/ume_top.sdc"
+      "constraints/ume_top.func.sdc",
+      "constraints/ume_top.shift.sdc"
     ]
   },
   "goal": {

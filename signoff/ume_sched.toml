@@ -20,13 +20,11 @@ model = ["models/fakeram7_256x32.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ume_sched.sdc"]
-vars = { MODE = "func" }
+sdc = ["constraints/ume_sched.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ume_sched.sdc"]
-vars = { MODE = "shift" }
+sdc = ["constraints/ume_sched.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

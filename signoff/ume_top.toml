@@ -33,13 +33,11 @@ lib = { slow = "build/ume_sched/abstract/ume_sched_slow.lib", fast = "build/ume_
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ume_top.sdc"]
-vars = { MODE = "func" }
+sdc = ["constraints/ume_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ume_top.sdc"]
-vars = { MODE = "shift" }
+sdc = ["constraints/ume_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
