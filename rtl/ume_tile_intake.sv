@@ -122,6 +122,7 @@ module ume_tile_intake
   logic [SIDE_REGISTERS-1:0] side_load;
   logic [SIDE_REGISTERS-1:0] side_free;
   logic [SIDE_REGISTERS-1:0] same_row;
+  logic [SIDE_REGISTERS-1:0] earlier_ready;
   logic [ROW_BITS-1:0]       side_row [SIDE_REGISTERS];
   logic [ADDRESS_BITS-1:0]   side_address [SIDE_REGISTERS];
   logic [WORD_BITS-1:0]      side_data [SIDE_REGISTERS];
@@ -143,6 +144,7 @@ module ume_tile_intake
     logic                      row_released;
     logic                      row_filled;
     logic [SIDE_REGISTERS-1:0] older_q;
+    logic [SIDE_REGISTERS-1:0] earlier_q;
     logic [ROW_BITS-1:0]       row_q;
     logic [ADDRESS_BITS-1:0]   address_q;
     logic [WORD_BITS-1:0]      data_q;
@@ -163,20 +165,24 @@ module ume_tile_intake
     assign row_released = read_enable & (read_row == row_q);
     assign row_filled = operand_write & (write_row == row_q);
 
-    // older_q marks side registers that hold an earlier operand for the same row
+    // older_q marks side registers that hold an earlier operand for the same row,
+    // earlier_q every side register loaded before this one
     always_ff @(posedge clk) begin
       if (!rst_n || cfg_clear) begin
         valid_q <= 1'b0;
         free_q <= 1'b0;
         older_q <= '0;
+        earlier_q <= '0;
       end else if (side_load[k]) begin
         valid_q <= 1'b1;
         free_q <= intake_free_next;
         older_q <= same_row & ~side_write;
+        earlier_q <= side_valid & ~side_write;
       end else begin
         valid_q <= valid_q & ~side_write[k];
         free_q <= (free_q | row_released) & ~row_filled;
         older_q <= older_q & ~side_write;
+        earlier_q <= earlier_q & ~side_write;
       end
     end
 
@@ -185,12 +191,15 @@ module ume_tile_intake
     assign side_address[k] = address_q;
     assign side_data[k] = data_q;
     assign side_ready[k] = valid_q & free_q & ~|older_q;
+    assign earlier_ready[k] = |(earlier_q & side_ready);
     assign same_row[k] = valid_q & (row_q == intake_row);
   end
 
   // write port arbitration
   assign port_free = ~config_valid;
-  assign side_write = port_free ? side_ready & (~side_ready + 1'b1) : '0;
+  // the oldest ready operand goes first, since a fixed priority lets a stream of
+  // new operands starve one that waited for its row
+  assign side_write = port_free ? side_ready & ~earlier_ready : '0;
   assign intake_direct = intake_valid & port_free & ~|side_ready & ~staged[intake_row] & ~|same_row;
   assign intake_to_side = intake_valid & ~intake_direct;
   assign side_free = ~side_valid;
