@@ -64,8 +64,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ume_sched.func.sdc",
-      "constraints/ume_sched.shift.sdc"
+      "constraints/ume_sched.func.sdc"
     ]
   },
   "goal": {

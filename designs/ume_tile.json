@@ -65,8 +65,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ume_tile.func.sdc",
-      "constraints/ume_tile.shift.sdc"
+      "constraints/ume_tile.func.sdc"
     ]
   },
   "goal": {

@@ -79,8 +79,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ume_top.func.sdc",
-      "constraints/ume_top.shift.sdc"
+      "constraints/ume_top.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,182 @@
+Ergene-UME design review
+========================
+
+The plan was reviewed twice before design work by readers who had no part in
+it and who had only the requirements and the plan. Each finding below gives
+the failing case, its severity, the fix (or the reason for none) and the test
+or run that covers it. Testbench runs are named by their plusargs (for example
+test=staging), and the protocol models by their files under murphi/. The
+status column gives the result on the RTL at the commit that last changed this
+table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - Bank 0 slot 3 is inactive in step 4 and active in step 6 (both parity
+       0). If the tile frees rows at step end while u_sched keeps its staged
+       bit, step 6 fires on step 4's operand; if u_sched also clears, an early
+       step-6 operand is wiped and the bank waits for ever.
+     - serious
+     - The fabric sends one operand per firing entry and none otherwise; a
+       row is freed only by its own fire; no release at step end; setting run
+       clears all staged bits; an extra operand is kept and used by the
+       entry's next fire of the same parity.
+     - murphi/staging.m; test=staging (sparse step, reuse two steps later,
+       extra operand, step_done watchdog)
+     - passes
+   * - DR2
+     - Clock 0 rise and clock 1 rise both at rank 5; entry 2 writes D to word
+       7 on clock 0, entry 9 reads word 7 on clock 1.
+     - serious
+     - Superseded by SR3. Equal-rank edges are taken together, so the read
+       fires first and returns the old word. The plan's whole-edge order by
+       clock number is no longer used.
+     - test=ordering, cases (a) and (b), expected values typed from the rule
+     - passes
+   * - DR3
+     - A fixed bank per entry number leaves NUM_PORTS = 160 with banks of 64,
+       64, 32 and 0 entries, 64 cycles a step instead of 40.
+     - serious
+     - The table is a pool in which each entry names its bank; slots are
+       derived at run set; at most 64 entries per bank, a 65th refused with
+       code 3.
+     - test=workload (NUM_PORTS/4 per bank, step_cycles); test=table (64
+       entries on one bank, 65 refused)
+     - 64 and 65 pass; workload fails (see SR5)
+   * - DR4
+     - A 32-bit port with base 240 spans two words.
+     - moderate
+     - The base must be a multiple of the width; a base word that is not is
+       refused with code 2.
+     - test=table (unaligned base, round trips at every width)
+     - passes
+   * - DR5
+     - Two steps held, run cleared, slot 5's width rewritten and run set
+       again: the narrow flag changed under a step in flight.
+     - serious
+     - Held steps finish after run is cleared; table and base writes and run
+       set are refused with code 1 until status shows idle; lanes and edge
+       intake are closed during the copy.
+     - test=table (the sequence, refusals and bank contents)
+     - passes
+   * - DR6
+     - A core reset after the acknowledge of a status read clears the read
+       data; after a control reset a stale acknowledge answers the next
+       request.
+     - serious
+     - Core-side acknowledge and read data are kept through a core reset
+       until the synchronized request falls; the control side's synchronized
+       acknowledge resets to busy.
+     - test=reset_status (core reset swept over 60 offsets); test=reset_control
+     - passes
+   * - DR7
+     - Entry 17 is valid behind a clock gate enabled by its write strobe; a
+       core reset never clocks it.
+     - serious
+     - Every clock gate in front of registers with a reset value is enabled
+       during reset.
+     - test=reset_core (every entry loaded, reset mid-step, read back, first
+       record fires nothing)
+     - passes
+   * - DR8
+     - The scheduler column was too small, and slicing it by bank is
+       impossible with a pooled table.
+     - serious
+     - u_sched is a compact block east of tiles 1 and 2, sized from its first
+       synthesis.
+     - placement of ume_sched and its utilization check
+     - see the run records
+   * - DR9
+     - The macro pins are on a long edge, not a short one.
+     - minor
+     - Wording corrected; macros placed R0 or MY with the pin edge facing the
+       logic.
+     - floorplan check of macro orientation and pin side
+     - see the run records
+   * - DR10
+     - Outputs with a 640 ps budget driven from partition state.
+     - moderate
+     - Every top output is driven from a register in ume_top and every input
+       goes first to one there.
+     - placed port timing of ume_top at SS in func mode
+     - see the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SR1
+     - The fabric sends ahead; run is cleared and set again while operands of
+       later steps are staged or held in the spine, so they are lost or a
+       later step's operand takes an earlier step's row.
+     - serious
+     - Lanes are closed while run is 0 and the engine idle; setting run
+       discards every held operand, including the spine's buffers; the
+       fabric sends again from the first record accepted after run is set.
+     - murphi/staging.m (run set with operands in flight); test=reset_traffic
+     - passes
+   * - SR2
+     - The parity of the first step after run is set again, or after a core
+       reset, was not defined, so fabric and engine can disagree and the bank
+       waits for ever.
+     - serious
+     - The first record accepted after run is set, and after a core reset,
+       has parity 0.
+     - test=reset_traffic; test=reset_core (core reset after an odd number of
+       steps)
+     - passes
+   * - SR3
+     - Entry 3 (clock 5) and entry 7 (clock 2) write one word at equal rank
+       4; whole edges by clock number leave entry 3's data, against port-table
+       order.
+     - serious
+     - Key (rank, second edge, write, entry number); the reference model and
+       the directed tests follow it.
+     - test=ordering, case (d)
+     - passes
+   * - SR4
+     - A control reset during the run copy drops the request; the next
+       request receives the copy's acknowledge.
+     - serious
+     - The core finishes a dropped action without acknowledge and takes the
+       next request only after it.
+     - test=reset_control (control reset during the copy, new request in the
+       first ctl_clk cycle after)
+     - passes
+   * - SR5
+     - 64 entries on a bank fire in the reverse of the lane's slot order; an
+       occupied row blocks the lane and steps average 65 cycles (ratio 1.016).
+     - serious
+     - Four side registers per tile hold operands whose row is busy and let
+       later ones pass.
+     - test=workload (reverse-order steps, step_cycles)
+     - fails, listed in signoff/pending
+
+Protocol models
+---------------
+
+The staging model found two rules that the interface manual lacked: u_sched
+must take a record that the edge intake has accepted whatever the value of
+run, and it must ignore staged reports from cfg_clear to the end of the copy.
+Both are now in the interface manual. Their counterexamples are described in
+the protocol models section.
