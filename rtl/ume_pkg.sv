@@ -1,7 +1,7 @@
 package ume_pkg;
 
   // sizing
-  localparam int NUM_PORTS = 256;
+  localparam int NUM_PORTS = 160;
   localparam int BANKS = 4;
   localparam int SLOTS = 64;
   localparam int CLOCKS = 16;
