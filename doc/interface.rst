@@ -301,7 +301,13 @@ with run 1, or code 3 with run 0). Setting run also clears the step count and
 the staged operands, and restarts the step parity at 0. A write of 0 to run is
 always performed: edge_ready falls at once, records already accepted are
 fired, and status shows idle when they are done. A read of an unmapped address
-returns 0 and sets error bit 11. Refusals set their error bit.
+returns 0 and sets error bit 11. Refusals set their error bit. A write that
+is both refused for busy and malformed gets code 1.
+
+A write of 1 to run that is refused with code 3 still discards the held
+operands, and the slot and narrow fields then read back as that walk derived
+them. Status shows idle from the 13th cycle after the last pick of the last
+held step, when every tile pipeline and write-back has drained.
 
 Control handshake
 -----------------
