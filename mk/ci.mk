@@ -1,19 +1,23 @@
-CI_ONLY := lock,design,bench
+CI_FUNCTION := lock,design,bench,mutants
 
-.PHONY: test ci-function ci-early function-ume_top function-ume_tile function-ume_sched
+.PHONY: test ci-function ci-layout ci-early
 
 test:
 	signoff lock
-	$(MAKE) -j 3 ci-function ci-flow
+	$(MAKE) -j 2 ci-function ci-layout
 	$(MAKE) ci-early
 
-ci-function: function-ume_top function-ume_tile function-ume_sched
+# one level at a time, because each mutant run already fills the machine
+ci-function:
+	signoff run signoff/ume_top.toml --only $(CI_FUNCTION)
+	signoff run signoff/ume_tile.toml --only $(CI_FUNCTION)
+	signoff run signoff/ume_sched.toml --only $(CI_FUNCTION)
 
-function-%:
-	signoff run signoff/$*.toml --only $(CI_ONLY)
+ci-layout: ci-flow
+	$(MAKE) place-ume_sched place-ume_top
+	$(MAKE) check-ume_sched check-ume_top
 
-# the tile is placed in CI, the other levels are judged on their netlists
-ci-early: build/ume_tile/place.odb build/ume_sched/synth.v build/ume_top/synth.v
+ci-early: ci-layout
 	signoff run signoff/ume_tile.toml --early build/ume_tile/place.odb
-	signoff run signoff/ume_sched.toml --early build/ume_sched/synth.v
-	signoff run signoff/ume_top.toml --early build/ume_top/synth.v
+	signoff run signoff/ume_sched.toml --early build/ume_sched/place.odb
+	signoff run signoff/ume_top.toml --early build/ume_top/place.odb

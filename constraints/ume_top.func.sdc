@@ -1,0 +1,68 @@
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name ctl_clk -period 10000 [get_ports ctl_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# scan_en is 0 in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival ctl_clk]
+
+# fabric lanes
+set lane_inputs [get_ports {fab_in*_valid fab_in*_data[*]}]
+set lane_outputs [get_ports {fab_in*_ready fab_out*}]
+set_input_delay {*}$core -max 470 $lane_inputs
+set_input_delay {*}$core -min 0 $lane_inputs
+set_output_delay {*}$core -max 470 $lane_outputs
+set_output_delay {*}$core -min 0 $lane_outputs
+
+# edge record and step done
+set edge_inputs [get_ports {edge_valid edge_record[*]}]
+set edge_outputs [get_ports {edge_ready step_done}]
+set_input_delay {*}$core -max 640 $edge_inputs
+set_input_delay {*}$core -min 0 $edge_inputs
+set_output_delay {*}$core -max 640 $edge_outputs
+set_output_delay {*}$core -min 0 $edge_outputs
+
+# control port
+set control_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set control_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$control -max 5000 $control_inputs
+set_input_delay {*}$control -min 0 $control_inputs
+set_output_delay {*}$control -max 5000 $control_outputs
+set_output_delay {*}$control -min 0 $control_outputs
+
+# scan ports, 40% of the period each way
+set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# control handshake crossings
+# The request and acknowledge pass two-flop synchronizers and the address and data are held
+# while they cross, so each crossing is bounded to one core period and has no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+
+# asynchronous resets
+# Both resets enter reset synchronizers, so each is bounded to one period of its clock and has no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$control 0 [get_ports ctl_rst_n]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_false_path -hold -from [get_ports ctl_rst_n]

@@ -1,0 +1,164 @@
+Ergene-UME floorplan
+====================
+
+The engine is built as three levels. Four copies of ume_tile are stacked from
+south to north with bank 0 in the south. Each reaches the spine strip on the
+west edge of ume_top, which holds the lane registers of its bank. u_sched sits
+in the east column level with tiles 1 and 2. The corner box above it holds the
+edge intake, the control port and the reset synchronizers, and the one below
+is kept for the scan port logic and top repeaters. The outlines of the tile and the scheduler are derived from
+the area of their scan netlists at 56% utilization, and the top is sized from
+the placed partitions.
+
+All sizes below are in um and were measured on the current RTL. The flow
+recomputes them on every run, so they move with the RTL until the outline is
+frozen.
+
+Partition outlines
+------------------
+
+A partition's core area is the cell area of its scan netlist plus its macro
+area, divided by 0.56. The height is set by the stack of tiles, so the width
+follows from the area. Each core is rounded up to whole rows (0.27) and sites
+(0.054) and is surrounded by a margin of two rows, which keeps the edge rails
+and their vias inside the die.
+
+=========  ========  ========  =============  =============  ===========
+partition  cells     macros    core           die            utilization
+=========  ========  ========  =============  =============  ===========
+ume_tile   2,387.9   7,022.4   240.1 x 70.2   241.2 x 71.3   55.8%
+ume_sched  7,234.4   351.1     93.4 x 145.3   94.5 x 146.3   55.9%
+=========  ========  ========  =============  =============  ===========
+
+Cells and macros are in um2 and utilization excludes the tap cells, which add
+0.8 points in the tile and 0.4 in the scheduler. The tile height of 70.2 holds
+a bank SRAM (42.0) above a datapath band of 28.2, and two staging register
+files (2 x 33.6). The scheduler core is 145.0 high before rounding to rows, so
+that its die spans two tile dies and the channel between them (147.6) less
+1.2 um.
+
+The scheduler is 2.2 times as wide as the 42 um first planned, because its
+scan netlist holds 7,697 flops and 51,800 cells against the 19,000 cells
+estimated. Its width sets the east column and, through it, the aspect ratio of
+the die.
+
+Tile
+----
+
+The tile is laid out along its data flow from west to east. The lane pins and
+the intake logic take the first 12 um. The staging register files follow in
+three stacks. The first stack stands in R0 with its pins facing the intake.
+The second (MY) and third (R0) face an 8 um staging channel between them.
+The eight bank SRAMs form four columns along the north edge, each column a
+pair of SRAMs (row 0 in MY on the west, row 1 in R0 on the east) around an
+8 um pin channel that holds the column's output register, merge and
+forwarding. The datapath band runs along the south under the columns, and the
+last 10 um on the east hold the fire, staged and configuration registers.
+
+The smallest width that fits the macros is
+
+  12 + 3 x 8.36 + 2 + 8 + 4 x (2 x 16.72 + 8) + 4 x 2 + 10 = 230.8
+
+with 2 um between columns. At the measured width of 240.1 the space between
+columns is 4.3. The columns are spread evenly over the width that the area
+gives, so a smaller netlist narrows the gaps first, and the floorplan stops
+with an error when they fall below twice the halo.
+
+The SRAMs are found by master name and ordered by the numbers in their
+instance names, which gives column-major order for the bank
+(g_column[c].u_column.g_row[r]) and puts the address file first among the
+staging files.
+
+Scheduler
+---------
+
+The base and width SRAM stands in R0 at the north-east corner, its pins
+facing the table logic and its top near the table access pins on the north
+edge. The rest of the outline is standard cells.
+
+Top
+---
+
+================  ============================================
+region            size
+================  ============================================
+die               355.8 x 305.4 (aspect 1.17)
+spine strip       14 wide, west edge, full height
+tiles             241.2 x 71.3 each, 5 apart, 2 from the north and south edges
+u_sched           94.5 x 146.3, east, centred on the channel between tiles 1 and 2
+corner boxes      94.5 x 79 north-east and south-east
+channels          5 between tiles and between the tiles and u_sched
+================  ============================================
+
+The die width is the spine, a tile, a channel and u_sched, and the height is
+four tiles, three channels and 2 at each edge, plus the two-row margin. The
+aspect ratio is within 1.2 only while the scheduler stays below about 105 um
+wide.
+
+Keep-outs, rows and taps
+------------------------
+
+Every macro, and every partition at the top, has a halo of 1 um that holds no
+rows. Tap cells stand every 25 um in each row and at both ends of each
+row segment, which keeps every cell within the 30 um that the kit allows.
+A row segment that receives no tap is removed, because a cell placed there
+would have no well tie.
+
+Pins
+----
+
+Pins sit on M4 and M6 on the west and east edges and on M5 on the north edge,
+at least two tracks apart.
+
+=========  =====  ========================================================
+level      edge   ports
+=========  =====  ========================================================
+ume_tile   west   lane_in_*, lane_out_*, clk, rst_n
+ume_tile   east   fire_*, staged_*, cfg_*, scan_*
+ume_sched  west   fire_*, staged_*, cfg_*, clk, rst_n
+ume_sched  north  edge_*, step_done, tbl_*
+ume_sched  east   scan_*
+ume_top    west   fab_in<b>_*, fab_out<b>_*, each within the span of tile b
+ume_top    north  edge_*, step_done, reg_*, clk, rst_n, ctl_clk, ctl_rst_n, above u_sched
+ume_top    east   scan_*
+=========  =====  ========================================================
+
+Power grid
+----------
+
+=====  ===========  ===============  =======  =====================================
+layer  width        pitch            offset   use
+=====  ===========  ===============  =======  =====================================
+M1     0.018        0.54             0        rails
+M2     0.018        0.54             0        rails
+M5     0.12         5.4              0.3      straps, also over the macros' M4 stripes
+M6     0.288        5.4              0.513    straps and the partitions' supply pins
+M7     0.544        10.8             2.0      top only, joins the partitions' M6
+=====  ===========  ===============  =======  =====================================
+
+The partitions route on M1 to M6 and the top on M1 to M7. Nothing is drawn on
+M8 or M9, which carry the chip's grid. The V6 cuts between M6 and M7 are
+placed at a pitch of 0.078, because the default arrays break the cut spacing.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on the side that drives it, so a path
+between partitions runs from a register in one partition, over the top, to the
+first register in the other. Of the 1,176 ps cycle, 35 ps are setup
+uncertainty, and the remaining 1,141 ps are shared as follows.
+
+==============================================  ======
+part                                            ps
+==============================================  ======
+driving partition, clock to output and pin      250
+top wiring, u_sched to tile 0 or 3 (150 um)     150
+receiving partition, pin to register            741
+==============================================  ======
+
+Each partition therefore sets an output delay of 1,141 - 250 = 891 ps and an
+input delay of 250 + 150 = 400 ps against the mean clock arrival, with
+minimum delays of 0. The lanes between the spine and a tile are shorter than
+the scheduler buses and use the same figures. In shift mode every port has 40%
+of the 10 ns period on each side. These budgets will be replaced by figures
+from flat timing across both levels.

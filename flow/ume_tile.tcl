@@ -1,0 +1,26 @@
+set level ume_tile
+set level_vts {LVT}
+
+# floorplan
+set utilization 0.56
+set core_height 70.0
+set top_routing_layer M6
+set supply_pin_layer M6
+set macro_halo 1.0
+
+# staging at the west end, beside the lane pins
+set intake_width 12.0
+set staging_channel 8.0
+
+# bank columns along the north edge, each two SRAMs around one pin channel
+set column_channel 8.0
+set east_margin 10.0
+
+# pins by side
+set pin_sides {
+  west  {lane_in_* lane_out_* clk rst_n}
+  east  {fire_* staged_* cfg_* scan_*}
+}
+
+# placement
+set place_density 0.62
