@@ -32,7 +32,12 @@ Bank b is served by u_tile<b> and by pick engine b in u_sched. The four tiles
 are one hardened design placed four times, so their pipelines and latencies
 are identical by construction. NUM_PORTS is a constant of the package ume_pkg,
 which every level reads, because a hardened partition is instantiated without
-parameter overrides.
+parameter overrides. It is set to 160, the size that brings the synthesized
+total nearest 115,000 cells (114,985); the derivation is in the run record on
+the port-table size. Measured sizes differ from the estimates above: the
+scheduler synthesizes to about 52,000 cells and a tile to about 13,600, so
+the scheduler's outline is derived from its own area in the floorplan
+manual.
 
 Clocks, resets and modes
 ------------------------
@@ -136,8 +141,12 @@ its last pick of step s, writes the 64 operands of step s+2 from cycle 66 of
 step s on, and misses the start of step s+2 by one cycle on every second
 step, which gives 1.016 against the throughput limit of 1.0. With four side
 registers the lane is blocked at most until the fifth operand's row is free,
-and the last operand of step s+2 is written by cycle 125 of the 128 that are
-available.
+so by this estimate the last operand of step s+2 is written by cycle 125 of
+the 128 that are available. The side registers are served oldest first,
+because a fixed priority let the stream of new operands starve one that had
+waited for its row. The testbench's workload run, with blocks of
+reverse-order steps, measured 64.00 cycles a step at 64 entries a bank and
+40.00 at 40.
 
 Setting run discards every operand held in the engine (staged rows, side
 registers and the spine's operand buffers), and the first record accepted
@@ -157,8 +166,10 @@ bus into the spare bits of both staging rows of its slot in its bank's tile
 (five 64-bit words per row hold the 273 operand bits, and 21 of the 47 spare
 bits hold the base and width code), using the register file's bit write mask.
 The copy shares the staging write port with the lane, so lanes and edge
-intake are stopped until it ends. The walk takes two cycles per entry, about
-520 cycles (0.61 us) at NUM_PORTS 256.
+intake are stopped until it ends. The walk takes three cycles per valid entry
+(the SRAM read and one configuration write for each parity) and two per
+invalid one, so a full table of 160 entries takes about 480 cycles (0.57 us).
+It stops at the 65th valid entry of a bank and refuses the run.
 
 Tile pipeline
 -------------
