@@ -3,10 +3,8 @@
   "files": [
     "rtl/ume_pkg.sv",
     "rtl/ume_clock_gate.sv",
-    "rtl/ume_synchronizer.sv",
     "rtl/ume_bank_sram.sv",
     "rtl/ume_staging_regfile.sv",
-    "rtl/ume_base_sram.sv",
     "rtl/ume_tile*.sv"
   ],
   "inc": [],
@@ -25,6 +23,8 @@
   "bench": {
     "top": "ume_tb",
     "files": [
+      "rtl/ume_synchronizer.sv",
+      "rtl/ume_base_sram.sv",
       "rtl/ume_pick_engine.sv",
       "rtl/ume_sched*.sv",
       "rtl/ume_top*.sv",
