@@ -50,7 +50,8 @@
       "+test=reset_status",
       "+test=reset_control +ctl_period_ns=3.1",
       "+test=reset_core +ctl_period_ns=3.1",
-      "+test=reset_traffic"
+      "+test=reset_traffic",
+      "+test=sweep +ctl_period_ns=2.5"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

@@ -18,7 +18,8 @@ BENCH_RUNS := \
   test=reset_status \
   test=reset_control,ctl_period_ns=3.1 \
   test=reset_core,ctl_period_ns=3.1 \
-  test=reset_traffic
+  test=reset_traffic \
+  test=sweep,ctl_period_ns=2.5
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vume_tb
 

@@ -30,6 +30,7 @@ package ume_bench;
   longint           probe_cycle [BANKS];
   longint           returns_seen [BANKS];
   bit               offer_dummy;
+  bit               lanes_held;
 
   // last data returned for each tag
   logic [255:0] returned_data [NUM_PORTS];

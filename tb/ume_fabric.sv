@@ -7,6 +7,7 @@ package ume_fabric_model;
   localparam int ORDER_SLOT = 0;
   localparam int ORDER_REVERSE = 1;
   localparam int ORDER_SHUFFLE = 2;
+  localparam int ORDER_LATE = 3;
 
   class ume_fabric;
 
@@ -25,6 +26,8 @@ package ume_fabric_model;
     logic [16:0]  forced_address [NUM_PORTS];
     logic [255:0] forced_data [NUM_PORTS];
     bit           skip_once [NUM_PORTS];
+    bit           late [NUM_PORTS];
+    int           late_gap;
     int unsigned  address_span;
     int           gap_percent;
     int           gap_limit;
@@ -38,10 +41,12 @@ package ume_fabric_model;
       gap_percent = 0;
       gap_limit = 0;
       gap_minimum = 0;
+      late_gap = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         member[p] = 1'b0;
         forced[p] = 1'b0;
         skip_once[p] = 1'b0;
+        late[p] = 1'b0;
       end
     endfunction
 
@@ -100,8 +105,9 @@ package ume_fabric_model;
     // one operand per firing entry, in the order asked for
     function void send_step(logic [95:0] record, int order);
       int entries[$];
+      int fire_order[$];
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (fires(record, p)) begin
+        if (fires(record, p) && !(order == ORDER_LATE && late[p])) begin
           entries.push_back(p);
         end
       end
@@ -110,12 +116,28 @@ package ume_fabric_model;
       end else if (order == ORDER_SHUFFLE) begin
         entries.shuffle();
       end
+
+      // late entries follow the rest in firing order, each after a gap
+      if (order == ORDER_LATE) begin
+        model.fire_order(record, bank, fire_order);
+        foreach (fire_order[i]) begin
+          if (late[fire_order[i]]) begin
+            entries.push_back(fire_order[i]);
+          end
+        end
+      end
+
       foreach (entries[i]) begin
         int p = entries[i];
+        lane_operand_t operand;
         if (skip_once[p]) begin
           skip_once[p] = 1'b0;
         end else begin
-          send(make_operand(p));
+          operand = make_operand(p);
+          if (order == ORDER_LATE && late[p]) begin
+            operand.gap = late_gap;
+          end
+          send(operand);
         end
       end
       parity = !parity;

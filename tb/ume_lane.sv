@@ -46,7 +46,7 @@ module ume_lane #(
     if (offer_dummy) begin
       fab_in_valid <= 1'b1;
       fab_in_data <= '0;
-    end else if (send_queue[LANE].size() > 0 && wait_cycles == 0) begin
+    end else if (send_queue[LANE].size() > 0 && wait_cycles == 0 && (!lanes_held || (fab_in_valid && !fab_in_ready))) begin
       fab_in_valid <= 1'b1;
       fab_in_data <= {send_queue[LANE][0].slot, send_queue[LANE][0].parity, send_queue[LANE][0].address, send_queue[LANE][0].data};
     end else begin

@@ -126,6 +126,7 @@ module ume_tb;
   int     prepared;
   int     latency [BANKS];
   int     reset_low_cycles;
+  bit     reset_quiet;
   longint last_progress;
   bit     started;
   bit     finished;
@@ -195,6 +196,25 @@ module ume_tb;
           if (fab_out_valid[b]) begin
             fail($sformatf("fab_out%0d_valid high during a core reset", b));
           end
+        end
+      end
+    end
+  end
+
+  // after a core reset nothing returns and no step ends until a record is taken
+  always @(posedge clk) begin
+    if (!rst_n && reset_low_cycles >= 3) begin
+      reset_quiet <= 1'b1;
+    end else if (edge_valid && edge_ready) begin
+      reset_quiet <= 1'b0;
+    end
+    if (reset_quiet) begin
+      if (step_done) begin
+        fail("step_done after a core reset before any record was taken");
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (fab_out_valid[b]) begin
+          fail($sformatf("fab_out%0d_valid after a core reset before any record was taken", b));
         end
       end
     end
@@ -294,6 +314,14 @@ module ume_tb;
   // invalidate every entry the model still holds valid
   task automatic clear_table();
     for (int p = 0; p < NUM_PORTS; p++) begin
+      if (model.valid_of[p]) begin
+        write_register(ENTRY_BASE + 12'(p), 32'd0);
+      end
+    end
+  endtask
+
+  task automatic clear_entries_from(int first);
+    for (int p = first; p < NUM_PORTS; p++) begin
       if (model.valid_of[p]) begin
         write_register(ENTRY_BASE + 12'(p), 32'd0);
       end
@@ -779,7 +807,15 @@ module ume_tb;
   task automatic test_staging();
     logic [95:0] all_edges = '0;
     logic [95:0] sparse = '0;
+    logic [95:0] record;
     logic [255:0] extra_word = random_word();
+    logic [255:0] early_word;
+    logic [255:0] late_word;
+    logic [31:0] data;
+    int held_from;
+    int done_from;
+    int waited;
+    longint sent;
 
     latency_probe();
     stop_run();
@@ -829,6 +865,108 @@ module ume_tb;
     fabric[0].forced[4] = 1'b0;
     for (int step = 0; step < 6; step++) begin
       issue_step(all_edges, ORDER_SHUFFLE);
+    end
+    drain();
+
+    // run cleared while the edge intake holds a record taken at the block edge
+    stop_run();
+    clear_table();
+    for (int p = 0; p < 16; p++) begin
+      set_entry(p, p % 4, 0, p % BANKS, (p / 4) % 2, 0, 8);
+    end
+    set_run();
+    for (int b = 0; b < BANKS; b++) begin
+      fabric[b].address_span = 4;
+    end
+    record = '0;
+    for (int c = 0; c < 4; c++) begin
+      record = with_edge(record, c, 1'b1, 1'b0, c);
+    end
+    lanes_held = 1'b1;
+    held_from = accepted;
+    done_from = done;
+    for (int step = 0; step < 3; step++) begin
+      issue_step(record, ORDER_SLOT);
+    end
+    waited = 0;
+    while (accepted < held_from + 3 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+    if (accepted != held_from + 3 || done != done_from) begin
+      fail($sformatf("with the lanes held %0d records were taken and %0d steps done, expected 3 and 0", accepted - held_from, done - done_from));
+    end
+    write_register(CONTROL_ADDRESS, 32'd0);
+    read_register(STATUS_ADDRESS, data);
+    if (data[0] || data[2]) begin
+      fail($sformatf("status %h with run cleared and three records held, expected idle 0 and run 0", data));
+    end
+    lanes_held = 1'b0;
+    drain();
+    if (done != done_from + 3) begin
+      fail($sformatf("%0d of the three held steps gave step_done after run was cleared", done - done_from));
+    end
+    check_register(STATUS_ADDRESS);
+
+    // an operand sent before any record, then run cleared and set again at once
+    clear_table();
+    set_entry(0, 0, 0, 0, 1, 0, 8);
+    set_entry(1, 1, 0, 0, 0, 0, 8);
+    set_run();
+    early_word = random_word();
+    late_word = random_word();
+    fabric[0].forced[0] = 1'b1;
+    fabric[0].forced[1] = 1'b1;
+    fabric[0].forced_address[0] = 17'd9;
+    fabric[0].forced_address[1] = 17'd9;
+    fabric[0].forced_data[0] = early_word;
+    sent = lane_transfers[0];
+    fabric[0].send_extra(0);
+    waited = 0;
+    while (lane_transfers[0] == sent && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (lane_transfers[0] == sent) begin
+      fail("the operand sent before any record was never taken");
+    end
+    repeat (8) @(posedge clk);
+    write_register(CONTROL_ADDRESS, 32'd0);
+    set_run();
+    fabric[0].forced_data[0] = late_word;
+    issue_step('0, ORDER_SLOT);
+    issue_step('0, ORDER_SLOT);
+    issue_step(with_edge(with_edge('0, 0, 1'b1, 1'b0, 0), 1, 1'b1, 1'b0, 1), ORDER_SLOT);
+    drain();
+    expect_returned(1, late_word, "operand sent before any record and discarded by run set");
+    fabric[0].forced[0] = 1'b0;
+    fabric[0].forced[1] = 1'b0;
+
+    // three steps of operands sent ahead, some waiting for busy rows, then run cleared and set
+    stop_run();
+    for (int p = 2; p < 24; p++) begin
+      set_entry(p, p % 4, p % 2, p % BANKS, (p / 3) % 2, 0, 8);
+    end
+    set_run();
+    record = '0;
+    for (int c = 0; c < 4; c++) begin
+      record = with_edge(record, c, 1'b1, 1'b1, c);
+    end
+    for (int step = 0; step < 3; step++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        fabric[b].send_step(record, ORDER_SHUFFLE);
+      end
+    end
+    repeat (60) @(posedge clk);
+    write_register(CONTROL_ADDRESS, 32'd0);
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      send_queue[b].delete();
+    end
+    set_run();
+    for (int step = 0; step < 6; step++) begin
+      issue_step(record, ORDER_SHUFFLE);
     end
     drain();
   endtask
@@ -1197,6 +1335,42 @@ module ume_tb;
       issue_step(random_record(80, 0, 4), ORDER_SHUFFLE);
     end
     drain();
+
+    // resets of the shortest length while every bank fires, then full traffic on every bank
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int load = 0; load < 2; load++) begin
+        if (model.run) begin
+          stop_run();
+        end
+        for (int p = 0; p < 16 * BANKS; p++) begin
+          int width_code = p % 3 == 0 ? int'($urandom % 9) : 8;
+          set_entry(p, p % CLOCKS, 0, p % BANKS, int'((p / BANKS) % 4 == 1), aligned_base(width_code, 8), width_code);
+        end
+        clear_entries_from(16 * BANKS);
+        set_run();
+        for (int b = 0; b < BANKS; b++) begin
+          fabric[b].address_span = 64;
+        end
+        done_from = done;
+        if (load == 0) begin
+          for (int step = 0; step < 12; step++) begin
+            issue_step(everything, ORDER_SHUFFLE);
+          end
+          while (done < done_from + 3) begin
+            @(posedge clk);
+          end
+          repeat (3 + 7 * trial) @(posedge clk);
+          core_reset(4, 1'b0);
+          wait (checking);
+        end else begin
+          for (int step = 0; step < 8; step++) begin
+            issue_step(everything, ORDER_SHUFFLE);
+          end
+          drain();
+          check_register(STEP_COUNT_ADDRESS);
+        end
+      end
+    end
     latency_probe();
   endtask
 
@@ -1277,6 +1451,184 @@ module ume_tb;
     latency_probe();
   endtask
 
+  // narrow writes at every width code and offset, each read back as a whole word
+  task automatic sweep_widths();
+    int widths [13] = '{0, 0, 0, 0, 1, 1, 1, 2, 3, 4, 5, 6, 7};
+    int rounds = 64;
+    int share [13];
+    int position [13];
+    logic [95:0] record = '0;
+    logic [95:0] records [$];
+
+    // fills on clock 0, narrow writes on clock 1, reads on clock 2, thirteen of each per bank
+    stop_run();
+    clear_table();
+    for (int p = 0; p < 3 * 13 * BANKS; p++) begin
+      int role = p / (13 * BANKS);
+      int triple = (p / BANKS) % 13;
+      set_entry(p, role, 0, p % BANKS, int'(role != 2), 0, role == 1 ? widths[triple] : 8);
+    end
+    set_run();
+    for (int c = 0; c < 3; c++) begin
+      record = with_edge(record, c, 1'b1, 1'b0, c);
+    end
+    for (int t = 0; t < 13; t++) begin
+      share[t] = 0;
+      position[t] = 0;
+      for (int u = 0; u < 13; u++) begin
+        if (widths[u] == widths[t]) begin
+          share[t]++;
+          if (u < t) begin
+            position[t]++;
+          end
+        end
+      end
+    end
+
+    // pattern 0 sets a field in a cleared word, 1 clears one in a set word, 2 is random
+    for (int step = 0; step < 3 * rounds; step++) begin
+      int round = step / 3;
+      int pattern = step % 3;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int t = 0; t < 13; t++) begin
+          int width = widths[t];
+          int offset = ((round * share[t] + position[t]) % (WORD_BITS >> width)) << width;
+          int word = (step * 13 + t) % WORDS;
+          int fill = b + BANKS * t;
+          int narrow = fill + 13 * BANKS;
+          int read = narrow + 13 * BANKS;
+          fabric[b].forced[fill] = 1'b1;
+          fabric[b].forced[narrow] = 1'b1;
+          fabric[b].forced[read] = 1'b1;
+          fabric[b].forced_address[fill] = 17'(word);
+          fabric[b].forced_address[narrow] = 17'((word * WORD_BITS + offset) >> width);
+          fabric[b].forced_address[read] = 17'(word);
+          fabric[b].forced_data[fill] = pattern == 0 ? '0 : pattern == 1 ? '1 : random_word();
+          fabric[b].forced_data[narrow] = pattern == 0 ? '1 : pattern == 1 ? '0 : random_word();
+        end
+      end
+      prepare_step(record, ORDER_SHUFFLE, 1'b0);
+      records.push_back(record);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        fabric[b].forced[p] = 1'b0;
+      end
+    end
+    foreach (records[i]) begin
+      record_queue.push_back(records[i]);
+    end
+    drain();
+  endtask
+
+  // every clock at every rank on every bank, with reads and writes of a few shared words
+  task automatic sweep_ranks();
+    logic [95:0] record;
+    for (int half = 0; half < 2; half++) begin
+      stop_run();
+      for (int p = 0; p < 32 * BANKS; p++) begin
+        int k = p / BANKS;
+        int width_code = int'($urandom % 9);
+        write_register(ENTRY_BASE + 12'(p), entry_word(8 * half + k / 4, k % 2 != 0, p % BANKS, (k / 2) % 2 != 0, 1'b1));
+        if (half == 0) begin
+          write_register(BASE_WORD_BASE + 12'(p), base_word(aligned_base(width_code, 2), width_code));
+        end
+      end
+      clear_entries_from(32 * BANKS);
+      set_run();
+      for (int b = 0; b < BANKS; b++) begin
+        fabric[b].address_span = 4;
+      end
+
+      // ranks rotate over the clocks, then clocks share ranks in pairs with random edges
+      for (int step = 0; step < 32; step++) begin
+        record = '0;
+        for (int c = 0; c < CLOCKS; c++) begin
+          if (step < 16) begin
+            record = with_edge(record, c, 1'b1, 1'b1, (step + c) % 16);
+          end else begin
+            record = with_edge(record, c, ($urandom % 100) < 70, ($urandom % 100) < 70, (step * 7 + c / 2) % 16);
+          end
+        end
+        issue_step(record, ORDER_SHUFFLE);
+      end
+      drain();
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      fabric[b].address_span = 0;
+    end
+  endtask
+
+  // every slot in turn waits for its operand at the head of its key while later slots are staged
+  task automatic sweep_slots();
+    logic [95:0] record = with_edge(with_edge('0, 0, 1'b1, 1'b0, 0), 1, 1'b1, 1'b0, 1);
+    int step = 0;
+    longint sent [BANKS];
+    int waited;
+
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int layout = 0; layout < 2; layout++) begin
+        // 64 entries on each of two banks, writes and reads alternating by slot or by half
+        stop_run();
+        for (int p = 0; p < 2 * SLOTS; p++) begin
+          int slot = p / 2;
+          bit write = layout == 0 ? slot % 2 == 0 : slot < SLOTS / 2;
+          write_register(ENTRY_BASE + 12'(p), entry_word(write ? 0 : 1, 1'b0, 2 * pair + p % 2, write, 1'b1));
+          if (!model.base_known[p] || model.width_of[p] != 4'd8 || model.base_of[p] != '0) begin
+            write_register(BASE_WORD_BASE + 12'(p), base_word(0, 8));
+          end
+        end
+        clear_entries_from(2 * SLOTS);
+        set_run();
+
+        for (int round = 0; round < 8; round++) begin
+          for (int side = 0; side < 2; side++) begin
+            int b = 2 * pair + side;
+            for (int p = side; p < 2 * SLOTS; p += 2) begin
+              int slot = p / 2;
+              int partner = layout == 0 ? slot / 2 : slot % (SLOTS / 2);
+              fabric[b].forced[p] = 1'b1;
+              fabric[b].forced_address[p] = 17'(32 * (step % 16) + partner);
+              fabric[b].forced_data[p] = random_word();
+              fabric[b].late[p] = layout == 0 ? (slot / 2) % 8 == round : slot % 8 == round;
+            end
+            fabric[b].late_gap = 28;
+            sent[b] = lane_transfers[b];
+          end
+          prepare_step(record, ORDER_LATE, 1'b0);
+
+          // the record goes out once everything but the late operands is staged
+          waited = 0;
+          while ((lane_transfers[2 * pair] < sent[2 * pair] + SLOTS - 8 || lane_transfers[2 * pair + 1] < sent[2 * pair + 1] + SLOTS - 8) && waited < 5000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited >= 5000) begin
+            fail($sformatf("slot sweep step %0d: the lanes never took the early operands", step));
+          end
+          repeat (8) @(posedge clk);
+          record_queue.push_back(record);
+          drain();
+          step++;
+        end
+        for (int side = 0; side < 2; side++) begin
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            fabric[2 * pair + side].forced[p] = 1'b0;
+            fabric[2 * pair + side].late[p] = 1'b0;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_sweep();
+    latency_probe();
+    sweep_widths();
+    sweep_ranks();
+    sweep_slots();
+    check_register(STEP_COUNT_ADDRESS);
+  endtask
+
   task automatic finish_run();
     for (int b = 0; b < BANKS; b++) begin
       $display("FIGURE read_latency_bank%0d %0d", b, latency[b]);
@@ -1301,6 +1653,8 @@ module ume_tb;
     started = 1'b0;
     finished = 1'b0;
     reset_low_cycles = 0;
+    reset_quiet = 1'b0;
+    lanes_held = 1'b0;
     cycle = 0;
     failures = 0;
     checking = 1'b0;
@@ -1340,7 +1694,7 @@ module ume_tb;
     checking = 1'b1;
 
     started = 1'b1;
-    if (!(test inside {"workload", "random", "ordering", "staging", "table", "reset_status", "reset_control", "reset_core", "reset_traffic"})) begin
+    if (!(test inside {"workload", "random", "ordering", "staging", "table", "reset_status", "reset_control", "reset_core", "reset_traffic", "sweep"})) begin
       fail($sformatf("unknown test %s", test));
       finished = 1'b1;
     end
@@ -1418,6 +1772,14 @@ module ume_tb;
     wait (started);
     if (test == "reset_traffic") begin
       test_reset_traffic();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "sweep") begin
+      test_sweep();
       finished = 1'b1;
     end
   end
