@@ -39,6 +39,44 @@ sdc = ["constraints/ume_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ume_top.shift.sdc"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["request"]
+to = ["u_control_core.u_request_synchronizer.first_stage"]
+reason = "The control request is a level held on ctl_clk until its acknowledge is seen, and it enters the core through the two flops of ume_synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ack"]
+to = ["u_control_port.u_ack_synchronizer.first_stage"]
+reason = "The core acknowledge is a level held on clk until the request falls, and it returns to the control side through the two flops of ume_synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_write", "held_address", "held_wdata"]
+to = ["tbl_write", "tbl_addr", "tbl_wdata"]
+reason = "The request fields are held on ctl_clk from the launch of a request until its acknowledge has been seen, and the core loads them only through a clock gate enabled by the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata"]
+to = ["reg_rdata"]
+reason = "The core read data is loaded before the core acknowledge rises and kept until the request falls, and the control side captures it only through a clock gate enabled after the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_synchronizer.first_stage"]
+modes = ["func"]
+reason = "The core reset input is asynchronous and reaches only the two-flop reset synchronizer on clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_control_reset.u_synchronizer.first_stage"]
+modes = ["func"]
+reason = "The control reset input is asynchronous and reaches only the two-flop reset synchronizer on ctl_clk."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

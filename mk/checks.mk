@@ -1,0 +1,56 @@
+CHECKS_DIR := build/checks
+
+# four-state simulation
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_SOURCES := $(RTL)/ume_pkg.sv $(filter-out $(RTL)/ume_pkg.sv,$(sort $(wildcard $(RTL)/*.sv))) \
+  $(sort $(wildcard models/*.sv)) tests/xprop/ume_xprop_tb.sv
+
+.PHONY: xprop
+xprop:
+	@mkdir -p $(XPROP_DIR)
+	@rm -f $(XPROP_DIR)/ume_xprop.vvp
+	@iverilog -g2012 -s ume_xprop_tb -o $(XPROP_DIR)/ume_xprop.vvp $(XPROP_SOURCES) \
+	  > $(XPROP_DIR)/build.log 2>&1 \
+	  || { grep -E ': error:' $(XPROP_DIR)/build.log | sort | uniq -c | head -40; \
+	       echo "XPROP FAIL: Icarus could not build the testbench, see $(XPROP_DIR)/build.log"; false; }
+	@timeout 600 vvp -n $(XPROP_DIR)/ume_xprop.vvp > $(XPROP_DIR)/run.log 2>&1; \
+	  code=$$?; \
+	  grep '^XPROP' $(XPROP_DIR)/run.log; \
+	  last=$$(grep '^XPROP' $(XPROP_DIR)/run.log | tail -1); \
+	  if [ $$code -ne 0 ]; then echo "XPROP FAIL: vvp exit $$code, see $(XPROP_DIR)/run.log"; exit 1; fi; \
+	  case "$$last" in "XPROP PASS"*) ;; "XPROP FAIL"*) exit 1;; *) echo "XPROP FAIL: no verdict, see $(XPROP_DIR)/run.log"; exit 1;; esac; \
+	  ! grep -q 'XPROP FAIL' $(XPROP_DIR)/run.log
+
+# scan shift simulation
+.PHONY: scan-sim
+scan-sim:
+	python3 scripts/scan_sim.py ume_tile ume_sched ume_top
+
+# flat timing across both levels
+# FLAT_VIEWS=place times the placed netlists without parasitics while no routed views exist.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_VIEWS ?= final
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)/place
+	@if [ "$(FLAT_VIEWS)" = place ]; then \
+	  for level in $(LEVELS); do \
+	    test -f build/$$level/place.odb || { echo "FLAT FAIL: missing build/$$level/place.odb"; exit 1; }; \
+	    printf 'read_db build/%s/place.odb\nwrite_verilog %s/place/%s.v\n' $$level $(FLAT_DIR) $$level > $(FLAT_DIR)/place/$$level.tcl; \
+	    openroad -exit -no_init $(FLAT_DIR)/place/$$level.tcl > $(FLAT_DIR)/place/$$level.log 2>&1 \
+	      || { echo "FLAT FAIL: no netlist from build/$$level/place.odb"; exit 1; }; \
+	  done; \
+	fi
+	@for run in $(FLAT_RUNS); do \
+	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_VIEWS=$(FLAT_VIEWS) \
+	    timeout 3600 sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 & \
+	done; wait
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  grep '^FLAT' $(FLAT_DIR)/$$run.log | grep -v -e ' netlist ' -e ' spef '; \
+	  tail -1 $(FLAT_DIR)/$$run.log | grep -q "^FLAT PASS" || { status=1; \
+	    grep -q '^FLAT FAIL' $(FLAT_DIR)/$$run.log || echo "FLAT FAIL $$run: no verdict, see $(FLAT_DIR)/$$run.log"; }; \
+	done; \
+	exit $$status
