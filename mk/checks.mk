@@ -1,19 +1,23 @@
 CHECKS_DIR := build/checks
 
 # four-state simulation
+# It runs on the synthesized netlists of the three levels, with cell models from the kit's Liberty,
+# because Icarus cannot index the scheduler's multi-dimensional packed arrays with variables.
 XPROP_DIR := $(CHECKS_DIR)/xprop
-XPROP_SOURCES := $(RTL)/ume_pkg.sv $(filter-out $(RTL)/ume_pkg.sv,$(sort $(wildcard $(RTL)/*.sv))) \
-  $(sort $(wildcard models/*.sv)) tests/xprop/ume_xprop_tb.sv
+XPROP_NETLISTS := build/ume_top/synth.v build/ume_tile/synth.v build/ume_sched/synth.v
+XPROP_SOURCES := $(RTL)/ume_pkg.sv $(XPROP_DIR)/cells.v $(XPROP_NETLISTS) \
+  models/fakeram_256x64.sv models/fakeregfile_128x64.sv models/fakeram7_256x32.sv tests/xprop/ume_xprop_tb.sv
 
 .PHONY: xprop
-xprop:
+xprop: $(XPROP_NETLISTS)
 	@mkdir -p $(XPROP_DIR)
+	@python3 -c "import sys; sys.path.insert(0, 'scripts'); import scan_sim; scan_sim.set_output('$(XPROP_DIR)'); scan_sim.cell_models()"
 	@rm -f $(XPROP_DIR)/ume_xprop.vvp
 	@iverilog -g2012 -s ume_xprop_tb -o $(XPROP_DIR)/ume_xprop.vvp $(XPROP_SOURCES) \
 	  > $(XPROP_DIR)/build.log 2>&1 \
 	  || { grep -E ': error:' $(XPROP_DIR)/build.log | sort | uniq -c | head -40; \
 	       echo "XPROP FAIL: Icarus could not build the testbench, see $(XPROP_DIR)/build.log"; false; }
-	@timeout 600 vvp -n $(XPROP_DIR)/ume_xprop.vvp > $(XPROP_DIR)/run.log 2>&1; \
+	@timeout 1200 vvp -n $(XPROP_DIR)/ume_xprop.vvp > $(XPROP_DIR)/run.log 2>&1; \
 	  code=$$?; \
 	  grep '^XPROP' $(XPROP_DIR)/run.log; \
 	  last=$$(grep '^XPROP' $(XPROP_DIR)/run.log | tail -1); \
