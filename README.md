@@ -54,6 +54,9 @@ placed database. Other targets:
 | `make check-<level>` | own checks of Vt share, utilization and floorplan |
 | `make -f mk/bench.mk sim` | the testbench, all runs, with Verilator directly |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
+| `make xprop` | four-state simulation (Icarus) of the synthesized netlists: no control output unknown after reset |
+| `make scan-sim` | shift simulation through every scan chain of every level |
+| `make flat-timing` | flat timing of both levels with joined parasitics, at SS and FF in both modes |
 
 ## Tools
 
