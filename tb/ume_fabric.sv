@@ -8,6 +8,7 @@ package ume_fabric_model;
   localparam int ORDER_REVERSE = 1;
   localparam int ORDER_SHUFFLE = 2;
   localparam int ORDER_LATE = 3;
+  localparam int ORDER_FIRE = 4;
 
   class ume_fabric;
 
@@ -115,6 +116,8 @@ package ume_fabric_model;
         entries.reverse();
       end else if (order == ORDER_SHUFFLE) begin
         entries.shuffle();
+      end else if (order == ORDER_FIRE) begin
+        model.fire_order(record, bank, entries);
       end
 
       // late entries follow the rest in firing order, each after a gap

@@ -801,6 +801,123 @@ module ume_tb;
       issue_step(random_record(70, 70, 2), ORDER_SHUFFLE);
     end
     drain();
+
+    single_key_steps();
+    key_sweep();
+  endtask
+
+  // a step sent to an idle engine with its operands staged, every read returned
+  // no later than L cycles after its step_done
+  task automatic issue_alone(logic [95:0] record);
+    int done_from;
+    longint done_cycle;
+    prepare_step(record, ORDER_SLOT, 1'b0);
+    wait_lanes_empty();
+    repeat (20) @(posedge clk);
+    wait_quiet();
+    done_from = done;
+    record_queue.push_back(record);
+    while (done == done_from) begin
+      @(posedge clk);
+    end
+    done_cycle = done_cycles[$];
+    while (cycle <= done_cycle + longint'(READ_LATENCY)) begin
+      @(negedge clk);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (expect_queue[b].size() != 0) begin
+        fail($sformatf("step_done in cycle %0d came before the pick of tag %0d on bank %0d", done_cycle, expect_queue[b][0].tag, b));
+      end
+    end
+    drain();
+  endtask
+
+  // steps with one key on one bank and nothing on the others, at both parities
+  task automatic single_key_steps();
+    stop_run();
+    clear_table();
+    for (int p = 0; p < 5 * BANKS; p++) begin
+      int bank = p / 5;
+      bit write = p % 5 < 2;
+      set_entry(p, write ? 8 + bank : bank, 0, bank, write, 0, 8);
+    end
+    set_run();
+    for (int b = 0; b < BANKS; b++) begin
+      fabric[b].address_span = 2;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      issue_alone(with_edge('0, 8 + b, 1'b1, 1'b0, 3));
+      issue_alone(with_edge('0, b, 1'b1, 1'b0, 9));
+      issue_alone(with_edge('0, b, 1'b1, 1'b0, 14));
+    end
+  endtask
+
+  // two copies of a step, both staged before either record is sent, so the
+  // second takes exactly as many cycles as each bank has entries in it
+  task automatic timed_pair(logic [95:0] record);
+    int size;
+    int done_from;
+    longint interval;
+    prepare_step(record, ORDER_FIRE, 1'b0);
+    prepare_step(record, ORDER_FIRE, 1'b0);
+    size = model.results[0].size();
+    for (int b = 1; b < BANKS; b++) begin
+      if (model.results[b].size() != size) begin
+        fail($sformatf("timed step: bank %0d fires %0d entries, bank 0 fires %0d", b, model.results[b].size(), size));
+      end
+    end
+    wait_lanes_empty();
+    repeat (20) @(posedge clk);
+    wait_quiet();
+    done_from = done_cycles.size();
+    record_queue.push_back(record);
+    record_queue.push_back(record);
+    while (done_cycles.size() < done_from + 2) begin
+      @(posedge clk);
+    end
+    interval = done_cycles[done_from + 1] - done_cycles[done_from];
+    if (interval != longint'(size)) begin
+      fail($sformatf("step of %0d entries a bank took %0d cycles after the same step (record %h)", size, interval, record));
+    end
+  endtask
+
+  // every clock alone at every rank, while no clock is active at a rank one bit away
+  task automatic key_sweep();
+    logic [95:0] record;
+    for (int kind = 0; kind < 2; kind++) begin
+      // every bank holds one rise and one fall entry of every clock, one of them a write
+      stop_run();
+      for (int p = 0; p < 8 * CLOCKS; p++) begin
+        int fall = p / (4 * CLOCKS);
+        int write = fall ^ kind;
+        if (kind == 0) begin
+          set_entry(p, (p / BANKS) % CLOCKS, fall, p % BANKS, write, 0, 8);
+        end else begin
+          write_register(ENTRY_BASE + 12'(p), entry_word((p / BANKS) % CLOCKS, fall != 0, p % BANKS, write != 0, 1'b1));
+        end
+      end
+      clear_entries_from(8 * CLOCKS);
+      set_run();
+      for (int b = 0; b < BANKS; b++) begin
+        fabric[b].address_span = 8;
+      end
+
+      // both edges, then the fall alone, on the ranks of even weight and then of odd
+      for (int fall_only = 0; fall_only < 2; fall_only++) begin
+        for (int mask = 0; mask < CLOCKS; mask++) begin
+          for (int weight = 0; weight < 2; weight++) begin
+            record = '0;
+            for (int c = 0; c < CLOCKS; c++) begin
+              if ($countones(c ^ mask) % 2 == weight) begin
+                record = with_edge(record, c, fall_only == 0, 1'b1, c ^ mask);
+              end
+            end
+            timed_pair(record);
+          end
+        end
+      end
+      drain();
+    end
   endtask
 
   // staging reuse and the outcome of an operand for an entry that does not fire
@@ -1567,12 +1684,12 @@ module ume_tb;
     int waited;
 
     for (int pair = 0; pair < 2; pair++) begin
-      for (int layout = 0; layout < 2; layout++) begin
-        // 64 entries on each of two banks, writes and reads alternating by slot or by half
+      for (int layout = 0; layout < 4; layout++) begin
+        // 64 entries on each of two banks, writes on even slots, on the low half or on every third slot
         stop_run();
         for (int p = 0; p < 2 * SLOTS; p++) begin
           int slot = p / 2;
-          bit write = layout == 0 ? slot % 2 == 0 : slot < SLOTS / 2;
+          bit write = layout == 0 ? slot % 2 == 0 : layout == 1 ? slot < SLOTS / 2 : slot % 3 == 2;
           write_register(ENTRY_BASE + 12'(p), entry_word(write ? 0 : 1, 1'b0, 2 * pair + p % 2, write, 1'b1));
           if (!model.base_known[p] || model.width_of[p] != 4'd8 || model.base_of[p] != '0) begin
             write_register(BASE_WORD_BASE + 12'(p), base_word(0, 8));
@@ -1586,11 +1703,19 @@ module ume_tb;
             int b = 2 * pair + side;
             for (int p = side; p < 2 * SLOTS; p += 2) begin
               int slot = p / 2;
-              int partner = layout == 0 ? slot / 2 : slot % (SLOTS / 2);
+              int partner = layout == 0 ? slot / 2 : layout == 1 ? slot % (SLOTS / 2) : slot / 3;
               fabric[b].forced[p] = 1'b1;
               fabric[b].forced_address[p] = 17'(32 * (step % 16) + partner);
               fabric[b].forced_data[p] = random_word();
-              fabric[b].late[p] = layout == 0 ? (slot / 2) % 8 == round : slot % 8 == round;
+              // in layouts 2 and 3 a slot is late at both parities, while every slot
+              // that differs from it in one bit is already staged
+              if (layout == 0) begin
+                fabric[b].late[p] = (slot / 2) % 8 == round;
+              end else if (layout == 1) begin
+                fabric[b].late[p] = slot % 8 == round;
+              end else begin
+                fabric[b].late[p] = (slot + slot / 8 + layout) % 8 == round;
+              end
             end
             fabric[b].late_gap = 28;
             sent[b] = lane_transfers[b];
