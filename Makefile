@@ -14,10 +14,28 @@ rtl_ume_sched := $(rtl_shared) $(rtl_sched)
 rtl_ume_top := $(rtl_shared) $(rtl_top) $(rtl_tile) $(rtl_sched)
 blackboxes_ume_top := ume_tile ume_sched
 
-# the top is linked and placed against the placed partitions' views
-views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef build/$(p)/abstract/$(p)_slow.lib)
+# the top is linked and placed against the routed partitions' views
+views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef build/$(p)/abstract/$(p)_slow.lib \
+  build/$(p)/abstract/$(p)_fast.lib)
+partitions_ume_top := $(PARTITIONS)
+
+# Hold buffers added on global route parasitics crowd the tile's lane intake beside the
+# register files, and legalising them stalled global routing, so the tile keeps the hold
+# repair of its clock tree stage.
+route_hold_repair_ume_tile := 0
+route_hold_repair_ume_sched := 1
+route_hold_repair_ume_top := 1
+gds_views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 
 kit_files := flow/kit.tcl flow/load.tcl
+route_files := $(kit_files) flow/corners.tcl
+
+platform := $(FLOW_HOME)/platforms/asap7
+klayout_tech := $(platform)/KLayout/asap7.lyt
+kit_lefs := $(platform)/lef/asap7_tech_1x_201209.lef $(platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(foreach m,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(platform)/lef/$(m).lef)
+kit_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_R_220121a.gds
 openroad = LEVEL=$(1) THREADS=$(THREADS) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(2) %e s" \
   openroad -exit -no_init -threads $(THREADS) -log build/$(1)/$(2).log flow/$(2).tcl \
   > build/$(1)/$(2).out 2>&1 || { grep -E '^(Error|\[ERROR)' build/$(1)/$(2).out; false; }
@@ -71,7 +89,48 @@ build/$(1)/place.odb: build/$(1)/place.inputs
 	$(call no_unmatched,$(1),place)
 	@cat build/$(1)/place.metrics
 
-build/$(1)/abstract.inputs: build/$(1)/place.odb flow/abstract.tcl $(kit_files) \
+build/$(1)/stitch.inputs: build/$(1)/place.odb flow/stitch.tcl $(kit_files) flow/$(1).tcl FORCE
+	$$(stamp)
+build/$(1)/stitch.odb: build/$(1)/stitch.inputs
+	$(call openroad,$(1),stitch)
+	@grep -E '^chain' build/$(1)/stitch.log
+
+build/$(1)/cts.inputs: build/$(1)/stitch.odb flow/cts.tcl $(route_files) flow/$(1).tcl \
+  constraints/$(1).func.sdc $(views_$(1)) FORCE
+	$$(stamp)
+build/$(1)/cts.odb: build/$(1)/cts.inputs
+	$(call openroad,$(1),cts)
+	$(call no_unmatched,$(1),cts)
+
+build/$(1)/grt.inputs: build/$(1)/cts.odb flow/grt.tcl $(route_files) flow/$(1).tcl \
+  constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/grt.odb: build/$(1)/grt.inputs
+	ROUTE_HOLD_REPAIR=$(route_hold_repair_$(1)) $(call openroad,$(1),grt)
+	@grep -E 'Total|overflow' build/$(1)/grt.log | tail -3
+
+build/$(1)/route.inputs: build/$(1)/grt.odb flow/route.tcl $(kit_files) flow/$(1).tcl FORCE
+	$$(stamp)
+build/$(1)/route.odb: build/$(1)/route.inputs
+	$(call openroad,$(1),route)
+
+build/$(1)/final.inputs: build/$(1)/route.odb flow/final.tcl $(route_files) flow/$(1).tcl \
+  constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.inputs
+	$(call openroad,$(1),final)
+
+# the fakeram macros have no layout, so their cells stay empty in the stream
+build/$(1)/final.gds: build/$(1)/final.def $(gds_views_$(1))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(klayout_tech) \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+	  --lef-files $(kit_lefs) $(foreach p,$(partitions_$(1)),build/$(p)/abstract/$(p).lef)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$(kit_gds) $(gds_views_$(1))" -rd seal_file= -rd layer_map= \
+	  -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 || { grep ERROR build/$(1)/gds.log; rm -f $$@; false; }
+
+build/$(1)/abstract.inputs: build/$(1)/final.odb build/$(1)/final.spef flow/abstract.tcl $(kit_files) \
   constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/abstract/$(1).lef $(foreach view,slow typical fast,build/$(1)/abstract/$(1)_$(view).lib) &: \
@@ -80,12 +139,19 @@ build/$(1)/abstract/$(1).lef $(foreach view,slow typical fast,build/$(1)/abstrac
 	CORNER=TT $(call openroad,$(1),abstract)
 	CORNER=FF $(call openroad,$(1),abstract)
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) abstract-$(1) check-$(1) early-$(1) clean-$(1)
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1)
+.PHONY: final-$(1) gds-$(1) abstract-$(1) check-$(1) early-$(1) signoff-$(1) clean-$(1)
 synth-$(1): build/$(1)/synth.v
 scan-$(1): build/$(1)/scan.odb
 floorplan-$(1): build/$(1)/floorplan.odb
 pdn-$(1): build/$(1)/pdn.odb
 place-$(1): build/$(1)/place.odb
+stitch-$(1): build/$(1)/stitch.odb
+cts-$(1): build/$(1)/cts.odb
+grt-$(1): build/$(1)/grt.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/abstract/$(1).lef
 
 check-$(1): build/$(1)/place.odb
@@ -96,15 +162,31 @@ check-$(1): build/$(1)/place.odb
 early-$(1): build/$(1)/place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/place.odb
 
+signoff-$(1): build/$(1)/final.gds build/$(1)/synth.v
+	signoff run signoff/$(1).toml
+
 clean-$(1):
 	rm -rf build/$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: synth place checks ci-flow FORCE
+.PHONY: synth place gds pictures checks ci-flow FORCE
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+
+# from the final database where a level has one, else from its placement
+pictures:
+	@mkdir -p doc/pictures
+	@for level in $(LEVELS); do \
+	  database=build/$$level/final.odb; \
+	  [ -f $$database ] || database=build/$$level/place.odb; \
+	  [ -f $$database ] || { echo "$$level has no database"; exit 1; }; \
+	  echo "$$level: $$database"; \
+	  openroad -python -exit scripts/layout_picture.py $$database doc/pictures/$$level.png > build/$$level/picture.log 2>&1 \
+	    || { tail -5 build/$$level/picture.log; exit 1; }; \
+	done
 checks: $(foreach level,$(LEVELS),check-$(level))
 
 ci-flow: place-ume_tile check-ume_tile

@@ -45,10 +45,21 @@ set_output_delay {*}$control -max 5000 $control_outputs
 set_output_delay {*}$control -min 0 $control_outputs
 
 # scan ports, 40% of the period each way
-set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Bit 23 carries the chain of the ctl_clk flops, so its ports are timed on that clock.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 23} {incr bit} {
+  lappend core_scan_inputs "scan_in\[$bit\]"
+  lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max 470 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 470 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$control -max 470 [get_ports {scan_in[23]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$control -max 470 [get_ports {scan_out[23]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[23]}]
 
 # control handshake crossings
 # The request and acknowledge pass two-flop synchronizers and the address and data are held

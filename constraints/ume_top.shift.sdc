@@ -21,10 +21,17 @@ set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]
 
 # every port at 40% of the shift period each way
-set core_inputs [get_ports {fab_in*_valid fab_in*_data[*] edge_valid edge_record[*] scan_in[*]}]
-set core_outputs [get_ports {fab_in*_ready fab_out* edge_ready step_done scan_out[*]}]
-set control_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set control_outputs [get_ports {reg_ack reg_rdata[*]}]
+# Bit 23 carries the chain of the ctl_clk flops, so its ports are timed on that clock.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 23} {incr bit} {
+  lappend core_scan_inputs "scan_in\[$bit\]"
+  lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set core_inputs [get_ports [concat {fab_in*_valid fab_in*_data[*] edge_valid edge_record[*]} $core_scan_inputs]]
+set core_outputs [get_ports [concat {fab_in*_ready fab_out* edge_ready step_done} $core_scan_outputs]]
+set control_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[23]}]
+set control_outputs [get_ports {reg_ack reg_rdata[*] scan_out[23]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

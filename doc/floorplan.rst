@@ -64,6 +64,9 @@ columns is 4.3. The columns are spread evenly over the width that the area
 gives, so a smaller netlist narrows the gaps first, and the floorplan stops
 with an error when they fall below twice the halo.
 
+Detailed routing cannot yet reach some SRAM data pins inside the 8 um column
+channels (DRT-0255), so the channel width is still open.
+
 The SRAMs are found by master name and ordered by the numbers in their
 instance names, which gives column-major order for the bank
 (g_column[c].u_column.g_row[r]) and puts the address file first among the
@@ -139,6 +142,82 @@ M7     0.544        10.8             2.0      top only, joins the partitions' M6
 The partitions route on M1 to M6 and the top on M1 to M7. Nothing is drawn on
 M8 or M9, which carry the chip's grid. The V6 cuts between M6 and M7 are
 placed at a pitch of 0.078, because the default arrays break the cut spacing.
+
+Scan chains
+-----------
+
+Every flop is a scan flop, and the chains are stitched after placement by
+location. Each partition has four chains on scan bits 3 to 0 of its own ports,
+of equal length within one flop. The top has three chains of its clk flops on
+scan bits 22 to 20 and one chain of its ctl_clk flops on bit 23, and its scan
+bits 19 to 0 reach the partitions (tile b on bits 4b+3 to 4b, the scheduler on
+bits 19 to 16).
+
+The flops of one clock are ordered along a serpentine of horizontal bands
+10 um high. The flops behind one clock gate are kept together, and the groups
+follow each other by their centres, because a link between two gated
+branches sees their skew and needs hold buffers. The order is then cut into
+equal parts, and the flop of each part nearest to its scan_out pin is moved to
+the end of the chain. A synchronizer's first stage is always followed by its
+own second stage, so no chain ends on a first stage and no first stage feeds
+another flop. SDFH has only QN, so every stage inverts the shifted bit.
+
+=========  ======  ======  ========  ============================
+level      chains  clock   length    order
+=========  ======  ======  ========  ============================
+ume_tile   0-3     clk     1,093     build/ume_tile/chains.txt
+ume_sched  16-19   clk     1,925     build/ume_sched/chains.txt
+ume_top    20-22   clk     1,198     build/ume_top/chains.txt
+ume_top    23      ctl_clk 86        build/ume_top/chains.txt
+=========  ======  ======  ========  ============================
+
+The scheduler's lengths are 1,925, 1,924, 1,924 and 1,924, and the tile's last
+chain has 1,092. Each chain in the order file starts with a line that gives its
+bit, clock, ports and length, followed by its flops from scan_in to scan_out.
+
+Clock tree
+----------
+
+The partitions' trees are built by clock_tree_synthesis with BUFx12 at the
+root and BUFx4 to BUFx12 below it, and the clock wires are estimated on M5.
+The SRAM and register file clock pins are kept off the tree builder, which
+would put them on a tree of their own. Afterwards each macro gets a BUFx8,
+driven from the net above the leaf buffer nearest to its clock pins, so it
+sees the latency of the registers around it. The tile's mean insertion delay
+is about 400 ps at SS and the scheduler's about 360 ps.
+
+The tree builder balances each gated branch on its own, so in the tile and
+the top the groups are brought to one latency afterwards. Each clock gate,
+each leaf buffer of the ungated tree and each macro's clock buffer is delayed
+by whole BUFx4 stages until the mean FF latency of its registers is within
+5 ps of the latest group. In the tile this took 125 buffers.
+
+The top builds its own tree for its registers and the partitions' clock pins.
+The partitions' views carry their insertion delay as clock tree path arcs,
+which the tree builder balances against with delay buffers on the register
+side.
+
+The scheduler's reset from rst_n reaches every entry's clock gate and every
+flop with a reset value. It is built as a tree of clusters of at most 16 loads
+before the clock tree, each buffer at the centre of its loads, which gives two
+levels behind the port buffer.
+
+Timing is repaired after the tree at both corners, setup at SS with 15 ps of
+margin and hold at FF with 5 ps, with scan_en free so that the shift paths
+get hold buffers. The scan_en paths themselves exist only while shifting and
+are not timed in the flow.
+
+Routing
+-------
+
+Signals route on M2 up to the level's top layer (M6 in the partitions, M7 at
+the top) and clocks from M4. Global routing holds back 10% of every layer.
+The platform's 25% left over a thousand overflows in the tile beside the
+staging stacks, where the lanes and the register files' data cross the stacks
+on M6. Setup is repaired again on global route parasitics, and hold too
+except in the tile, where the hold buffers could not be placed in the lane
+intake beside the register files. The router runs to at most 64 iterations. Filler and decap cells fill the rows
+after routing.
 
 Partition port budgets
 ----------------------

@@ -24,3 +24,8 @@ set pin_sides {
 
 # placement
 set place_density 0.62
+
+# clock tree
+# The lane inputs are held against the mean clock arrival, so every gated group of
+# registers, and every macro, is brought to the latency of the latest group.
+set balance_gated_levels 1

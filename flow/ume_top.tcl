@@ -21,6 +21,11 @@ set north_above ume_sched
 # placement
 set place_density 0.60
 
-# The partitions tie their scan outputs low until the chains are stitched, so their
-# abstracts have no arc to them and these top ports are left unconstrained.
-set waived_endpoints {scan_out\[*\]}
+# The top's own chains are stitched after placement, so until then the tie cells drive
+# these ports and they are left unconstrained.
+set waived_endpoints {scan_out\[2[0-3]\]}
+
+# clock tree
+# The spine's gated groups of 280 flops came out up to 100 ps apart and failed hold at
+# every lane input against the mean arrival, so the groups are brought to one latency.
+set balance_gated_levels 1

@@ -15,3 +15,22 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 8,ume_tile,place,13551,14274,4215,2609.1,240.1 x 70.2,57.1,0.041,0.000,0.009,not run,not run,48.0,8,
 8,ume_sched,place,51821,50190,1888,7254.1,93.4 x 145.3,56.0,0.033,0.000,0.021,not run,not run,196.3,8,
 8,ume_top,place,8960,11317,5567,2082.6,354.7 x 304.3,78.5,0.133,0.000,0.011,not run,not run,83.0,8,early-sdc.rst
+9,ume_tile,cts (SRAM clocks on the port net; stopped),13551,,4215,,240.1 x 70.2,,-1.041,,,not run,not run,,4,clock-tree.rst
+10,ume_tile,cts (RSZ-0060; SRAM clocks on a leaf net),13551,,4215,,240.1 x 70.2,,,,-0.186,not run,not run,,4,clock-tree.rst
+11,ume_tile,cts (RSZ-0060; hold margin 20),13551,,4215,,240.1 x 70.2,,,,-0.081,not run,not run,,4,clock-tree.rst
+11,ume_sched,cts (hold margin 20; stopped),51821,,1888,,93.4 x 145.3,,,,-0.042,not run,not run,,4,clock-tree.rst
+12,ume_tile,cts,13551,17823,4215,2841.4,240.1 x 70.2,58.5,-0.054,-0.080,0.005,not run,not run,,4,clock-tree.rst
+12,ume_sched,cts,51821,52271,1888,7617.2,93.4 x 145.3,58.7,0.012,0.000,0.005,not run,not run,,4,clock-tree.rst
+13,ume_tile,cts,13551,17832,4215,2842.0,240.1 x 70.2,58.5,0.030,0.000,0.005,not run,not run,,4,clock-tree.rst
+13,ume_sched,cts,51821,52270,1888,7616.9,93.4 x 145.3,58.7,0.016,0.000,0.005,not run,not run,,4,clock-tree.rst
+14,ume_tile,grt (derating 0.25; stopped at 42 extra iterations),13551,17832,4215,2842.0,240.1 x 70.2,58.5,,,,1650 (probe),not run,,4,routing.rst
+15,ume_tile,grt (DPL-0036),13551,,4215,,240.1 x 70.2,,0.009,0.000,-0.122,0,not run,,4,routing.rst
+15,ume_sched,grt,51821,52558,1888,7639.1,93.4 x 145.3,58.9,0.011,0.000,0.005,0,not run,,4,routing.rst
+16,ume_tile,cts (groups balanced at SS),13551,17458,4215,2816.8,240.1 x 70.2,58.4,0.023,0.000,0.005,not run,not run,,4,clock-tree.rst
+17,ume_tile,cts (and free leaves),13551,17476,4215,2818.5,240.1 x 70.2,58.4,0.030,0.000,0.005,not run,not run,,4,clock-tree.rst
+18,ume_tile,cts (balanced at FF),13551,17584,4215,2827.5,240.1 x 70.2,58.4,0.023,0.000,0.004,not run,not run,,4,clock-tree.rst
+19,ume_tile,grt (incremental routing after legalisation stalled; stopped),13551,,4215,,240.1 x 70.2,,0.021,0.000,-0.062,not run,not run,,4,routing.rst
+20,ume_tile,route (DRT-0255),13551,17638,4215,2836.3,240.1 x 70.2,58.5,0.021,0.000,-0.091,0,21 unroutable nets,,4,routing.rst
+21,ume_top,cts (RSZ-0060; views from the partitions' clock tree stage),8960,,,,,,-0.480,,-0.065,not run,not run,,4,top-clock-tree.rst
+22,ume_tile,cts (east margin 7.9),13551,18024,4215,2859.1,240.1 x 70.2,58.6,0.026,0.000,0.003,not run,not run,,4,routing.rst
+23,ume_tile,route (DRT-0255; east margin 7.9),13551,18076,4215,2867.9,240.1 x 70.2,58.7,0.019,0.000,-0.090,0,26 unroutable nets,,4,routing.rst

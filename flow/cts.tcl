@@ -1,0 +1,340 @@
+source flow/load.tcl
+source flow/corners.tcl
+read_db $out/stitch.odb
+read_corners
+read_constraints
+set block [ord::get_db_block]
+
+# reset tree
+# repair_design buffers the reset as a chain whose depth follows the placement. The
+# chain is replaced by a tree of clusters of at most 16 loads, each buffer at the centre
+# of its loads, so the depth is fixed by the load count.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc build_reset_tree {port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set root [[$block findBTerm $port] getNet]
+
+  # keep the port buffer, take every buffer behind it apart
+  set start $root
+  set port_loads [$root getITerms]
+  if {[llength $port_loads] == 1} {
+    set port_buffer [[lindex $port_loads 0] getInst]
+    if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+      set start [[$port_buffer findITerm Y] getNet]
+    }
+  }
+  set loads {}
+  set nets [list $start]
+  set removed 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        lappend nets $next
+        odb::dbInst_destroy $inst
+        incr removed
+      } else {
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $term $x $y]
+      }
+    }
+    if {$net ne $start} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  set level 0
+  while {[llength $loads] > 16} {
+    set drivers {}
+    foreach group [split_loads $loads 16] {
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set name reset_tree_${level}_[llength $drivers]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      foreach load $group {
+        set term [lindex $load 0]
+        $term disconnect
+        $term connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend drivers [list [$buffer findITerm A] $x $y]
+    }
+    set loads $drivers
+    incr level
+  }
+  foreach load $loads {
+    set term [lindex $load 0]
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    $term connect $start
+  }
+  puts "reset tree on $port: $removed buffers removed, $level levels"
+}
+
+if {$level ne "ume_top"} {
+  build_reset_tree rst_n
+}
+
+# the SRAMs' clock pins stay off the tree builder and are hung on the register tree after it
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set terms {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getName] in {clk wclk rclk}} {
+      lappend terms $term
+    }
+  }
+  lappend macro_clocks [list $inst [[lindex $terms 0] getNet] $terms]
+  foreach term $terms {
+    $term disconnect
+  }
+}
+
+set tree_options {}
+if {[info exists balance_gated_levels]} {
+  lappend tree_options -balance_levels
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_options
+
+# the nets of a tree below a root net that drive registers or clock gates
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $name] || [string match ICG* $name]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# Each macro gets a buffer of its own beside the leaf buffer nearest to its clock pins,
+# driven from the same net, so that it sees the leaf level's latency without loading a leaf.
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffers 0
+foreach entry $macro_clocks {
+  lassign $entry inst net terms
+  lassign [[lindex $terms 0] getAvgXY] found x y
+  set parent $net
+  set distance inf
+  foreach leaf [leaf_nets $net] {
+    set driver [driver_of $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set d [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set parent [$input getNet]
+    }
+  }
+  set name clkbuf_macro_[incr macro_buffers]
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set clock_net [odb::dbNet_create $block $name]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  foreach term $terms {
+    $term connect $clock_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "macro clock buffers: [llength $macro_clocks]"
+
+# timing after the tree
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+free_scan_enable
+detailed_placement
+estimate_parasitics -placement
+
+# where a sink's clock can be delayed: its clock gate, its leaf buffer on the free tree,
+# or a macro's own clock buffer
+proc delay_point {term} {
+  global macro_masters
+  set inst [$term getInst]
+  set net [$term getNet]
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    return [[driver_of $net] getInst]
+  }
+  set leaf ""
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return $leaf
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getInst]
+    }
+    if {![string match BUF* $master]} {
+      return $leaf
+    }
+    if {$leaf eq ""} {
+      set leaf [$driver getInst]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc delay_clock_pin {term count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [$term getAvgXY] found x y
+  set source [$term getNet]
+  $term disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set name clkdelay_[incr ::clock_delays]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  $term connect $source
+}
+
+# mean FF latency of the sinks behind each delay point, registers and macros apart
+proc group_latencies {} {
+  global macro_masters
+  set groups {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners fast]} {
+        continue
+      }
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || $term eq ""} {
+        continue
+      }
+      set point [delay_point $term]
+      set kind [expr {[[[$term getInst] getMaster] getName] in $macro_masters ? "macro" : "register"}]
+      set key [list $kind [expr {$point eq "" ? "" : [$point getName]}]]
+      dict lappend groups $key [dict get $corners fast]
+    }
+  }
+  return [dict map {key values} $groups {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# The tree builder balances each gated branch on its own, and the gated groups came out
+# up to 100 ps apart, which failed hold at the input ports against the mean arrival. Each
+# gate, leaf buffer and macro clock buffer is delayed by whole buffers until its sinks'
+# mean latency at FF, where hold is judged, is within 5 ps of the latest group of registers.
+if {[info exists balance_gated_levels]} {
+  set ::clock_delays 0
+  set step_delay 15e-12
+  set means [group_latencies]
+  set target 0
+  dict for {key mean} $means {
+    if {[lindex $key 0] eq "register"} {
+      set target [expr {max($target, $mean)}]
+    }
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set added {}
+    dict for {key mean} $means {
+      set count [expr {int(($target - $mean) / $step_delay)}]
+      if {[lindex $key 1] eq "" || $target - $mean < 5e-12 || $count < 1} {
+        continue
+      }
+      set point [$block findInst [lindex $key 1]]
+      set pin [expr {[string match ICG* [[$point getMaster] getName]] ? "CLK" : "A"}]
+      delay_clock_pin [$point findITerm $pin] $count
+      dict set added $key $count
+    }
+    if {![dict size $added]} {
+      break
+    }
+    estimate_parasitics -placement
+    set before $means
+    set means [group_latencies]
+    set gained 0.0
+    set buffers 0
+    dict for {key count} $added {
+      if {[dict exists $means $key]} {
+        set gained [expr {$gained + [dict get $means $key] - [dict get $before $key]}]
+        incr buffers $count
+      }
+    }
+    if {$buffers} {
+      set step_delay [expr {max(5e-12, $gained / $buffers)}]
+    }
+    puts [format "clock groups pass %d: target %.1f ps, %d delay buffers, %.1f ps each" \
+      $pass [expr {$target * 1e12}] $::clock_delays [expr {$step_delay * 1e12}]]
+  }
+}
+
+repair_design
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_db $out/cts.odb
+
+write_reports cts
+write_metrics cts

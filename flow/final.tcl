@@ -1,0 +1,27 @@
+source flow/load.tcl
+source flow/corners.tcl
+read_db $out/route.odb
+
+# fill every gap in the rows, after routing so that no wire moves
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# the database and DEF are written before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+read_corners
+read_constraints
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
+write_reports final
+write_metrics final

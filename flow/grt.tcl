@@ -1,0 +1,39 @@
+source flow/load.tcl
+source flow/corners.tcl
+read_db $out/cts.odb
+read_corners
+read_constraints
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+free_scan_enable
+
+# routing layers and track derating
+# The platform's derating of 0.25 left over a thousand overflows beside the staging stacks
+# of the tile at 28% average use, so only a tenth of each layer is held back.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+if {$::env(ROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+}
+global_route -start_incremental
+detailed_placement -max_displacement {60 10}
+global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_guides $out/route.guide
+write_db $out/grt.odb
+write_reports grt
+write_metrics grt
