@@ -16,15 +16,18 @@ The picture shows ume_top after placement: the four tiles stacked from bank 0
 in the south, the scheduler east of tiles 1 and 2, the lane spine along the
 west edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** Every level is placed. Routing, GDS and the full
-sign-off run are the next step, and the open items are listed in
-signoff/pending.
+**Status: not signed off.** Every level is placed and its scan chains are
+stitched. Both partitions have a clock tree and a global route with no
+overflow; detailed routing has not completed on any level, so there is no GDS
+and no full sign-off run yet. The open items are listed in signoff/pending
+and below.
 
 ## Targets and results
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, placed, SS | 1.176 ns, setup slack >= -0.059 ns at placement | tile +0.041, sched +0.033, top +0.133 ns | runs/runs.csv run 8, commit abd2627 |
+| core clock, SS | 1.176 ns (placed: within 5%, slack >= -0.059 ns) | placed: tile +0.041, sched +0.033, top +0.133 ns | runs/runs.csv run 8, commit abd2627 |
+| core clock after the tree and global route, SS setup / FF hold | no violation | tile +0.019 / -0.090 ns, sched +0.011 / +0.005 ns (global-route parasitics) | runs/runs.csv runs 15 and 23, commit of this README |
 | read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 (RTL) | testbench, every run, `signoff run --only bench`, commit 7c6650a |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, commit 7c6650a |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
@@ -33,8 +36,19 @@ signoff/pending.
 | outline aspect ratio | at most 1.2:1 | 1.17 (355.8 x 305.4 um) | doc/floorplan.rst, run 8, commit abd2627 |
 | SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl, run 8, commit abd2627 |
 | static IR drop | 2% in all, 1% per level | not measured yet | |
+| scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt, doc/floorplan.rst |
 | setup and hold, both modes, extracted | no violation | not measured yet (no routed layout) | |
 | DRC, LVS | clean | not run yet | |
+
+## Open items
+
+| item | state |
+|---|---|
+| tile detailed routing | stops with DRT-0255 on 21 to 26 SRAM data pins in the column pin channels; cause not found (runs/routing.rst) |
+| tile hold at FF | -90 ps on the intake registers after global route, no hold ECO yet |
+| scheduler detailed routing | not finished |
+| top clock tree and routing | waits for routed partitions; a trial on views from the partitions' clock tree stage stopped at the hold buffer limit (runs/top-clock-tree.rst) |
+| sign-off, flat timing, bus plan, latency on the final netlist | wait for routed levels; the scripts exist (make flat-timing, make scan-sim) |
 
 ## Running it
 
