@@ -27,7 +27,7 @@ and below.
 | target | specification | result | source |
 |---|---|---|---|
 | core clock, SS | 1.176 ns (placed: within 5%, slack >= -0.059 ns) | placed: tile +0.041, sched +0.033, top +0.133 ns | runs/runs.csv run 8, commit abd2627 |
-| core clock after the tree and global route, SS setup / FF hold | no violation | tile +0.019 / -0.090 ns, sched +0.011 / +0.005 ns (global-route parasitics) | runs/runs.csv runs 15 and 23, commit of this README |
+| core clock after the tree and global route, SS setup / FF hold | no violation | tile +0.019 / -0.090 ns, sched +0.011 / +0.005 ns (global-route parasitics) | runs/runs.csv runs 15 and 23, commit 292af4f |
 | read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 (RTL) | testbench, every run, `signoff run --only bench`, commit 7c6650a |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, commit 7c6650a |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
