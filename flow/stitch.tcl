@@ -232,6 +232,10 @@ dict for {bit chain} $chains {
   }
   if {[llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
     odb::dbNet_destroy $old
+  } elseif {[$old getName] eq "scan_out\[$bit\]"} {
+    # a tie net that also feeds other pins keeps the port's name, and a written
+    # netlist would then join the port to the tie cell
+    $old rename "scan_tie_$bit"
   }
 
   puts $chain_file "chain $bit clock $clock in scan_in\[$bit\] out scan_out\[$bit\] length [llength $members]"
