@@ -1,4 +1,8 @@
-THREADS ?= 8
+# Runs repeat exactly only at a fixed thread count, so each level has its own. The two
+# partitions build side by side in 12 threads.
+threads_ume_tile := 4
+threads_ume_sched := 8
+threads_ume_top := 8
 RTL ?= rtl
 LEVELS := ume_tile ume_sched ume_top
 PARTITIONS := ume_tile ume_sched
@@ -19,9 +23,9 @@ views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef build/$(
   build/$(p)/abstract/$(p)_fast.lib)
 partitions_ume_top := $(PARTITIONS)
 
-# Hold buffers added on global route parasitics crowd the tile's lane intake beside the
-# register files, and legalising them stalled global routing, so the tile keeps the hold
-# repair of its clock tree stage.
+# Global route parasitics put the tile's intake registers up to 210 ps later than
+# placement parasitics did, and hold repair on them stalled on 719 endpoints at the lane
+# inputs, so the tile's hold is repaired on extracted parasitics in its ECO stage.
 route_hold_repair_ume_tile := 0
 route_hold_repair_ume_sched := 1
 route_hold_repair_ume_top := 1
@@ -36,8 +40,8 @@ kit_lefs := $(platform)/lef/asap7_tech_1x_201209.lef $(platform)/lef/asap7sc7p5t
   $(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(foreach m,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(platform)/lef/$(m).lef)
 kit_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_R_220121a.gds
-openroad = LEVEL=$(1) THREADS=$(THREADS) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(2) %e s" \
-  openroad -exit -no_init -threads $(THREADS) -log build/$(1)/$(2).log flow/$(2).tcl \
+openroad = LEVEL=$(1) THREADS=$(threads_$(1)) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(2) %e s" \
+  openroad -exit -no_init -threads $(threads_$(1)) -log build/$(1)/$(2).log flow/$(2).tcl \
   > build/$(1)/$(2).out 2>&1 || { grep -E '^(Error|\[ERROR)' build/$(1)/$(2).out; false; }
 
 # a check passes only if it ran to its verdict and the verdict is PASS
@@ -114,7 +118,14 @@ build/$(1)/route.inputs: build/$(1)/grt.odb flow/route.tcl $(kit_files) flow/$(1
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$(call openroad,$(1),route)
 
-build/$(1)/final.inputs: build/$(1)/route.odb flow/final.tcl $(route_files) flow/$(1).tcl \
+build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl $(route_files) flow/$(1).tcl \
+  constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/eco.odb: build/$(1)/eco.inputs
+	$(call openroad,$(1),eco)
+	@grep -E 'nets to route again|setup_|hold_' build/$(1)/eco.log
+
+build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl $(route_files) flow/$(1).tcl \
   constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.inputs
@@ -139,7 +150,7 @@ build/$(1)/abstract/$(1).lef $(foreach view,slow typical fast,build/$(1)/abstrac
 	CORNER=TT $(call openroad,$(1),abstract)
 	CORNER=FF $(call openroad,$(1),abstract)
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1)
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1)
 .PHONY: final-$(1) gds-$(1) abstract-$(1) check-$(1) early-$(1) signoff-$(1) clean-$(1)
 synth-$(1): build/$(1)/synth.v
 scan-$(1): build/$(1)/scan.odb
@@ -150,6 +161,7 @@ stitch-$(1): build/$(1)/stitch.odb
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/abstract/$(1).lef
@@ -190,6 +202,17 @@ pictures:
 checks: $(foreach level,$(LEVELS),check-$(level))
 
 ci-flow: place-ume_tile check-ume_tile
+
+# every level to GDS, the sign-off command on each, then the project's own checks
+# Each step runs to its end whatever an earlier one gave, and the target fails if any failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) -j 2 gds-ume_tile gds-ume_sched abstract-ume_tile abstract-ume_sched
+	$(MAKE) gds-ume_top
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k checks scan-sim xprop flat-timing bus-plan || status=1; \
+	exit $$status
 
 FORCE:
 

@@ -46,26 +46,29 @@ Tile
 ----
 
 The tile is laid out along its data flow from west to east. The lane pins and
-the intake logic take the first 12 um. The staging register files follow in
+the intake logic take the first 22 um, since the intake's 1,600 flops and
+their multiplexers need about 1,000 um2. The staging register files follow in
 three stacks. The first stack stands in R0 with its pins facing the intake.
 The second (MY) and third (R0) face an 8 um staging channel between them.
 The eight bank SRAMs form four columns along the north edge, each column a
 pair of SRAMs (row 0 in MY on the west, row 1 in R0 on the east) around an
 8 um pin channel that holds the column's output register, merge and
 forwarding. The datapath band runs along the south under the columns, and the
-last 10 um on the east hold the fire, staged and configuration registers.
+last 4 um on the east hold the fire, staged and configuration registers.
 
 The smallest width that fits the macros is
 
-  12 + 3 x 8.36 + 2 + 8 + 4 x (2 x 16.72 + 8) + 4 x 2 + 10 = 230.8
+  22 + 3 x 8.36 + 2 + 8 + 4 x (2 x 16.72 + 8) + 4 x 2 + 4 = 234.8
 
 with 2 um between columns. At the measured width of 240.1 the space between
-columns is 4.3. The columns are spread evenly over the width that the area
+columns is 3.3. The columns are spread evenly over the width that the area
 gives, so a smaller netlist narrows the gaps first, and the floorplan stops
 with an error when they fall below twice the halo.
 
-Detailed routing cannot yet reach some SRAM data pins inside the 8 um column
-channels (DRT-0255), so the channel width is still open.
+Every SRAM is moved by less than half a track so that its pins lie on the M4
+and M5 tracks. Placed at an arbitrary origin, their M4 pins lay between
+tracks, and detailed routing could not reach some of them (DRT-0419 and
+DRT-0255).
 
 The SRAMs are found by master name and ordered by the numbers in their
 instance names, which gives column-major order for the bank

@@ -69,13 +69,13 @@ Edge record
 
 For clock c (0 to 15) the record holds bits 6c to 6c+5:
 
-========  ======================================
-bits      field
-========  ======================================
-6c        rise active
-6c+1      fall active
-6c+5:6c+2 rank, 0 to 15
-========  ======================================
+==========  ======================================
+bits        field
+==========  ======================================
+6c          rise active
+6c+1        fall active
+6c+5:6c+2   rank, 0 to 15
+==========  ======================================
 
 Operand
 ~~~~~~~

@@ -10,9 +10,14 @@ free_scan_enable
 
 # routing layers and track derating
 # The platform's derating of 0.25 left over a thousand overflows beside the staging stacks
-# of the tile at 28% average use, so only a tenth of each layer is held back.
+# of the tile at 28% average use, so the upper layers hold back only a tenth. With a tenth
+# on M2 and M3 as well, the scheduler's global route loaded them to 50% and 59% and left
+# M6 almost empty, and its detailed route had 33,000 violations after the first pass,
+# since the cells' pins take much of M2 and M3. Those two are derated more.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
 

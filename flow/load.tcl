@@ -67,8 +67,59 @@ proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Macro pins must sit on the routing tracks. The SRAMs' M4 pins lie off the tracks at an
+# arbitrary origin, and the detailed router then found no path to some of them (DRT-0419,
+# DRT-0255), so each SRAM is moved until its first pin's centre is on an M4 track and an
+# M5 track. A partition's pins were placed on its own tracks, so its origin is moved to a
+# common multiple of the M4, M5 and M6 pitches.
+proc track_shift {value offset pitch} {
+  set shift [expr {fmod($offset - $value, $pitch)}]
+  if {$shift > $pitch / 2} {
+    set shift [expr {$shift - $pitch}]
+  } elseif {$shift <= -$pitch / 2} {
+    set shift [expr {$shift + $pitch}]
+  }
+  return $shift
+}
+
 proc fix_macro {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set x_pitch 0.048
+  set y_pitch 0.048
+  if {[$master getName] in {ume_tile ume_sched}} {
+    set y_pitch 0.192
+    set dx [track_shift $x 0.0 $x_pitch]
+    set dy [track_shift $y 0.0 $y_pitch]
+  } else {
+    set pin ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] || [$term isOutputSignal]} {
+        set pin $term
+        break
+      }
+    }
+    lassign [$pin getAvgXY] found px py
+    set dx [track_shift [microns $px] 0.012 $x_pitch]
+    set dy [track_shift [microns $py] 0.012 $y_pitch]
+  }
+
+  # keep inside the core
+  set core [$block getCoreArea]
+  if {$y + $dy < [microns [$core yMin]] - 1e-6} {
+    set dy [expr {$dy + $y_pitch}]
+  } elseif {$y + $dy + [microns [$master getHeight]] > [microns [$core yMax]] + 1e-6} {
+    set dy [expr {$dy - $y_pitch}]
+  }
+  if {$x + $dx < [microns [$core xMin]] - 1e-6} {
+    set dx [expr {$dx + $x_pitch}]
+  } elseif {$x + $dx + [microns [$master getWidth]] > [microns [$core xMax]] + 1e-6} {
+    set dx [expr {$dx - $x_pitch}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round(($x + $dx) * $units)}] [expr {round(($y + $dy) * $units)}]
   $inst setPlacementStatus FIRM
 }
 
@@ -85,10 +136,24 @@ proc ports_matching {patterns} {
   return $names
 }
 
+# bit names of one bank's slice of the ports in bank_bits
+proc bank_pins {bank} {
+  set names {}
+  if {[info exists ::bank_bits]} {
+    dict for {port width} $::bank_bits {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "$port\[[expr {$bank * $width + $bit}]\]"
+      }
+    }
+  }
+  return $names
+}
+
 # pins on their sides, with the order left to the pin placer
 # At the top each lane group is held to the span of its own tile.
 proc place_pins_by_side {} {
   global pin_sides
+  set sliced [concat {*}[lmap bank {0 1 2 3} {bank_pins $bank}]]
   dict for {side patterns} $pin_sides {
     set edge [dict get {west left east right north top south bottom} $side]
     set span *
@@ -96,7 +161,8 @@ proc place_pins_by_side {} {
       set box [[lindex [instances_of $::north_above] 0] getBBox]
       set span [format %.3f-%.3f [microns [$box xMin]] [microns [$box xMax]]]
     }
-    set_io_pin_constraint -pin_names [ports_matching $patterns] -region $edge:$span
+    set names [lmap name [ports_matching $patterns] {expr {$name in $sliced ? [continue] : $name}}]
+    set_io_pin_constraint -pin_names $names -region $edge:$span
   }
   if {[info exists ::lane_patterns]} {
     set tiles [instances_of ume_tile]
@@ -106,6 +172,17 @@ proc place_pins_by_side {} {
       set high [expr {[microns [$box yMax]] - 1.0}]
       set patterns [string map [list <b> $bank] $::lane_patterns]
       set_io_pin_constraint -pin_names [ports_matching $patterns] -region left:$low-$high
+    }
+  }
+  if {[info exists ::bank_bits]} {
+    set core [[ord::get_db_block] getCoreArea]
+    set bottom [microns [$core yMin]]
+    set quarter [expr {[microns [$core dy]] / 4.0}]
+    foreach bank {0 1 2 3} {
+      set names [bank_pins $bank]
+      set low [expr {$bottom + $bank * $quarter + 1.0}]
+      set high [expr {$bottom + ($bank + 1) * $quarter - 1.0}]
+      set_io_pin_constraint -pin_names $names -region $::bank_side:$low-$high
     }
   }
   place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks

@@ -25,6 +25,64 @@ if {[llength $problems]} {
   error "check_setup found [llength $problems] problems, see $out/check_setup.rpt"
 }
 
+# registers at the ports of one side, reached through buffers and inverters alone
+proc port_registers {patterns} {
+  set found {}
+  foreach name [ports_matching $patterns] {
+    set nets [list [[[ord::get_db_block] findBTerm $name] getNet]]
+    set seen 0
+    while {[llength $nets] && $seen < 8} {
+      set nets [lassign $nets net]
+      incr seen
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[string match SDF* $master]} {
+          if {[[$term getMTerm] getName] in {D QN}} {
+            dict set found [$inst getName] $inst
+          }
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          foreach other [$inst getITerms] {
+            if {$other ne $term && ([$other isInputSignal] || [$other isOutputSignal])} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Registers of the ports on a side named in port_register_sides are held in a strip
+# along that side. The placer drew the tile's staged report registers to their logic at
+# the west end, 240 um from their pins, and the output then missed its budget.
+if {[info exists port_register_sides]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set units [$block getDbUnitsPerMicron]
+  dict for {side depth} $port_register_sides {
+    set reach [expr {round($depth * $units)}]
+    set box [dict get [list \
+      west [list [$core xMin] [$core yMin] [expr {[$core xMin] + $reach}] [$core yMax]] \
+      east [list [expr {[$core xMax] - $reach}] [$core yMin] [$core xMax] [$core yMax]] \
+      south [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $reach}]] \
+      north [list [$core xMin] [expr {[$core yMax] - $reach}] [$core xMax] [$core yMax]]] $side]
+    set region [odb::dbRegion_create $block ${side}_port_registers]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region ${side}_port_registers]
+    set registers [port_registers [dict get $pin_sides $side]]
+    foreach inst $registers {
+      $group addInst $inst
+    }
+    puts "$side port registers: [llength $registers] in a strip of $depth um"
+  }
+}
+
 # every synthesis buffer goes, repair puts back what the placement needs
 remove_buffers
 

@@ -25,6 +25,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# registers that the level names are kept apart from their equals
+if {[info exists keep_registers]} {
+  yosys proc
+  select -set kept w:$keep_registers %ci1 t:\$dff %i
+  setattr -set keep 1 @kept
+}
+
 synth -top $level -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $level -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge

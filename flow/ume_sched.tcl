@@ -15,5 +15,14 @@ set pin_sides {
   east  {scan_*}
 }
 
+# Each bank's fire, staged and configuration select bits take the quarter of the west edge
+# that faces its tile, bank 0 in the south. The pin placer alone put bank 0 in the north
+# half, 195 um from tile 0.
+set bank_side left
+set bank_bits {
+  fire_valid 1 fire_tag 8 fire_slot 6 fire_parity 1 fire_write 1 fire_narrow 1
+  staged_valid 1 staged_slot 6 staged_parity 1 cfg_valid 1
+}
+
 # placement
 set place_density 0.62

@@ -9,12 +9,14 @@ set supply_pin_layer M6
 set macro_halo 1.0
 
 # staging at the west end, beside the lane pins
-set intake_width 12.0
+# The intake's 1,600 flops and their muxes need about 1,000 um2, so a 12 um strip spilled
+# between the stacks and crowded the clock and hold repair there.
+set intake_width 22.0
 set staging_channel 8.0
 
 # bank columns along the north edge, each two SRAMs around one pin channel
 set column_channel 8.0
-set east_margin 10.0
+set east_margin 4.0
 
 # pins by side
 set pin_sides {
@@ -24,6 +26,7 @@ set pin_sides {
 
 # placement
 set place_density 0.62
+set port_register_sides {east 4.0}
 
 # clock tree
 # The lane inputs are held against the mean clock arrival, so every gated group of

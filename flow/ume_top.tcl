@@ -2,6 +2,11 @@ set level ume_top
 set level_vts {LVT}
 set partitions {ume_tile ume_sched}
 
+# synthesis
+# The core reset has one register for each partition, so that each copy can be placed
+# beside the partition it resets, and synthesis would otherwise merge the equal copies.
+set keep_registers *copy_q*
+
 # floorplan
 set spine_width 14.0
 set channel 5.0

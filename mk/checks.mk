@@ -58,3 +58,17 @@ flat-timing:
 	    grep -q '^FLAT FAIL' $(FLAT_DIR)/$$run.log || echo "FLAT FAIL $$run: no verdict, see $(FLAT_DIR)/$$run.log"; }; \
 	done; \
 	exit $$status
+
+# bus plan of the top
+# BUS_PLAN_DB selects another database of the top, for example its placed one.
+BUS_PLAN_DIR := $(CHECKS_DIR)/bus_plan
+
+.PHONY: bus-plan
+bus-plan:
+	@mkdir -p $(BUS_PLAN_DIR)
+	@LEVEL=ume_top openroad -exit -no_init scripts/bus_plan.tcl > $(BUS_PLAN_DIR)/run.log 2>&1; \
+	  code=$$?; \
+	  sed -n '/^bus plan of /,$$p' $(BUS_PLAN_DIR)/run.log; \
+	  grep '^BUS PLAN FAIL' $(BUS_PLAN_DIR)/run.log; \
+	  if [ $$code -ne 0 ]; then grep -q '^BUS PLAN FAIL' $(BUS_PLAN_DIR)/run.log || echo "BUS PLAN FAIL: openroad exit $$code, see $(BUS_PLAN_DIR)/run.log"; exit 1; fi; \
+	  tail -1 $(BUS_PLAN_DIR)/bus_plan.txt | grep -q '^BUS PLAN DONE' || { echo "BUS PLAN FAIL: no table, see $(BUS_PLAN_DIR)/run.log"; exit 1; }

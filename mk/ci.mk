@@ -1,5 +1,8 @@
 CI_FUNCTION := lock,design,bench,mutants
 
+# The top's RTL holds every module of the partitions, so its coverage run counts them all.
+CI_TOP_FUNCTION := $(CI_FUNCTION),coverage
+
 .PHONY: test ci-function ci-layout ci-early
 
 test:
@@ -9,7 +12,7 @@ test:
 
 # one level at a time, because each mutant run already fills the machine
 ci-function:
-	signoff run signoff/ume_top.toml --only $(CI_FUNCTION)
+	signoff run signoff/ume_top.toml --only $(CI_TOP_FUNCTION)
 	signoff run signoff/ume_tile.toml --only $(CI_FUNCTION)
 	signoff run signoff/ume_sched.toml --only $(CI_FUNCTION)
 
