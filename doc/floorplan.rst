@@ -82,6 +82,11 @@ The base and width SRAM stands in R0 at the north-east corner, its pins
 facing the table logic and its top near the table access pins on the north
 edge. The rest of the outline is standard cells.
 
+The fire, staged and cfg_valid bits of bank b take the b-th quarter of the
+west edge from the south, which faces tile b at the top (tiles 0 and 3 lie
+beyond the scheduler's south and north ends). The shared configuration bits,
+clock and reset take the rest of the west edge.
+
 Top
 ---
 
