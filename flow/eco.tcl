@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 read_db $out/route.odb
+source flow/net_names.tcl
 read_corners
 read_constraints
 set ::clock_tree_built 1
@@ -8,11 +9,9 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 free_scan_enable
 
-# timing on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco_before.spef
+# timing on the parasitics extracted from the routed database
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_before.spef
+  read_spef -corner $corner $out/route.spef
 }
 write_reports eco_before
 write_metrics eco_before
@@ -28,9 +27,65 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# clock groups on extracted parasitics
+# The tile's intake tree was balanced on placement parasitics and came out 100 to 150 ps
+# later than the other groups once routed, so the groups are balanced again here.
+if {$::env(ECO_CLOCK_BALANCE)} {
+  source flow/clock_groups.tcl
+  set ::clock_delays 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> number]} {
+      set ::clock_delays [expr {max($::clock_delays, $number)}]
+    }
+  }
+  balance_clock_groups {}
+  source flow/net_names.tcl
+}
+
+# scan outputs
+# The stitch joined each chain's last flop straight to its scan_out port.
+set buffer [get_lib_cells BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver ""
+  foreach term [[$bterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set index [regexp -inline {[0-9]+} [$bterm getName]]
+  insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+    -buffer_name scan_out_buffer_$index -net_name scan_out_driver_$index
+}
+
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+if {$::env(ECO_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+}
+
+# Only new and resized cells move, so that few wires need routing again.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+      [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched [dict create]
@@ -61,6 +116,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "nets to route again: $changed"
 global_route -end_incremental
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {$changed} {
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 write_db $out/eco.odb
