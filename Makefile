@@ -32,9 +32,6 @@ route_hold_repair_ume_tile := 0
 eco_hold_repair_ume_tile := 0
 eco_hold_repair_ume_sched := 1
 eco_hold_repair_ume_top := 1
-eco_clock_balance_ume_tile := 1
-eco_clock_balance_ume_sched := 0
-eco_clock_balance_ume_top := 0
 route_hold_repair_ume_sched := 1
 route_hold_repair_ume_top := 1
 gds_views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
@@ -126,13 +123,12 @@ build/$(1)/route.inputs: build/$(1)/grt.odb flow/route.tcl $(kit_files) flow/$(1
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$(call openroad,$(1),route)
 
-build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl flow/clock_groups.tcl \
+build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl \
   $(route_files) flow/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
-	ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) ECO_CLOCK_BALANCE=$(eco_clock_balance_$(1)) \
-	  $(call openroad,$(1),eco)
+	ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco)
 	@grep -E 'nets to route again|setup_|hold_' build/$(1)/eco.log
 
 build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl $(route_files) flow/$(1).tcl \

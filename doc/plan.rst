@@ -249,6 +249,23 @@ u_sched sits east, level with tiles 1 and 2, because every pick engine works
 over the whole table. The outline, macro placement, pins and the power grid
 are given with their derivation in the Ergene-UME floorplan manual.
 
+The outline is fixed with the RTL. Each partition's core area is the cell area
+of its scan netlist plus its macro area, divided by the 56% starting
+utilization, and its height is set by the stack of tiles:
+
+=========  ==========  ==========  ==============  =============  ===========
+partition  cells um2   macros um2  area / 0.56     core (um)      utilization
+=========  ==========  ==========  ==============  =============  ===========
+ume_tile   2,387.9     7,022.4     16,804          240.1 x 70.2   55.8%
+ume_sched  7,234.4     351.1       13,545          93.4 x 145.3   55.9%
+=========  ==========  ==========  ==============  =============  ===========
+
+The tile height of 70.2 um holds a bank SRAM (42.0) above a 28.2 um datapath
+band, and the scheduler's 145.3 um spans two tiles and the channel between
+them. The top is then 355.8 x 305.4 um: the 14 um spine, a tile, a 5 um
+channel and the scheduler in width, and four tiles, three channels and the
+edge margins in height, an aspect ratio of 1.17.
+
 Power
 -----
 

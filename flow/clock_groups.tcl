@@ -56,6 +56,45 @@ proc delay_clock_pin {term count} {
   $term connect $source
 }
 
+# At the top a leaf of the free tree also drives clock gates, whose groups would follow
+# its delay, so only the leaf's own registers are moved behind the chain of buffers.
+proc delay_leaf_registers {leaf count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set source [[$leaf findITerm Y] getNet]
+  set terms {}
+  set xs {}
+  set ys {}
+  foreach term [$source getITerms] {
+    if {[string match SDF* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      lappend terms $term
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $terms]} {
+    return
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set name clkdelay_[incr ::clock_delays]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  foreach term $terms {
+    $term disconnect
+    $term connect $source
+  }
+}
+
 # mean FF latency of the sinks behind each delay point, registers and macros apart
 proc group_latencies {} {
   global macro_masters
@@ -104,8 +143,13 @@ proc balance_clock_groups {refresh} {
         continue
       }
       set point [$block findInst [lindex $key 1]]
-      set pin [expr {[string match ICG* [[$point getMaster] getName]] ? "CLK" : "A"}]
-      delay_clock_pin [$point findITerm $pin] $count
+      set master [[$point getMaster] getName]
+      if {[info exists ::split_shared_leaves] && [lindex $key 0] eq "register" && [string match BUF* $master]} {
+        delay_leaf_registers $point $count
+      } else {
+        set pin [expr {[string match ICG* $master] ? "CLK" : "A"}]
+        delay_clock_pin [$point findITerm $pin] $count
+      }
       dict set added $key $count
     }
     if {![dict size $added]} {

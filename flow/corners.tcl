@@ -88,3 +88,14 @@ proc write_reports {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_drv.rpt
   report_clock_skew -digits 3 > $out/${stage}_skew.rpt
 }
+
+# Hold repair that reaches its buffer limit (RSZ-0060) leaves the rest of its misses for
+# sign-off to report, and the stage goes on.
+proc repair_hold {buffer_percent} {
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $buffer_percent} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at its limit of $buffer_percent% new buffers"
+  }
+}

@@ -201,13 +201,19 @@ free_scan_enable
 detailed_placement
 estimate_parasitics -placement
 
+# The port budgets count from the register nearest the mean arrival, which the delays
+# move, so the constraints are read again before repair.
 if {[info exists balance_gated_levels]} {
   balance_clock_groups {estimate_parasitics -placement}
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+  estimate_parasitics -placement
 }
 
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_hold 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

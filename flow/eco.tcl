@@ -28,24 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# clock groups on extracted parasitics
-# The tile's intake tree was balanced on placement parasitics and came out 100 to 150 ps
-# later than the other groups once routed, so the groups are balanced again here.
-if {$::env(ECO_CLOCK_BALANCE)} {
-  source flow/clock_groups.tcl
-  set ::clock_delays 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> number]} {
-      set ::clock_delays [expr {max($::clock_delays, $number)}]
-    }
-  }
-  balance_clock_groups {}
-  source flow/net_names.tcl
-}
-
 # scan outputs
 # The stitch joined each chain's last flop straight to its scan_out port.
-set buffer [get_lib_cells BUFx2_ASAP7_75t_L]
+set buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
     continue
@@ -61,7 +46,8 @@ foreach bterm [$block getBTerms] {
   }
   set box [$bterm getBBox]
   set index [regexp -inline {[0-9]+} [$bterm getName]]
-  insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+  set net_name [string map {\[ \\[ \] \\]} [[$bterm getNet] getName]]
+  insert_buffer -buffer_cell $buffer -net [get_nets $net_name] \
     -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
     -buffer_name scan_out_buffer_$index -net_name scan_out_driver_$index
 }
@@ -69,7 +55,7 @@ foreach bterm [$block getBTerms] {
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {$::env(ECO_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  repair_hold 10
 }
 
 # Only new and resized cells move, so that few wires need routing again.

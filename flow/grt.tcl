@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file $out/grt_congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 if {$::env(ROUTE_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+  repair_hold 40
 }
 global_route -start_incremental
 detailed_placement -max_displacement {60 10}

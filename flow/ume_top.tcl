@@ -34,3 +34,4 @@ set waived_endpoints {scan_out\[2[0-3]\]}
 # The spine's gated groups of 280 flops came out up to 100 ps apart and failed hold at
 # every lane input against the mean arrival, so the groups are brought to one latency.
 set balance_gated_levels 1
+set split_shared_leaves 1

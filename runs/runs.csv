@@ -34,3 +34,12 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 21,ume_top,cts (RSZ-0060; views from the partitions' clock tree stage),8960,,,,,,-0.480,,-0.065,not run,not run,,4,top-clock-tree.rst
 22,ume_tile,cts (east margin 7.9),13551,18024,4215,2859.1,240.1 x 70.2,58.6,0.026,0.000,0.003,not run,not run,,4,routing.rst
 23,ume_tile,route (DRT-0255; east margin 7.9),13551,18076,4215,2867.9,240.1 x 70.2,58.7,0.019,0.000,-0.090,0,26 unroutable nets,,4,routing.rst
+24,ume_tile,place (intake 22 um; macros on tracks),13551,14336,4215,2614.5,240.1 x 70.2,57.2,-0.038,-0.038,0.009,not run,not run,,4,pin-access.rst
+25,ume_tile,place (east port registers in a 4 um region),13551,14519,4215,2624.0,240.1 x 70.2,57.2,0.095,0.000,0.009,not run,not run,,4,pin-access.rst
+25,ume_tile,cts,13551,17978,4215,2851.7,240.1 x 70.2,58.6,0.008,0.000,0.003,not run,not run,,4,pin-access.rst
+25,ume_tile,grt (no hold repair),13551,18059,4215,2867.4,240.1 x 70.2,58.7,0.015,0.000,-0.121,0,not run,,4,pin-access.rst
+25,ume_tile,route (49 min; extracted),13551,18059,4215,2867.4,240.1 x 70.2,58.7,0.020,0.000,-0.114,0,0,,4,tile-signoff.rst
+26,ume_sched,place (M2 and M3 derated; pins by bank),51821,50207,1888,7252.2,93.4 x 145.3,56.0,0.036,0.000,0.022,not run,not run,,8,pin-access.rst
+26,ume_sched,cts,51821,52132,1888,7605.7,93.4 x 145.3,58.6,0.011,0.000,0.005,not run,not run,,8,pin-access.rst
+26,ume_sched,grt,51821,52476,1888,7636.7,93.4 x 145.3,58.9,-0.004,-0.004,0.004,0,not run,,8,pin-access.rst
+26,ume_sched,route (145 min; 22437 violations after the first pass),51821,52476,1888,7636.7,93.4 x 145.3,58.9,,,,0,0,,8,pin-access.rst

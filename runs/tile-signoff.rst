@@ -1,0 +1,60 @@
+Tile sign-off runs
+==================
+
+The tile was the first level to reach GDS: detailed routing ended with no
+violation after 49 minutes on four threads, and the ECO stage found no setup
+miss. The first full `signoff run` on that layout (commit e05af01 for the
+flow, figures in runs/signoff.csv) gave::
+
+  SIGNOFF FAIL ume_tile (not signed off): 13 passed; failed: gatesim, equiv, rtl,
+  structure, crossings, power, ir, drc, lvs, parasitics, clocks, electrical; open:
+  routing, slack
+
+Setup slack was +45.9 ps over both modes and the three corners. Bench,
+coverage, mutants, constrained, exceptions, sdc, corners, macros, grid,
+placement and size passed.
+
+Causes
+------
+
+Names. Seven checks stopped on one line of the final netlist::
+
+  ERROR: Cannot add cell `\clkbuf_macro_1' because a signal with the same name was already created
+
+The clock tree stage names each macro clock buffer, reset tree buffer and
+delay buffer after the net it drives. Verilog readers and the SPEF name map
+then hold one name for two objects, which also left 129 nets without
+parasitics at every corner. The ECO stage now renames every net that shares
+its name with an instance (131 in the tile) before extraction and timing.
+
+Patches. The ECO stage extracted parasitics in the session that wrote its
+database, and extraction drops the router's patches. Five M2 wires were then
+missing from the GDS, and the routing and DRC checks counted thousands of
+minimum-area and corner-spacing misses (Min_Area/M2 7,363, V1.M2.EN.2 6,410).
+Extraction now runs in a session of its own (flow/extract.tcl) and the ECO
+reads its SPEF.
+
+Scan outputs. The stitch joined the last flop of chains 0 to 2 straight to its
+scan_out port (port_buffers). The ECO stage puts a buffer at each such port.
+
+Slew. Twenty-two pins exceeded the 320 ps limit at SS, the worst on an SI pin
+(u_pipeline.s4_width[0], 408 ps). The ECO stage now runs repair_design.
+
+Clock skew in the intake. Hold missed by 114 ps at FF on 486 endpoints, all in
+the intake, for example from intake_data[102] to g_side[3].data_q[102], and 30
+of the 782 port registers were more than the 58.8 ps allowed from the mean
+arrival::
+
+  fail port_skew/func/FF/clk: 0.086682 ns (at most 0.0588), u_intake.intake_data[71]$_DFF_P_/CLK at 0.3223, mean 0.2356
+
+The tile's abstract gives a clock tree path of 191 to 340 ps at FF. The
+intake's gated trees cross the staging stacks, and their routed nets are
+about three times the placement estimate (runs/pin-access.rst), so their
+leaves spread over about 150 ps. Two repairs on the routed database were
+tried and not kept. Balancing the gated groups again on extracted parasitics
+put 230 delay buffers in front of the gates, but the group means were within
+a few picoseconds of each other already (target 262 ps) and the spread is
+inside the groups. Balancing leaf by leaf asked for 4,423 delay buffers, about
+a fifth of the tile's cells. Hold repair alone had stopped at its limit of
+1,806 buffers at -50 ps. The cause is the placement of the intake's flops
+across the stacks, which is the next change to make.
