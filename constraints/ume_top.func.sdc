@@ -71,8 +71,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 
 # asynchronous resets
 # Both resets enter reset synchronizers, so each is bounded to one period of its clock and has no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$control 0 [get_ports ctl_rst_n]
+# The delays count from the clock edge, not from the reference register, because
+# -ignore_clock_latency drops the clock's latency but not that register's, which is over
+# a nanosecond at SS once the top's tree matches the partitions.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ctl_rst_n]

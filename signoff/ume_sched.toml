@@ -46,3 +46,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["tbl_wdata[17]", "tbl_wdata[18]", "tbl_wdata[19]", "tbl_wdata[20]", "tbl_wdata[21]", "tbl_wdata[22]", "tbl_wdata[23]", "tbl_wdata[28]", "tbl_wdata[29]", "tbl_wdata[30]", "tbl_wdata[31]"]
+reason = "The widest register words, the base words, hold the base in bits 16 to 0 and the width code in bits 27 to 24; the other bits are written as 0 and read as 0 (interface manual, Register map), so the scheduler never reads them."

@@ -16,39 +16,41 @@ The picture shows ume_top after placement: the four tiles stacked from bank 0
 in the south, the scheduler east of tiles 1 and 2, the lane spine along the
 west edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** Every level is placed and its scan chains are
-stitched. Both partitions have a clock tree and a global route with no
-overflow; detailed routing has not completed on any level, so there is no GDS
-and no full sign-off run yet. The open items are listed in signoff/pending
-and below.
+**Status: not signed off.** ume_tile and ume_sched are routed with no
+violation and streamed to GDS, and each has had a full `signoff run`. The top
+is placed, has its clock tree and is being routed against the partitions'
+routed views. The open items are listed in signoff/pending and below.
+
+RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
+After it, an RTL change needs a reason from a report, a review or a failing
+test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS | 1.176 ns (placed: within 5%, slack >= -0.059 ns) | placed: tile +0.041, sched +0.033, top +0.133 ns | runs/runs.csv run 8, commit abd2627 |
-| core clock after the tree and global route, SS setup / FF hold | no violation | tile +0.019 / -0.090 ns, sched +0.011 / +0.005 ns (global-route parasitics) | runs/runs.csv runs 15 and 23, commit 292af4f |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 (RTL) | testbench, every run, `signoff run --only bench`, commit 7c6650a |
-| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, commit 7c6650a |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +45.9 ps; sched -23.5 ps on 5 endpoints | `signoff run`, runs/signoff.csv, flow commit f654f8c |
+| hold, FF, extracted | no violation | tile -114 ps on 486 endpoints (intake clock spread); sched -2.4 ps on 3 | `signoff run`, runs/tile-signoff.rst |
+| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and on the tile's and the scheduler's synthesized and final netlists | `signoff run` bench and gatesim, runs/signoff.csv |
+| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
-| utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/floorplan.rst, run 8, commit abd2627 |
-| outline aspect ratio | at most 1.2:1 | 1.17 (355.8 x 305.4 um) | doc/floorplan.rst, run 8, commit abd2627 |
-| SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl, run 8, commit abd2627 |
-| static IR drop | 2% in all, 1% per level | not measured yet | |
-| scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt, doc/floorplan.rst |
-| setup and hold, both modes, extracted | no violation | not measured yet (no routed layout) | |
-| DRC, LVS | clean | not run yet | |
+| utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
+| outline aspect ratio | at most 1.2:1 | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
+| SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl |
+| static IR drop | 1% per level, 2% in all | tile passes the `ir` check | `signoff run` on ume_tile |
+| scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
+| DRC, LVS | clean | tile and sched LVS pass; DRC see signoff/pending | `signoff run` |
+| coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
 
 ## Open items
 
 | item | state |
 |---|---|
-| tile detailed routing | stops with DRT-0255 on 21 to 26 SRAM data pins in the column pin channels; cause not found (runs/routing.rst) |
-| tile hold at FF | -90 ps on the intake registers after global route, no hold ECO yet |
-| scheduler detailed routing | not finished |
-| top clock tree and routing | waits for routed partitions; a trial on views from the partitions' clock tree stage stopped at the hold buffer limit (runs/top-clock-tree.rst) |
-| sign-off, flat timing, bus plan, latency on the final netlist | wait for routed levels; the scripts exist (make flat-timing, make scan-sim) |
+| tile hold and port skew | the intake's gated clock trees cross the staging stacks and come out 100 to 150 ps later than the other groups once routed (runs/pin-access.rst, runs/tile-signoff.rst) |
+| ECO stage | its detailed route stops with DRT-1231 on pins that it did not touch, so the partitions went to GDS with the net renaming only; the slew, capacitance, scan_out buffer and scheduler setup repairs wait for it |
+| top | routed against the partitions' views with 7,106 hold buffers from its tree stage and -105 ps of hold left at the return registers, behind the tile's clock spread |
+| flat timing, bus plan figures | wait for the routed top; the scripts exist (make flat-timing, make bus-plan) |
 
 ## Running it
 
@@ -58,7 +60,7 @@ command:
     make test
 
 It runs `signoff lock`, the function checks (lock, design, bench, mutants)
-of every level, the flow through placement of every level with the own
+of every level with coverage at the top, the flow through placement of every level with the own
 floorplan, utilization and Vt checks, and `signoff run --early` on each
 placed database. Other targets:
 
@@ -71,6 +73,8 @@ placed database. Other targets:
 | `make xprop` | four-state simulation (Icarus) of the synthesized netlists: no control output unknown after reset |
 | `make scan-sim` | shift simulation through every scan chain of every level |
 | `make flat-timing` | flat timing of both levels with joined parasitics, at SS and FF in both modes |
+| `make bus-plan` | the bus plan's measured figures from the top's database |
+| `make signoff` | every level to GDS, `signoff run` on each, then the own checks |
 
 ## Tools
 
