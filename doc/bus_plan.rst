@@ -155,62 +155,74 @@ count the top's register stages at which a segment starts or ends, or which it
 passes, so 0 means that the segment runs from a register in one partition to a
 register in the other. A repeater is a buffer or inverter at the top, other
 than the inverter behind each scan flop, which has only a QN output. The
-repeater and layer share cells will be filled from the output of bus_plan.tcl
-on the routed top (make bus-plan), and the flat slack cells from the
-per-boundary summary of the flat timing run (make flat-timing,
-scripts/flat_timing.tcl).
+measured column is the longest bit through its repeaters, the main layers
+are the two with the largest share of the segment's routed wire, and both
+come from bus_plan.tcl on the routed top (make bus-plan). The flat slack is
+the setup slack at SS and the hold slack at FF, in functional mode, of the
+boundary group that holds the segment in the flat timing run (make
+flat-timing). Segments that cross no partition pin are timed only in the
+whole design, whose worst slacks are -23 ps of setup at SS, inside the
+scheduler, and -218 ps of hold at FF, inside the tile's intake.
+
+The top's repeaters on the fabric lanes are mostly hold buffers from the
+top's clock tree stage (7,106 in all), not repeaters for distance. The lane
+return segments miss hold by 74 to 104 ps at FF and the staged reports of
+tiles 0 to 2 by 25 to 70 ps, because the tile's clock latency spreads over
+about 150 ps inside it (runs/tile-signoff.rst). The tightest
+setup across a boundary is cfg_clear into the tile intake, +97 ps at SS on
+tile 0.
 
 Fabric lanes:
 
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
-segment    bits  stations  length (um)  layers (planned)  repeaters  layer share  feedthrough  flat slack
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
-fab_in0    282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_in0   282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_out0  265   1         up to 14     M4, M6            pending    pending      none         pending
-fab_out0   265   1         up to 14     M4, M6            pending    pending      none         pending
-fab_in1    282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_in1   282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_out1  265   1         up to 14     M4, M6            pending    pending      none         pending
-fab_out1   265   1         up to 14     M4, M6            pending    pending      none         pending
-fab_in2    282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_in2   282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_out2  265   1         up to 14     M4, M6            pending    pending      none         pending
-fab_out2   265   1         up to 14     M4, M6            pending    pending      none         pending
-fab_in3    282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_in3   282   1         up to 14     M4, M6            pending    pending      none         pending
-lane_out3  265   1         up to 14     M4, M6            pending    pending      none         pending
-fab_out3   265   1         up to 14     M4, M6            pending    pending      none         pending
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+fab_in0    282   1         up to 14     M4, M6            47.7      842        M3 43%, M2 27%    none         whole design
+lane_in0   282   1         up to 14     M4, M6            70.1      1          M3 39%, M4 28%    none         +335 / +48
+lane_out0  265   1         up to 14     M4, M6            42.9      263        M4 46%, M2 31%    none         +828 / -77
+fab_out0   265   1         up to 14     M4, M6            79.5      265        M4 43%, M3 32%    none         whole design
+fab_in1    282   1         up to 14     M4, M6            74.1      1906       M3 35%, M4 30%    none         whole design
+lane_in1   282   1         up to 14     M4, M6            66.8      1          M3 39%, M4 29%    none         +370 / +50
+lane_out1  265   1         up to 14     M4, M6            40.3      263        M4 47%, M2 30%    none         +834 / -74
+fab_out1   265   1         up to 14     M4, M6            42.3      265        M4 38%, M3 30%    none         whole design
+fab_in2    282   1         up to 14     M4, M6            74.5      1960       M3 36%, M4 29%    none         whole design
+lane_in2   282   1         up to 14     M4, M6            64.4      4          M3 36%, M4 28%    none         +342 / +1
+lane_out2  265   1         up to 14     M4, M6            41.2      265        M4 47%, M2 27%    none         +733 / -104
+fab_out2   265   1         up to 14     M4, M6            50.1      265        M4 32%, M3 30%    none         whole design
+fab_in3    282   1         up to 14     M4, M6            62.2      1442       M3 40%, M4 28%    none         whole design
+lane_in3   282   1         up to 14     M4, M6            51.5      7          M3 39%, M4 29%    none         +414 / +4
+lane_out3  265   1         up to 14     M4, M6            60.8      265        M4 44%, M2 29%    none         +635 / -90
+fab_out3   265   1         up to 14     M4, M6            67.0      265        M4 36%, M3 31%    none         whole design
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 
 Scheduler buses:
 
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
-segment    bits  stations  length (um)  layers (planned)  repeaters  layer share  feedthrough  flat slack
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
-fire0      18    0         11 to 82     M5, M7, M4, M6    pending    pending      none         pending
-staged0    8     0         11 to 82     M5, M7, M4, M6    pending    pending      none         pending
-cfg0       31    0         11 to 82     M5, M7, M4, M6    pending    pending      none         pending
-fire1      18    0         5 to 76      M4, M6, M5        pending    pending      none         pending
-staged1    8     0         5 to 76      M4, M6, M5        pending    pending      none         pending
-cfg1       31    0         5 to 76      M4, M6, M5        pending    pending      none         pending
-fire2      18    0         5 to 76      M4, M6, M5        pending    pending      none         pending
-staged2    8     0         5 to 76      M4, M6, M5        pending    pending      none         pending
-cfg2       31    0         5 to 76      M4, M6, M5        pending    pending      none         pending
-fire3      18    0         11 to 82     M5, M7, M4, M6    pending    pending      none         pending
-staged3    8     0         11 to 82     M5, M7, M4, M6    pending    pending      none         pending
-cfg3       31    0         11 to 82     M5, M7, M4, M6    pending    pending      none         pending
-cfg_spine  2     1         about 370    M4, M6, M5, M7    pending    pending      none         pending
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+fire0      18    0         11 to 82     M5, M7, M4, M6    104.5     0          M5 67%, M7 28%    none         +97 / +183
+staged0    8     0         11 to 82     M5, M7, M4, M6    99.0      0          M5 85%, M7 9%     none         +590 / -25
+cfg0       31    0         11 to 82     M5, M7, M4, M6    248.4     2          M5 72%, M7 20%    none         +97 / +183
+fire1      18    0         5 to 76      M4, M6, M5        44.3      0          M5 54%, M7 31%    none         +131 / +148
+staged1    8     0         5 to 76      M4, M6, M5        27.3      0          M7 81%, M6 19%    none         +693 / -70
+cfg1       31    0         5 to 76      M4, M6, M5        248.4     2          M5 72%, M7 20%    none         +131 / +148
+fire2      18    0         5 to 76      M4, M6, M5        31.8      0          M5 53%, M7 29%    none         +240 / +134
+staged2    8     0         5 to 76      M4, M6, M5        24.5      0          M7 78%, M6 22%    none         +692 / -48
+cfg2       31    0         5 to 76      M4, M6, M5        248.4     1          M5 72%, M7 21%    none         +240 / +134
+fire3      18    0         11 to 82     M5, M7, M4, M6    71.7      0          M5 54%, M7 38%    none         +274 / +88
+staged3    8     0         11 to 82     M5, M7, M4, M6    63.2      0          M7 92%, M6 8%     none         +593 / +31
+cfg3       31    0         11 to 82     M5, M7, M4, M6    248.4     0          M5 72%, M7 22%    none         +274 / +88
+cfg_spine  2     1         about 370    M4, M6, M5, M7    716.8     8          M5 38%, M2 35%    none         whole design
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 
 Top logic to the scheduler:
 
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
-segment    bits  stations  length (um)  layers (planned)  repeaters  layer share  feedthrough  flat slack
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
-tbl        79    1         up to 80     M2 to M7          pending    pending      none         pending
-edge       100   1         up to 80     M2 to M7          pending    pending      none         pending
-=========  ====  ========  ===========  ================  =========  ===========  ===========  ==========
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+tbl        79    1         up to 80     M2 to M7          33.5      18         M3 42%, M5 24%    none         +204 / +3
+edge       100   1         up to 80     M2 to M7          113.9     97         M3 92%, M2 3%     none         +204 / +3
+=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 
 The flat slack of a segment is the setup slack of its group at func_SS and the
 hold slack at func_FF. The flat timing run names its groups by boundary as

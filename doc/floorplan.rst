@@ -247,5 +247,28 @@ Each partition therefore sets an output delay of 1,141 - 250 = 891 ps and an
 input delay of 250 + 150 = 400 ps against the mean clock arrival, with
 minimum delays of 0. The lanes between the spine and a tile are shorter than
 the scheduler buses and use the same figures. In shift mode every port has 40%
-of the 10 ns period on each side. These budgets will be replaced by figures
-from flat timing across both levels.
+of the 10 ns period on each side.
+
+Flat timing of the routed levels, with each level's final netlist and its
+extracted parasitics joined at the partition pins, gives the worst slack of
+each boundary in functional mode (setup at SS, hold at FF, in ps):
+
+=============================  ==============  ==============
+boundary                       setup, SS       hold, FF
+=============================  ==============  ==============
+u_sched to tiles (fire, cfg)   +97 to +274     +88 to +183
+tiles to u_sched (staged)      +590 to +693    -70 to +31
+spine to tiles (lane in)       +335 to +414    +1 to +50
+tiles to spine (lane out)      +635 to +834    -104 to -74
+top logic to u_sched           +204            +3
+u_sched to top logic           +704            -29
+=============================  ==============  ==============
+
+The setup budgets hold with at least 97 ps to spare, on cfg_clear from the
+scheduler into the intake of tile 0, so the input budget of 400 ps and the
+output budget of 891 ps are kept. The minimum delays of 0 do not hold: the
+paths out of the tile miss hold by up to 104 ps at FF, because the tile's
+registers at its ports are clocked up to 150 ps apart (clock tree path 191 to
+340 ps at FF), while the top is balanced to one insertion delay. The hold
+budget of the tile's outputs is therefore still open, and follows from the
+tile's clock tree once the intake's spread is removed.

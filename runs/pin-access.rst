@@ -65,7 +65,21 @@ tile, global route stage               +15.5      -120.8      0
 scheduler, placed                      +36
 scheduler, clock tree stage            +11.2      +5.1
 scheduler, global route stage          -3.5       +4.4        0
+tile, routed, extracted                +20.2      -114.3      0
+scheduler, routed, extracted           -23.5      +1.8        0
 =====================================  =========  ==========  ========
+
+Routing results
+---------------
+
+The tile routed with no violation in 49 minutes on four threads, and the
+scheduler in 145 minutes on eight, both with no DRT-0255::
+
+  tile       5,726  750  ...  1  0
+  scheduler  22,437  3,852  3,383  161  1  1  0
+
+These are the violation counts after each pass. The scheduler's first pass
+alone took 66 minutes at 15 GB in the run before the derating changed.
 
 Hold in the tile intake
 -----------------------

@@ -43,3 +43,7 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 26,ume_sched,cts,51821,52132,1888,7605.7,93.4 x 145.3,58.6,0.011,0.000,0.005,not run,not run,,8,pin-access.rst
 26,ume_sched,grt,51821,52476,1888,7636.7,93.4 x 145.3,58.9,-0.004,-0.004,0.004,0,not run,,8,pin-access.rst
 26,ume_sched,route (145 min; 22437 violations after the first pass),51821,52476,1888,7636.7,93.4 x 145.3,58.9,,,,0,0,,8,pin-access.rst
+27,ume_top,place (routed partitions' views),8969,11338,5570,2086.9,354.7 x 304.3,78.5,0.323,0.000,0.011,not run,not run,,8,top-route.rst
+27,ume_top,cts (hold repair at its limit; 7106 buffers),8969,19291,5570,2591.4,354.7 x 304.3,78.9,-0.013,-0.013,-0.106,not run,not run,,8,top-route.rst
+27,ume_top,grt (no hold repair),8969,19310,5570,2597.4,354.7 x 304.3,78.9,-0.260,-0.612,-0.201,0,not run,,8,top-route.rst
+27,ume_top,route (21 min; extracted),8969,19310,5570,2597.4,354.7 x 304.3,78.9,-0.110,-0.110,-0.133,0,0,,8,top-route.rst

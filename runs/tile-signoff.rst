@@ -58,3 +58,54 @@ inside the groups. Balancing leaf by leaf asked for 4,423 delay buffers, about
 a fifth of the tile's cells. Hold repair alone had stopped at its limit of
 1,806 buffers at -50 ps. The cause is the placement of the intake's flops
 across the stacks, which is the next change to make.
+
+Second run
+----------
+
+With the names and patches mended, the second run (the layout routed by the
+flow of commit e05af01 and taken from its routed database to GDS with the net
+renaming alone, sign-off configuration of commit ca7c2b3) gave::
+
+  SIGNOFF FAIL ume_tile (not signed off): 23 passed; failed: routing, clocks,
+  electrical; open: slack
+
+LVS, DRC, equivalence, parasitics, power, IR, gatesim, bench, coverage and
+mutants now pass. Gatesim ran every bench run on the synthesized and on the
+final netlist of the tile, four copies inside the top's RTL, from three random
+starts and from all ones, and each of the 48 final-netlist runs printed::
+
+  FIGURE read_latency_bank0 10
+  FIGURE read_latency_bank1 10
+  FIGURE read_latency_bank2 10
+  FIGURE read_latency_bank3 10
+
+The routing check failed only on a stale pending row. The remaining misses
+are the intake's clock spread (hold and port skew), a clock slew of 122 ps at
+TT on one leaf net of 23 loads, and the slew and port buffer repairs of the
+ECO stage, which were not applied.
+
+===================  ==========  ==========
+item                 first run   second run
+===================  ==========  ==========
+setup, SS            +45.9 ps    +45.8 ps
+hold, FF             -114.3 ps   -114.3 ps
+nets without RC      129         0
+GDS wires missing    5           0
+DRC rule misses      6,881       0
+checks passed        13          23
+===================  ==========  ==========
+
+ECO routing
+-----------
+
+The ECO stage's detailed route stopped in both partitions on a pin that its
+edits did not touch::
+
+  [ERROR DRT-1231] Pin g_column\[0\].u_column.pending_mask\[43\]$_SDFF_PP0_/SE does not have access point
+  [ERROR DRT-1231] Pin g_bank\[0\].u_engine.g_staged\[1\].row\[8\]$_SDFFE_PP0P_/SE does not have access point
+
+Both are scan enable pins, whose nets repair_design had buffered again. A
+repeat of the scheduler's ECO with pin_access run before the detailed route
+stopped on the same pin. The partitions therefore went to their final stage
+with the net renaming alone, and the ECO's repairs (scheduler setup, slew,
+capacitance and scan_out buffers) are listed as open.

@@ -31,6 +31,13 @@ lef = "build/ume_sched/abstract/ume_sched.lef"
 gds = "build/ume_sched/final.gds"
 lib = { slow = "build/ume_sched/abstract/ume_sched_slow.lib", fast = "build/ume_sched/abstract/ume_sched_fast.lib", typical = "build/ume_sched/abstract/ume_sched_typical.lib" }
 
+# The bench runs the control port fast to shorten its runs; the power run takes the
+# specification's 10 ns and counts the sustained workload alone.
+[power]
+workload = "+test=workload +ctl_period_ns=10"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ume_top.func.sdc"]

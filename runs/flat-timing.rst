@@ -1,0 +1,50 @@
+Flat timing of the routed levels
+================================
+
+make flat-timing ran scripts/flat_timing.tcl in sta on the final netlists of
+ume_top, ume_tile (four copies by their instance paths) and ume_sched, with
+each level's SPEF from its final stage joined at the partition pins into one
+flat file (148,574 nets, 2,777 block pins joined, no driver left without
+parasitics). The top's SDC of each mode was read with propagated clocks, and
+the SRAMs kept their doubled derate. Each of the four runs (func and shift,
+SS and FF) took a few minutes on one thread. All four report FLAT FAIL,
+because some boundary and the whole design have negative slack.
+
+=========  ==============  =============
+run        whole setup ps  whole hold ps
+=========  ==============  =============
+func SS    -23             -324
+func FF    +198            -218
+shift SS   +5,366          -237
+shift FF   +5,556          -170
+=========  ==============  =============
+
+The setup miss at SS is the scheduler's own (arrive_rank[32] to
+g_bank[3].u_engine.next_key[4], -23.5 ps in its sign-off run too). The worst
+hold is at the top's lane inputs, from fab_in3_data[129] to the spine's
+operand buffer (-218 ps at FF), where the input's minimum delay of 0 counts
+from the top's mean arrival and the spine registers sit later, after the top
+was balanced to the partitions' insertion delay.
+
+Boundaries, functional mode (setup at SS, hold at FF, in ps; the per-segment
+figures are in the bus plan):
+
+=====================  =====  =====  =====  =====
+boundary               bank0  bank1  bank2  bank3
+=====================  =====  =====  =====  =====
+sched to tile, setup   +97    +131   +240   +274
+sched to tile, hold    +183   +148   +134   +88
+tile to sched, setup   +590   +693   +692   +593
+tile to sched, hold    -25    -70    -48    +31
+spine to tile, setup   +335   +370   +342   +414
+spine to tile, hold    +48    +50    +1     +4
+tile to spine, setup   +828   +834   +733   +635
+tile to spine, hold    -77    -74    -104   -90
+=====================  =====  =====  =====  =====
+
+Every boundary meets setup, the closest being cfg_clear from the scheduler
+into the intake of tile 0. The hold misses are all on paths that leave a tile,
+whose port registers are clocked up to 150 ps apart inside it
+(runs/tile-signoff.rst), and on the top's own input registers. The figures
+rest on the SRAMs' typical-only views with a 10% derate and are estimates
+where a path touches an SRAM.

@@ -10,16 +10,16 @@ RTL, implemented in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with an own Yosys and
 OpenROAD flow, and hardened in three levels: ume_tile (placed four times),
 ume_sched and the top ume_top.
 
-![ume_top after placement](doc/pictures/ume_top.png)
+![ume_top after routing](doc/pictures/ume_top.png)
 
-The picture shows ume_top after placement: the four tiles stacked from bank 0
-in the south, the scheduler east of tiles 1 and 2, the lane spine along the
-west edge and the control and edge-intake logic in the north-east corner.
+The picture shows the routed ume_top: the four tiles stacked from bank 0 in
+the south, the scheduler east of tiles 1 and 2, the lane spine along the west
+edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** ume_tile and ume_sched are routed with no
-violation and streamed to GDS, and each has had a full `signoff run`. The top
-is placed, has its clock tree and is being routed against the partitions'
-routed views. The open items are listed in signoff/pending and below.
+**Status: not signed off.** Every level is routed with no router violation
+and streamed to GDS, and each has had a full `signoff run` in both modes
+(SIGNOFF FAIL at every level). Flat timing across both levels has run on the
+extracted layouts. The misses are listed in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -29,28 +29,30 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +45.9 ps; sched -23.5 ps on 5 endpoints | `signoff run`, runs/signoff.csv, flow commit f654f8c |
-| hold, FF, extracted | no violation | tile -114 ps on 486 endpoints (intake clock spread); sched -2.4 ps on 3 | `signoff run`, runs/tile-signoff.rst |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and on the tile's and the scheduler's synthesized and final netlists | `signoff run` bench and gatesim, runs/signoff.csv |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +45.8 ps; sched -23.5 ps on 5 endpoints; top -98.5 ps on one scan input path; flat -23 ps (the sched's path) | `signoff run`, runs/signoff.csv; runs/flat-timing.rst |
+| hold, FF, extracted | no violation | tile -114 ps on 486 endpoints (intake clock spread); sched -2.4 ps on 3; top -144 ps on 3,005; flat -218 ps at the top's lane inputs | runs/tile-signoff.rst, runs/flat-timing.rst |
+| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of the tile's and of the scheduler's final netlists | `signoff run` bench and gatesim, runs/tile-signoff.rst |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
 | outline aspect ratio | at most 1.2:1 | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
 | SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl |
-| static IR drop | 1% per level, 2% in all | tile passes the `ir` check | `signoff run` on ume_tile |
+| static IR drop | 1% per level, 2% in all | tile and sched pass; top 2.9% (VDD) and 3.4% (VSS) at tile 3 | `signoff run`; the top's from `--only power,ir` after its [power] entry |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
-| DRC, LVS | clean | tile and sched LVS pass; DRC see signoff/pending | `signoff run` |
+| DRC, LVS | clean | tile and sched DRC and LVS pass; top LVS passes | `signoff run` |
+| scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the final netlists | make scan-sim |
+| four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
 | coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
 
 ## Open items
 
 | item | state |
 |---|---|
-| tile hold and port skew | the intake's gated clock trees cross the staging stacks and come out 100 to 150 ps later than the other groups once routed (runs/pin-access.rst, runs/tile-signoff.rst) |
-| ECO stage | its detailed route stops with DRT-1231 on pins that it did not touch, so the partitions went to GDS with the net renaming only; the slew, capacitance, scan_out buffer and scheduler setup repairs wait for it |
-| top | routed against the partitions' views with 7,106 hold buffers from its tree stage and -105 ps of hold left at the return registers, behind the tile's clock spread |
-| flat timing, bus plan figures | wait for the routed top; the scripts exist (make flat-timing, make bus-plan) |
+| tile clock spread | the intake's gated clock trees cross the staging stacks and come out 100 to 150 ps later than the other groups once routed, which fails the tile's hold and port skew and, at the top, the hold of every path that leaves a tile (runs/pin-access.rst, runs/tile-signoff.rst, runs/flat-timing.rst) |
+| ECO stage | its detailed route stops with DRT-1231 on pins that it did not touch, so the levels went to GDS with the net renaming only; the scheduler's setup repair and the slew, capacitance and scan_out buffer repairs wait for it |
+| top hold | 7,106 hold buffers from the tree stage, and -144 ps left at the lane inputs at FF (runs/top-route.rst) |
+| top IR drop | 2.9% and 3.4% against 1% at tile 3; the top's M7 grid needs more straps or supply points |
 
 ## Running it
 
