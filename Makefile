@@ -23,20 +23,20 @@ views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef build/$(
   build/$(p)/abstract/$(p)_fast.lib)
 partitions_ume_top := $(PARTITIONS)
 
+# hold repair after the tree stage
 # Global route parasitics put the tile's intake registers up to 210 ps later than
 # placement parasitics did. Hold repair on them stalled on 719 endpoints at the lane
 # inputs, and on extracted parasitics it reached its limit of 1,806 buffers at -50 ps,
 # after which the incremental route through the intake stalled, so the tile is routed
-# without hold repair while its clock tree is mended.
+# without hold repair while its clock tree is mended. The top's misses sit behind the
+# tile's spread too, and repair at its tree stage stopped at its limit of 7,106 buffers
+# with -105 ps left at FF, so the top's later stages add none either.
 route_hold_repair_ume_tile := 0
+route_hold_repair_ume_sched := 1
+route_hold_repair_ume_top := 0
 eco_hold_repair_ume_tile := 0
 eco_hold_repair_ume_sched := 1
 eco_hold_repair_ume_top := 0
-route_hold_repair_ume_sched := 1
-# The top's hold misses sit at the return registers, behind the tile's own spread of clock
-# latency. Repair at the tree stage stopped at its limit of 7,106 buffers with -105 ps left
-# at FF, so the later stages add none.
-route_hold_repair_ume_top := 0
 gds_views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 
 kit_files := flow/kit.tcl flow/load.tcl

@@ -31,7 +31,7 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 |---|---|---|---|
 | core clock, SS, extracted | 1.176 ns, no setup violation | tile +45.8 ps; sched -23.5 ps on 5 endpoints; top -98.5 ps on one scan input path; flat -23 ps (the sched's path) | `signoff run`, runs/signoff.csv; runs/flat-timing.rst |
 | hold, FF, extracted | no violation | tile -114 ps on 486 endpoints (intake clock spread); sched -2.4 ps on 3; top -144 ps on 3,005; flat -218 ps at the top's lane inputs | runs/tile-signoff.rst, runs/flat-timing.rst |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of the tile's and of the scheduler's final netlists | `signoff run` bench and gatesim, runs/tile-signoff.rst |
+| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of each level's final netlist (tile, scheduler, top; the other levels as RTL) | `signoff run` bench and gatesim, runs/tile-signoff.rst |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
