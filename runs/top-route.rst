@@ -74,3 +74,35 @@ threads (4,497, 370, 8 and 0 violations after its passes). The top then went
 to its final stage with the net renaming alone, like the partitions. Its
 extracted setup miss of 110 ps at SS is one path from the scan_in[8] port into
 tile 2's scan input, which functional mode times through the tile's view.
+
+Sign-off run
+------------
+
+The top's first full `signoff run` (the routed top of this record, the
+partitions' final views and GDS, configuration of commit ca7c2b3) passed
+lock, placement, size, structure, design, grid, equivalence, parasitics,
+electrical, crossings, corners, rtl, constrained, exceptions, sdc, macros,
+routing, bench, LVS, coverage, gatesim and mutants. All 48 gate-level runs of
+the top's final netlist printed a read latency of 10 on every bank. It failed:
+
+=======  ==============================================================
+check    miss
+=======  ==============================================================
+slack    hold -144 ps at FF on 3,005 endpoints (fabric inputs into the
+         spine), setup -98.5 ps on the scan_in[8] path into tile 2,
+         output hold -57 ps on 6 scan_out ports
+clocks   port skew 91 ps against 58.8 (up to 605 of 3,509 port
+         registers), clock slew 86 ps at TT on 11 pins
+power    the workload ran ctl_clk at 2.5 ns, against 10 ns in the
+         functional mode, so the power and IR checks could not run
+=======  ==============================================================
+
+The power entry now names the workload at the 10 ns control clock and its
+sustained window. With it, `--only power,ir` gave 299 mW and a static drop of
+2.9% on VDD and 3.4% on VSS at tile 3, against the top's 1%::
+
+  fail drop/VDD: 2.8971 % (at most 1), 20.3 mV at u_tile3 (135.126, 265.197)
+  fail drop/VSS: 3.3531 % (at most 1), 23.5 mV at u_tile3 (135.126, 264.813)
+
+The DRC check was still running over its 224 windows when this record was
+written, so the run had no verdict yet.
