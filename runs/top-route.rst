@@ -82,7 +82,7 @@ The top's first full `signoff run` (the routed top of this record, the
 partitions' final views and GDS, configuration of commit ca7c2b3) passed
 lock, placement, size, structure, design, grid, equivalence, parasitics,
 electrical, crossings, corners, rtl, constrained, exceptions, sdc, macros,
-routing, bench, LVS, coverage, gatesim and mutants. All 48 gate-level runs of
+routing, bench, LVS, DRC, coverage, gatesim and mutants. All 48 gate-level runs of
 the top's final netlist printed a read latency of 10 on every bank. It failed:
 
 =======  ==============================================================
@@ -104,5 +104,11 @@ sustained window. With it, `--only power,ir` gave 299 mW and a static drop of
   fail drop/VDD: 2.8971 % (at most 1), 20.3 mV at u_tile3 (135.126, 265.197)
   fail drop/VSS: 3.3531 % (at most 1), 23.5 mV at u_tile3 (135.126, 264.813)
 
-The DRC check was still running over its 224 windows when this record was
-written, so the run had no verdict yet.
+DRC passed on the 224 windows that the deck drew of the die's 1,116 (78
+minutes), and the run ended::
+
+  SIGNOFF FAIL ume_top (not signed off): 24 passed; failed: power, ir, slack,
+  clocks, levels
+
+The levels check fails because the tile's own run failed and because no run
+of the scheduler's own was found for its GDS.
