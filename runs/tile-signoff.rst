@@ -57,7 +57,12 @@ a few picoseconds of each other already (target 262 ps) and the spread is
 inside the groups. Balancing leaf by leaf asked for 4,423 delay buffers, about
 a fifth of the tile's cells. Hold repair alone had stopped at its limit of
 1,806 buffers at -50 ps. The cause is the placement of the intake's flops
-across the stacks, which is the next change to make.
+across the stacks, which is the next change to make. A first try held the
+intake's 1,604 flops and gates in an exclusive 22 um region along the west
+edge. Global placement kept them there, but detailed placement then failed on
+1,345 other cells that the placer had left inside the region (lane_out
+registers and port and repair buffers, DPL-0036), so the region needs room for
+those cells before it can be used.
 
 Second run
 ----------
@@ -108,4 +113,9 @@ Both are scan enable pins, whose nets repair_design had buffered again. A
 repeat of the scheduler's ECO with pin_access run before the detailed route
 stopped on the same pin. The partitions therefore went to their final stage
 with the net renaming alone, and the ECO's repairs (scheduler setup, slew,
-capacitance and scan_out buffers) are listed as open.
+capacitance and scan_out buffers) are listed as open. Those last stages, the
+renaming, final, abstract and GDS, were run as the Makefile's commands
+directly, because make would have rebuilt both partitions from their tree
+stage once the shared flow files changed. A clean make signoff rebuilds them
+with the committed tree stage, which reads the constraints again after its
+balancing, so its figures can differ a little from these.

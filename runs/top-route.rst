@@ -3,7 +3,8 @@ Top clock tree and route
 
 The top was placed, given its tree and routed against the routed partitions'
 views (tile and scheduler abstracts written one corner a session from their
-final databases). A trial on the first routed tile's views found two faults in
+final databases). Its stages were run as the Makefile's commands directly,
+for the reason given in the tile's sign-off record. A trial on the first routed tile's views found two faults in
 the tree stage before the flow's own run.
 
 Reference register
