@@ -24,19 +24,19 @@ views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef build/$(
 partitions_ume_top := $(PARTITIONS)
 
 # hold repair after the tree stage
-# Global route parasitics put the tile's intake registers up to 210 ps later than
-# placement parasitics did. Hold repair on them stalled on 719 endpoints at the lane
-# inputs, and on extracted parasitics it reached its limit of 1,806 buffers at -50 ps,
-# after which the incremental route through the intake stalled, so the tile is routed
-# without hold repair while its clock tree is mended. The top's misses sit behind the
-# tile's spread too, and repair at its tree stage stopped at its limit of 7,106 buffers
-# with -105 ps left at FF, so the top's later stages add none either.
-route_hold_repair_ume_tile := 0
+# The tile repairs hold only from the route stage on, after its clock groups are balanced
+# on global route parasitics. At the top, repair at the tree stage stops at its limit of
+# 7,106 buffers, and more buffers in the route stage left its global route congested
+# (GRT-0232), so the top's later stages add none.
+route_hold_repair_ume_tile := 1
 route_hold_repair_ume_sched := 1
 route_hold_repair_ume_top := 0
-eco_hold_repair_ume_tile := 0
+eco_hold_repair_ume_tile := 1
 eco_hold_repair_ume_sched := 1
 eco_hold_repair_ume_top := 0
+
+# clock gate copies, in the levels that set clone_gate_limit
+cts_files_ume_tile := flow/clone_gates.tcl
 gds_views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 
 kit_files := flow/kit.tcl flow/load.tcl
@@ -107,7 +107,8 @@ build/$(1)/stitch.odb: build/$(1)/stitch.inputs
 	$(call openroad,$(1),stitch)
 	@grep -E '^chain' build/$(1)/stitch.log
 
-build/$(1)/cts.inputs: build/$(1)/stitch.odb flow/cts.tcl $(route_files) flow/$(1).tcl \
+build/$(1)/cts.inputs: build/$(1)/stitch.odb flow/cts.tcl flow/clock_groups.tcl $(cts_files_$(1)) \
+  $(route_files) flow/$(1).tcl \
   constraints/$(1).func.sdc $(views_$(1)) FORCE
 	$$(stamp)
 build/$(1)/cts.odb: build/$(1)/cts.inputs
@@ -131,7 +132,9 @@ build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/n
 	$$(stamp)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
-	ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco)
+	ECO_REPAIR=1 ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco) || { \
+	  cp build/$(1)/eco.log build/$(1)/eco_repair.log; \
+	  ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad,$(1),eco); }
 	@grep -E 'nets to route again|setup_|hold_' build/$(1)/eco.log
 
 build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl $(route_files) flow/$(1).tcl \

@@ -126,6 +126,11 @@ proc balance_clock_groups {refresh} {
   set block [ord::get_db_block]
   if {![info exists ::clock_delays]} {
     set ::clock_delays 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> index]} {
+        set ::clock_delays [expr {max($::clock_delays, $index)}]
+      }
+    }
   }
   set step_delay 15e-12
   set means [group_latencies]

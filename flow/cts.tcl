@@ -120,6 +120,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates whose registers lie far apart are copied, one copy to each cluster
+if {[info exists clone_gate_limit]} {
+  source flow/clone_gates.tcl
+  clone_gates {*}$clone_gate_limit
+}
+
 set tree_options {}
 if {[info exists balance_gated_levels]} {
   lappend tree_options -balance_levels
@@ -213,8 +219,39 @@ if {[info exists balance_gated_levels]} {
 
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_hold 40
+
+# Once globally routed, the tile's gated groups spread by up to 140 ps around the balance
+# that placement parasitics gave, so they are balanced again on global route parasitics,
+# with the route stage's layers and derating, and hold is left to the route stage, which
+# repairs it on the same parasitics. The new delay buffers are routed incrementally,
+# because a second global route in one session starts from the first one's usage and put
+# the gated groups 20 to 40 ps later. At the top the partitions' clock pins carry an
+# insertion delay that the groups do not count, and balancing its registers alone on
+# global route parasitics put them 500 ps after the tiles' outputs, so the top keeps the
+# placement balance.
+set route_balance [expr {[info exists balance_gated_levels] && ![info exists partitions]}]
+if {!$route_balance} {
+  repair_hold 40
+}
 detailed_placement
+if {$route_balance} {
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  balance_clock_groups {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+
 check_placement -verbose
 estimate_parasitics -placement
 write_db $out/cts.odb

@@ -29,6 +29,11 @@ set place_density 0.62
 set port_register_sides {east 4.0}
 
 # clock tree
+# The side registers' gates fed flops on both sides of the staging stacks, and their trees
+# crossed the stacks, so each gate is copied for every cluster of its flops within 60 um
+# of half perimeter.
+set clone_gate_limit {60.0 16}
+
 # The lane inputs are held against the mean clock arrival, so every gated group of
 # registers, and every macro, is brought to the latency of the latest group.
 set balance_gated_levels 1
