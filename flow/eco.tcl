@@ -16,6 +16,12 @@ foreach corner {slow fast} {
 write_reports eco_before
 write_metrics eco_before
 
+# a second run, after repairs that could not be routed, keeps the routed database as it is
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  write_db $out/eco.odb
+  exit
+}
+
 # The last misses are repaired on the routed database. New buffers go in beside their
 # loads, the nets whose pins changed lose their wires, and the router joins them again.
 set before [dict create]
@@ -86,7 +92,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set changed 0
+set changed {}
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
   if {[$net isSpecial]} {
@@ -94,16 +100,62 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {[dict exists $touched $name] || ![dict exists $before $name] ||
       [dict get $before $name] != [llength [$net getITerms]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+    lappend changed $net
   }
 }
-puts "nets to route again: $changed"
+
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets to route again: [llength $changed]"
 global_route -end_incremental
-if {$changed} {
+
+# The router can stop on a scan pin of an untouched cell that it finds no access point
+# for (DRT-1231). The nets of the pins that it names lose their wires too, and it runs
+# again, at most three times.
+proc eco_route {} {
+  global out top_routing_layer
+  set block [ord::get_db_block]
+  set cleared {}
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      puts "eco route: done in round $round, [llength $cleared] more nets cleared"
+      return
+    }
+    if {$message ne "DRT-1231" || $round == 3} {
+      error "eco route: round $round stopped with $message"
+    }
+    set found 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco route: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getName] in $cleared} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend cleared [$net getName]
+      incr found
+      puts "eco route: round $round, wires of [$net getName] cleared for $pin"
+    }
+    if {!$found} {
+      error "eco route: round $round stopped with DRT-1231 on no new pin"
+    }
+  }
+}
+
+if {[llength $changed]} {
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  eco_route
 }
 write_db $out/eco.odb
