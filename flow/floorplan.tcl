@@ -137,5 +137,18 @@ foreach row [$block getRows] {
 }
 puts "rows without a tap removed: $removed"
 
+if {[info exists scan_spans]} {
+  set sched [[lindex [instances_of ume_sched] 0] getBBox]
+  set die [$block getDieArea]
+  dict for {position patterns} $scan_spans {
+    if {$position eq "below"} {
+      set span [format %.3f-%.3f [microns [$die yMin]] [expr {[microns [$sched yMin]] - 1.0}]]
+    } else {
+      set span [format %.3f-%.3f [expr {[microns [$sched yMax]] + 1.0}] [microns [$die yMax]]]
+    }
+    set_io_pin_constraint -pin_names [ports_matching $patterns] -region right:$span
+  }
+}
+
 place_pins_by_side
 write_db $out/floorplan.odb

@@ -18,8 +18,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level eq "ume_top"} {
   # M7 straps over everything join the partitions' M6 pins
+  # The drop check loads a partition at the midpoint of each of its M6 pin straps, since
+  # its abstract has no current map, so one VSS and VDD pair is centred on the tiles'
+  # middle line. A load 2.3 um from the nearest V6 on that 1.3 ohm/um strap dropped 20 mV.
+  set m7_pitch 10.8
+  set tile_box [[lindex [instances_of ume_tile] 0] getBBox]
+  set tile_middle [microns [expr {([$tile_box xMin] + [$tile_box xMax]) / 2}]]
+  set core_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set m7_offset [expr {fmod($tile_middle - 0.32 - $core_left, $m7_pitch)}]
   # pdngen's default V6 arrays break the cut spacing, hence the cut pitch.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset \
+    -starts_with GROUND
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ume_tile ume_sched} \
     -halo {0.5 0.5 0.5 0.5}

@@ -18,7 +18,14 @@ set macro_halo 1.0
 # pins by side, lanes beside their own tiles, the north group above u_sched
 set pin_sides {
   north {edge_* step_done reg_* clk rst_n ctl_clk ctl_rst_n}
-  east  {scan_*}
+  east  {scan_en scan_in?1[6-9]? scan_out?1[6-9]? scan_in?2[0-3]? scan_out?2[0-3]?}
+}
+
+# The tiles' scan ports stand beyond the scheduler's ends, since a path from the east edge
+# level with it crossed it on M7 without repeaters (98 ps short in functional mode).
+set scan_spans {
+  below {scan_in?[0-7]? scan_out?[0-7]?}
+  above {scan_in?[89]? scan_out?[89]? scan_in?1[0-5]? scan_out?1[0-5]?}
 }
 set lane_patterns {fab_in<b>_* fab_out<b>_*}
 set north_above ume_sched
