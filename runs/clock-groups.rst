@@ -65,3 +65,54 @@ copies, balanced again, incremental route      328.9-368.5   351.8
 
 The last row was measured with pin access run before the global route, as
 the route stage does.
+
+Result
+------
+
+The tile was taken through the tree, route and extraction stages with both
+changes (4 threads; route 92 minutes, 0 violations). Its ECO repairs could not
+be routed (runs/eco-route.rst), so the figures are those of the route stage.
+`signoff run signoff/ume_tile.toml` on that layout::
+
+  SIGNOFF FAIL ume_tile (not signed off): 24 passed; failed: electrical, record; open: slack, clocks
+
+The record check failed only because the figures had moved from the recorded
+ones. With the pending list updated to this layout's misses, a second run with
+--record wrote them to runs/signoff.csv::
+
+  SIGNOFF OPEN ume_tile (not signed off): 24 passed; open: slack, clocks, electrical
+
+Gatesim on the final netlist passed all 24 items, with a read latency of 10 on
+every bank, and the scan shift simulation passed all four chains
+(make scan-sim, 1,349 cycles).
+
+======================  ======================  ======================
+item                    last pass               this pass
+======================  ======================  ======================
+setup, worst corner     +45.8 ps                +12.9 ps
+hold, FF                -114.3 ps, 486 ends     -45.7 ps, 557 ends
+hold, SS                not in the record       -58.2 ps, 297 ends
+port skew, SS           102 ps, 30 of 782       95 ps, 84 of 782
+clock slew, TT          122 ps, 8 pins          153 ps, 2 pins
+slew over 320 ps, SS    22 pins                 82 pins
+cell area               2,867.4 um2             3,207.9 um2
+power                   70.7 mW                 73.1 mW
+======================  ======================  ======================
+
+Hold at FF now misses at the staging register files' write data, whose pins
+need 50 ps of hold, and at SS and TT between the intake registers and the side
+registers. The port registers that miss the skew limit at SS are the intake's,
+95 ps early. The groups are balanced on their FF latency only, and at FF no
+port register is over the limit. A likely cause, not yet checked, is that the
+intake's delay rests more on wire than the other groups' and so scales
+differently with the corner than the delay buffers do. Balancing on the mean
+of the corners is the next change to try. The clock gate copies still
+share their gate's tie cell for SE, and that tie net reached 378 ps of slew at
+FF. Every copy needs its own tie cell.
+
+Flat timing with this tile in the top of the last pass (make flat-timing,
+runs/flat-timing.rst) gave the paths out of the tiles a hold slack of -39 to
+-7 ps at FF, against -104 to -74 ps before.
+
+Not run: the top was not rebuilt against this tile's views, so its own sign-off
+figures are those of the last pass.

@@ -47,3 +47,9 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 27,ume_top,cts (hold repair at its limit; 7106 buffers),8969,19291,5570,2591.4,354.7 x 304.3,78.9,-0.013,-0.013,-0.106,not run,not run,,8,top-route.rst
 27,ume_top,grt (no hold repair),8969,19310,5570,2597.4,354.7 x 304.3,78.9,-0.260,-0.612,-0.201,0,not run,,8,top-route.rst
 27,ume_top,route (21 min; extracted),8969,19310,5570,2597.4,354.7 x 304.3,78.9,-0.110,-0.110,-0.133,0,0,,8,top-route.rst
+28,ume_tile,cts (gate copies; balanced again on global route),13551,16402,4215,2796.3,240.1 x 70.2,58.3,-0.015,-0.037,-0.099,not run,not run,,4,clock-groups.rst
+28,ume_tile,grt (hold repair),13551,21885,4215,3207.9,240.1 x 70.2,60.7,0.016,0.000,-0.044,0,not run,,4,clock-groups.rst
+28,ume_tile,route (92 min; extracted),13551,21885,4215,3207.9,240.1 x 70.2,60.7,-0.013,-0.038,-0.046,0,0,,4,clock-groups.rst
+28,ume_tile,eco (DRT-1231 in the third pass; stage run again without repairs),13551,21885,4215,3207.9,240.1 x 70.2,60.7,-0.013,-0.038,-0.046,0,0,,4,eco-route.rst
+28,ume_sched,route (as run 26; extracted),51821,52476,1888,7636.7,93.4 x 145.3,58.9,-0.024,,0.002,0,0,,8,eco-route.rst
+28,ume_sched,eco (stopped in round 2; layout of run 26 kept),51821,,1888,,93.4 x 145.3,,,,,,,,8,eco-route.rst

@@ -119,3 +119,10 @@ directly, because make would have rebuilt both partitions from their tree
 stage once the shared flow files changed. A clean make signoff rebuilds them
 with the committed tree stage, which reads the constraints again after its
 balancing, so its figures can differ a little from these.
+
+Second pass
+-----------
+
+The tile rebuilt with its clock gates copied and its groups balanced on global
+route parasitics has its own record (runs/clock-groups.rst): 24 checks pass,
+setup +12.9 ps, hold -45.7 ps at FF and -58.2 ps at SS.
