@@ -194,11 +194,25 @@ driven from the net above the leaf buffer nearest to its clock pins, so it
 sees the latency of the registers around it. The tile's mean insertion delay
 is about 400 ps at SS and the scheduler's about 360 ps.
 
+Synthesis gives each enable one clock gate, however far apart its registers
+lie. In the tile a gate whose registers span more than 60 um of half
+perimeter is copied before the tree, one copy for each cluster of at least 16
+registers, and each copy stands at the centre of its cluster. The side
+registers' and the intake's gates otherwise fed registers on both sides of the
+staging stacks, and their trees crossed the stacks. In the tile 23 gates get
+74 copies in all.
+
 The tree builder balances each gated branch on its own, so in the tile and
 the top the groups are brought to one latency afterwards. Each clock gate,
 each leaf buffer of the ungated tree and each macro's clock buffer is delayed
 by whole BUFx4 stages until the mean FF latency of its registers is within
-5 ps of the latest group. In the tile this took 125 buffers.
+5 ps of the latest group. The tile is balanced twice, on placement parasitics
+and again on a global route with the route stage's layers and derating, since
+its groups moved up to 140 ps apart once routed. The delay buffers of the
+second balance are routed incrementally, because a second global route in one
+session reads the clock nets 20 to 40 ps longer. The top keeps the balance on
+placement parasitics, because its partitions' clock pins carry insertion
+delay that its groups do not count (runs/clock-groups.rst).
 
 The top builds its own tree for its registers and the partitions' clock pins.
 The partitions' views carry their insertion delay as clock tree path arcs,
@@ -212,7 +226,8 @@ levels behind the port buffer.
 
 Timing is repaired after the tree at both corners, setup at SS with 15 ps of
 margin and hold at FF with 5 ps, with scan_en free so that the shift paths
-get hold buffers. The scan_en paths themselves exist only while shifting and
+get hold buffers. The tile repairs hold from the route stage on, after its
+second balance. The scan_en paths themselves exist only while shifting and
 are not timed in the flow.
 
 Routing
@@ -223,8 +238,8 @@ the top) and clocks from M4. Global routing holds back 10% of every layer.
 The platform's 25% left over a thousand overflows in the tile beside the
 staging stacks, where the lanes and the register files' data cross the stacks
 on M6. Setup is repaired again on global route parasitics, and hold too
-except in the tile, where the hold buffers could not be placed in the lane
-intake beside the register files. The router runs to at most 64 iterations. Filler and decap cells fill the rows
+except at the top, where the tree stage's hold repair stops at its limit of
+7,106 buffers and more buffers left the global route congested (GRT-0232). The router runs to at most 64 iterations. Filler and decap cells fill the rows
 after routing.
 
 Partition port budgets
@@ -266,9 +281,10 @@ u_sched to top logic           +704            -29
 
 The setup budgets hold with at least 97 ps to spare, on cfg_clear from the
 scheduler into the intake of tile 0, so the input budget of 400 ps and the
-output budget of 891 ps are kept. The minimum delays of 0 do not hold: the
-paths out of the tile miss hold by up to 104 ps at FF, because the tile's
-registers at its ports are clocked up to 150 ps apart (clock tree path 191 to
-340 ps at FF), while the top is balanced to one insertion delay. The hold
-budget of the tile's outputs is therefore still open, and follows from the
-tile's clock tree once the intake's spread is removed.
+output budget of 891 ps are kept. The minimum delays of 0 do not hold yet. With
+the tile of the last pass, whose port registers were clocked up to 150 ps
+apart, the paths out of the tile missed hold by up to 104 ps at FF. With its
+gates copied and its groups balanced on global route parasitics, they miss by
+7 to 39 ps at FF and 25 to 80 ps at SS, in a top whose tree still matches the
+earlier tile (runs/flat-timing.rst). The hold budget of the tile's outputs is
+therefore still open.

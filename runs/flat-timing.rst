@@ -48,3 +48,38 @@ whose port registers are clocked up to 150 ps apart inside it
 (runs/tile-signoff.rst), and on the top's own input registers. The figures
 rest on the SRAMs' typical-only views with a 10% derate and are estimates
 where a path touches an SRAM.
+
+With the tile of the second pass
+--------------------------------
+
+The tile was rebuilt with its clock gates copied and its groups balanced on
+global route parasitics (runs/clock-groups.rst), and `make flat-timing` ran
+again on its final netlist and SPEF with the scheduler and the top of the last
+pass. The top's tree was balanced to the earlier tile's views, so these
+figures show the new tile in the old top. Worst of func SS and func FF, in ps:
+
+=====================  =====  =====  =====  =====
+boundary               bank0  bank1  bank2  bank3
+=====================  =====  =====  =====  =====
+sched to tile, setup   +227   +261   +370   +403
+sched to tile, hold    +75    +40    +26    -19
+tile to sched, setup   +413   +515   +514   +422
+tile to sched, hold    +69    +23    +45    +124
+spine to tile, setup   +426   +460   +435   +466
+spine to tile, hold    +25    +29    -25    -22
+tile to spine, setup   +642   +648   +547   +449
+tile to spine, hold    -35    -25    -80    -60
+=====================  =====  =====  =====  =====
+
+::
+
+  FLAT func_SS whole setup -0.023 hold -0.232
+  FLAT func_FF whole setup 0.255 hold -0.163
+  FLAT shift_SS whole setup 5.372 hold -0.107
+  FLAT shift_FF whole setup 5.558 hold -0.090
+
+The paths into the scheduler now meet hold, the scheduler's path into tile 3
+misses it by 19 ps, and the paths out of the tiles miss by 7 to 39 ps at FF
+(74 to 104 before) and by 25 to 80 ps at SS. The
+whole design's worst setup is still the scheduler's own path, and its worst
+hold is still at the top's lane inputs.

@@ -18,8 +18,13 @@ edge and the control and edge-intake logic in the north-east corner.
 
 **Status: not signed off.** Every level is routed with no router violation
 and streamed to GDS, and each has had a full `signoff run` in both modes
-(SIGNOFF FAIL at every level). Flat timing across both levels has run on the
-extracted layouts. The misses are listed in signoff/pending and below.
+(SIGNOFF FAIL at every level). The tile was rebuilt in the second pass with
+its clock gates copied and its clock groups balanced on global route
+parasitics, which brought its hold miss at FF from -114 to -46 ps. The
+scheduler and the top keep the layouts of the first pass, and the top has not
+yet been rebuilt against the new tile's views. Flat timing across both levels
+has run on the extracted layouts. The misses are listed in signoff/pending and
+below.
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -29,8 +34,8 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +45.8 ps; sched -23.5 ps on 5 endpoints; top -98.5 ps on one scan input path; flat -23 ps (the sched's path) | `signoff run`, runs/signoff.csv; runs/flat-timing.rst |
-| hold, FF, extracted | no violation | tile -114 ps on 486 endpoints (intake clock spread); sched -2.4 ps on 3; top -144 ps on 3,005; flat -218 ps at the top's lane inputs | runs/tile-signoff.rst, runs/flat-timing.rst |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +12.9 ps; sched -23.5 ps on 5 endpoints; top -98.5 ps on one scan input path (first pass); flat -23 ps (the sched's path) | `signoff run`, runs/signoff.csv; runs/clock-groups.rst, runs/flat-timing.rst |
+| hold, SS and FF, extracted | no violation | tile -45.7 ps at FF and -58.2 ps at SS (was -114 ps at FF); sched -2.4 ps on 3; top -144 ps on 3,005 (first pass); flat -163 ps at FF at the top's lane inputs | runs/clock-groups.rst, runs/flat-timing.rst |
 | read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of each level's final netlist (tile, scheduler, top; the other levels as RTL) | `signoff run` bench and gatesim, runs/tile-signoff.rst |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
@@ -38,7 +43,7 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
 | outline aspect ratio | at most 1.2:1 | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
 | SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl |
-| static IR drop | 1% per level, 2% in all | tile and sched pass; top 2.9% (VDD) and 3.4% (VSS) at tile 3 | `signoff run`; the top's from `--only power,ir` after its [power] entry |
+| static IR drop | 1% per level, 2% in all | tile and sched pass; top 2.9% (VDD) and 3.4% (VSS) at tile 3 in the first pass, 0.31% and 0.33% with the offset M7 straps in a scratch build not yet made by make | `signoff run`; runs/top-ir.rst |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
 | DRC, LVS | clean | DRC and LVS pass at every level (the top's DRC on 224 sampled windows) | `signoff run` |
 | scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the final netlists | make scan-sim |
@@ -49,10 +54,11 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 | item | state |
 |---|---|
-| tile clock spread | the intake's gated clock trees cross the staging stacks and come out 100 to 150 ps later than the other groups once routed, which fails the tile's hold and port skew and, at the top, the hold of every path that leaves a tile (runs/pin-access.rst, runs/tile-signoff.rst, runs/flat-timing.rst) |
-| ECO stage | its detailed route stops with DRT-1231 on pins that it did not touch, so the levels went to GDS with the net renaming only; the scheduler's setup repair and the slew, capacitance and scan_out buffer repairs wait for it |
-| top hold | 7,106 hold buffers from the tree stage, and -144 ps left at the lane inputs at FF (runs/top-route.rst) |
-| top IR drop | 2.9% and 3.4% against 1% at tile 3; the top's M7 grid needs more straps or supply points |
+| tile clock | gates copied and groups balanced on global route parasitics (runs/clock-groups.rst); hold still misses at the staging register files' write data at FF and between intake and side registers at SS, and the intake registers are 95 ps early at SS against the port skew limit, since the groups are balanced at FF only |
+| ECO stage | it now clears the wires of the pins that the router stops on (DRT-1231) and routes again, but the tile's third pass stopped on another scan pin and the scheduler's second round did not converge, so neither level carries its ECO repairs (runs/eco-route.rst) |
+| top rebuild | the top has not been rebuilt against the second pass's tile; its tree, hold and port skew follow from the tile's insertion delay |
+| top hold | 7,106 hold buffers from the tree stage, and -144 ps left at the lane inputs at FF (runs/top-route.rst); more repair in the route stage congested its global route (GRT-0232) |
+| top IR drop | fixed in flow/pdn.tcl by offsetting the M7 straps to where the check loads each tile, shown in a scratch build only (runs/top-ir.rst) |
 
 ## Running it
 
