@@ -22,9 +22,10 @@ flow/clone_gates.tcl now copies every gate whose flops span more than 60 um
 of half perimeter, splitting them at the widest gap along the longer side
 (the stacks) and else at the median, down to 16 flops a copy. Each copy has
 the gate's inputs and stands at the centre of its flops. In the tile 23 gates
-got 74 copies in all. The crossing now lies on the ungated tree, which the tree builder
-balances. On a fresh global route the latencies inside one group then spread
-by 1 to 6 ps, against about 150 ps in the intake before.
+got 74 copies in all. The crossing now lies on the ungated tree, which the
+tree builder balances. On a fresh global route the latencies inside one group
+then spread by 2.6 ps in the median group and 12.1 ps at most, against about
+150 ps in the intake before.
 
 Balance on global route parasitics
 ----------------------------------
@@ -49,15 +50,16 @@ balanced.
 
 The top is not balanced this way. Its partitions' clock pins carry the
 insertion delay of their views, which the groups do not count, and a trial
-with the earlier views put the top's registers at 930 ps at FF and its lane
-output registers 529 ps after the tiles' outputs (hold -528.8 ps at global
-route). The top keeps the placement balance.
+with the earlier views balanced the top's registers to 930 ps at FF, and hold
+then missed by 528.8 ps at global route on the lane output registers
+(fab_out0_data[107]), which capture from the tiles. The top keeps the
+placement balance.
 
 =============================================  ============  ============
 tile, FF latency of the registers (fresh        min to max    mean
 global route)                                   ps            ps
 =============================================  ============  ============
-gates as synthesized, placement balance        see the pass  intake 100 to 150 ps late
+gates as synthesized, placement balance        not measured  intake 100 to 150 ps late
 copies, placement balance                      221.7-373.4   266.9
 copies, balanced again, full re-route          306.1-451.7   348.8
 copies, balanced again, incremental route      328.9-368.5   351.8
