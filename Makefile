@@ -3,6 +3,12 @@
 threads_ume_tile := 4
 threads_ume_sched := 8
 threads_ume_top := 8
+
+# The ECO routes every net again, so the partitions take more threads there, 14 side by side.
+eco_threads_ume_tile := 6
+eco_threads_ume_sched := 8
+eco_threads_ume_top := 8
+
 RTL ?= rtl
 LEVELS := ume_tile ume_sched ume_top
 PARTITIONS := ume_tile ume_sched
@@ -27,13 +33,14 @@ partitions_ume_top := $(PARTITIONS)
 # The tile repairs hold only from the route stage on, after its clock groups are balanced
 # on global route parasitics. At the top, repair at the tree stage stops at its limit of
 # 7,106 buffers, and more buffers in the route stage left its global route congested
-# (GRT-0232), so the top's later stages add none.
+# (GRT-0232), so the top repairs again only in the ECO, on extracted parasitics and after
+# its clock groups are balanced there.
 route_hold_repair_ume_tile := 1
 route_hold_repair_ume_sched := 1
 route_hold_repair_ume_top := 0
 eco_hold_repair_ume_tile := 1
 eco_hold_repair_ume_sched := 1
-eco_hold_repair_ume_top := 0
+eco_hold_repair_ume_top := 1
 
 # clock gate copies, in the levels that set clone_gate_limit
 cts_files_ume_tile := flow/clone_gates.tcl
@@ -48,8 +55,8 @@ kit_lefs := $(platform)/lef/asap7_tech_1x_201209.lef $(platform)/lef/asap7sc7p5t
   $(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(foreach m,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(platform)/lef/$(m).lef)
 kit_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_R_220121a.gds
-openroad = LEVEL=$(1) THREADS=$(threads_$(1)) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(2) %e s" \
-  openroad -exit -no_init -threads $(threads_$(1)) -log build/$(1)/$(2).log flow/$(2).tcl \
+openroad = LEVEL=$(1) THREADS=$(or $(3),$(threads_$(1))) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(2) %e s" \
+  openroad -exit -no_init -threads $(or $(3),$(threads_$(1))) -log build/$(1)/$(2).log flow/$(2).tcl \
   > build/$(1)/$(2).out 2>&1 || { grep -E '^(Error|\[ERROR)' build/$(1)/$(2).out; false; }
 
 # a check passes only if it ran to its verdict and the verdict is PASS
@@ -127,17 +134,17 @@ build/$(1)/route.inputs: build/$(1)/grt.odb flow/route.tcl $(kit_files) flow/$(1
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$(call openroad,$(1),route)
 
-build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl \
+build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl flow/clock_groups.tcl \
   $(route_files) flow/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
-	ECO_REPAIR=1 ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco) || { \
+	ECO_REPAIR=1 ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco,$(eco_threads_$(1))) || { \
 	  cp build/$(1)/eco.log build/$(1)/eco_repair.log; \
 	  ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad,$(1),eco); }
-	@grep -E 'nets to route again|setup_|hold_' build/$(1)/eco.log
+	@grep -E 'cells added|setup_|hold_' build/$(1)/eco.log
 
-build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl $(route_files) flow/$(1).tcl \
+build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl flow/net_names.tcl $(route_files) flow/$(1).tcl \
   constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.inputs

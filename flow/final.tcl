@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 read_db $out/eco.odb
+source flow/net_names.tcl
 
 # fill every gap in the rows, after routing so that no wire moves
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L

@@ -42,3 +42,11 @@ set waived_endpoints {scan_out\[2[0-3]\]}
 # every lane input against the mean arrival, so the groups are brought to one latency.
 set balance_gated_levels 1
 set split_shared_leaves 1
+
+# ECO
+# The lane, edge and control inputs are held against a reference register whose early
+# latency, with the derating, lies 70 to 100 ps before the spine's late arrival at FF, so
+# every input bit needs several hold buffers. On the first layout that took 12,400 plain
+# buffers, or 4,800 of the platform's hold cells, which its settings otherwise bar.
+set eco_hold_buffer_percent 40
+set eco_hold_cells {HB*xp67_ASAP7_75t_L}

@@ -118,3 +118,40 @@ runs/flat-timing.rst) gave the paths out of the tiles a hold slack of -39 to
 
 Not run: the top was not rebuilt against this tile's views, so its own sign-off
 figures are those of the last pass.
+
+Balance on extracted parasitics
+-------------------------------
+
+Once routed and extracted, the groups of that layout spread from 281.7 to
+358.8 ps at FF, although they had been balanced on global route parasitics.
+The groups that had taken the most delay buffers came out the earliest (the
+intake gate's second copy 281.7 ps), so each buffer of a chain gave less delay
+once routed than global route had estimated. Its hold misses came from this
+spread: the intake registers clocked at 276 ps launched into the staging
+register files clocked at 341 ps, whose write pins need 50 ps of hold.
+
+The ECO stage now balances the groups again on the extracted parasitics
+before its repairs, by the same procedure (three passes, 228 more delay
+buffers, about 14 ps each), with the new chain nets taken as wire-free. It
+also moves registers that lie over 50 um from their leaf buffer to a buffer of
+their own at their centre (6 leaves), since two lane registers at the west
+edge hung on a leaf whose buffer stood 80 to 115 um away and broke the clock
+slew limit. After the ECO's full route (runs/eco-route.rst), the clock
+latencies of every register at FF on the final extraction, each the mean of
+its early and late arrival as the port budgets take it:
+
+==========================================  ==============  ========
+tile, FF latency of the registers           min to max ps   mean ps
+(extracted)
+==========================================  ==============  ========
+route stage (balanced on global route)      278.9-358.4     326.1
+ECO stage (balanced on extraction)          342.0-423.2     352.4
+==========================================  ==============  ========
+
+The gated groups now lie from 343.2 to 363.4 ps. The registers above 370 ps
+are exactly the 11 behind the new leaf buffers (405 to 423 ps): the buffer was
+put at the far registers' centre, so its input wire, which the balance took as
+wire-free, added 50 to 70 ps. lane_out_valid, one of them, is the tile's worst
+port register at SS, 111 ps after the mean, and its output path misses setup
+by 63 ps. The clock slew limit now passes. A leaf buffer placed beside the
+original one, or a second balance on the routed result, is the next change.

@@ -1,59 +1,91 @@
 ECO routing
 ===========
 
-The ECO stage repairs the last misses on the routed and extracted database,
-and its detailed route had stopped in both partitions on a scan pin that its
-edits did not touch::
+The ECO stage repairs the last misses on the routed and extracted database.
+Its detailed route had stopped in both partitions on scan pins that its edits
+did not touch::
 
   [ERROR DRT-1231] Pin g_column\[0\].u_column.pending_mask\[43\]$_SDFF_PP0_/SE does not have access point
   [ERROR DRT-1231] Pin g_bank\[0\].u_engine.g_staged\[1\].row\[8\]$_SDFFE_PP0P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_pipeline.s4_data\[107\]$_DFF_P_/SI does not have access point
 
-The router raises it late in its first pass, about 80% through the tile, so
-each stop costs a whole pass (16 minutes on three threads in the tile). Trials
-on the tile's routed database of the last pass, with the same repair of 5
-slew buffers each time:
+The router raised it late in a pass, one pin at a time, so each stop cost a
+whole pass. Three ways of keeping most wires were tried on the tile and none
+passed:
 
 =====================================================  =====================================
 trial                                                  result
 =====================================================  =====================================
-wires of the named pin's net cleared, route again      round 2 passed that pin, stopped on
-                                                       u_pipeline.s4_data\[133\] SI
+wires of the named pin's net cleared, route again      passed that pin, stopped on the next
+                                                       one, three times
 every net of every cell on a changed net cleared       same stop, round 1 (75 nets cleared)
 new cells kept two sites from their neighbours         same stop, round 1
 =====================================================  =====================================
 
-The stage now reads the router's messages, clears the wires of each named
-pin's net and routes again, at most three times. If the repairs still cannot
-be routed, make runs the stage again without them, which keeps the routed
-database as it is. The two other trials did not change the stop and were not
-kept.
+The logs of those runs show why keeping wires gained nothing. The router read
+the guides of every net (249,254 in the tile), assigned tracks to all of them
+and took as long over its first pass as the route stage did (25 minutes on
+the tile). The stage now destroys the wires of every signal and clock net
+after the edits and routes the whole block again from its guides, with the
+new and resized cells joined by incremental global routing. The pins that
+stopped it are then routed as in the route stage, which never met DRT-1231.
+The ECO stage runs on more threads than the others (6 for the tile, 8 for the
+scheduler), since it is a full detailed route.
 
 Tile
 ----
 
-The tile's ECO after this pass's tree and route stages (runs/clock-groups.rst)
-repaired 30 slew misses with 13 buffers, 12 setup endpoints, and 885 hold
-endpoints with 1,290 hold buffers, and routed 2,429 nets again. Its first pass
-passed the point of the earlier stop, and the violations fell from 3,218 to
-1,090 in the second pass, but the third pass stopped 35 minutes in on another
-scan input::
+Before its repairs, the stage now also splits clock leaves whose registers lie
+over 50 um from their buffer (6 leaves) and balances the clock groups again
+on the extracted parasitics (runs/clock-groups.rst). It then repaired 30 slew
+nets with 13 buffers, 42 setup endpoints and 1,523 hold endpoints with 2,350
+hold buffers (hold at the stage's view from -62.5 to +5.0 ps), 2,602 cells
+added, moved or resized in all. The route took 74 minutes on 6 threads::
 
-  [ERROR DRT-1231] Pin u_pipeline.s4_data\[107\]$_DFF_P_/SI does not have access point
+  [INFO DRT-0199]   Number of violations = 8343.
+  ...                                     1426, 783, 37, 18, 18
+  [INFO DRT-0199]   Number of violations = 0.
 
-With no time left for the two more rounds that the stage allows, it was
-stopped and run again without repairs, as make does after a third stop, so
-the tile went to GDS with the extracted figures of its route stage (setup
--13.2 ps at SS, hold -45.7 ps at FF).
+The first run of this stage was lost: its script was rewritten while it ran,
+and openroad, which reads its script as a stream, read the new bytes after
+its last command and stopped with an error. Make then ran the stage without
+repairs, as it does after a failure. The stage was run again unchanged.
 
 Scheduler
 ---------
 
-The scheduler's route came out as in the last pass (extracted setup -23.5 ps
-at SS, hold +1.8 ps at FF). Its ECO inserted 4 slew buffers and 5 hold buffers,
-repaired 6 setup endpoints and routed 108 nets again. Round 1 stopped on the
-scan enable pin above after 14 minutes. Round 2, with that pin's net of 52
-pins cleared as well, had 4,731 violations after its first pass and still
-3,910 at 90% of its second, 33 minutes in. That route was stopped, so the scheduler keeps the
-layout of the last pass, whose sign-off figures stand (runs/sched-signoff.rst).
-Why the second round starts with so many more violations than the first was
-not found.
+The scheduler's ECO repaired 2 slew nets with 4 buffers, 6 setup endpoints
+and 5 hold endpoints (36 cells added or changed), and routed the whole block
+again in 168 minutes on 8 threads (22,338, 3,934, 3,240, 82, 8, 8 and 0
+violations after its passes). The stage's view on the extracted result
+(final stage) gave setup -0.1 ps at SS and hold +3.7 ps at FF, against
+-23.5 and +1.8 before.
+
+Results
+-------
+
+Extracted figures of the final stage, before and after the ECO (the tile's
+from the first run of `signoff run` on this layout):
+
+=========================  ==================  ==================
+item                       before              after
+=========================  ==================  ==================
+tile setup, SS             -13.2 ps            -16.7 ps (3 ends),
+                                               output -63.2 ps
+tile hold, FF              -45.7 ps, 557 ends  -15.8 ps, 39 ends
+tile hold, SS              -58.2 ps, 297 ends  -9.1 ps, 25 ends
+tile slew over 320 ps, SS  82 pins             23 pins
+tile port skew, SS         95 ps, 84 of 782    111 ps, 10 of 782
+sched setup, SS            -23.5 ps            -0.1 ps
+sched hold, FF             +1.8 ps             +3.7 ps
+=========================  ==================  ==================
+
+Two faults of the stage were found in the tile's result. The repair sees the
+wires of nets that it changes as wire load, so repair_design left long nets
+unbuffered (lane_out_data[141]: a NOR2x1 at x = 59 um driving its register at
+x = 7.6 um, 598 ps of slew at SS), and hold buffers placed away from their
+loads now drive long wires. The clock leaves that the stage split put their
+new buffer at the far registers' centre, whose input wire the balance could
+not see, so those registers came out late (lane_out_valid 111 ps after the
+mean at SS). Both need the stage to time new nets on placement parasitics,
+and that is not yet done.
