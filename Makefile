@@ -33,14 +33,23 @@ partitions_ume_top := $(PARTITIONS)
 # The tile repairs hold only from the route stage on, after its clock groups are balanced
 # on global route parasitics. At the top, repair at the tree stage stops at its limit of
 # 7,106 buffers, and more buffers in the route stage left its global route congested
-# (GRT-0232), so the top repairs again only in the ECO, on extracted parasitics and after
-# its clock groups are balanced there.
+# (GRT-0232), so the top's later stages add none. Its ECO stage, which would repair hold on
+# extracted parasitics after balancing its clock groups there, is held back below.
 route_hold_repair_ume_tile := 1
 route_hold_repair_ume_sched := 1
 route_hold_repair_ume_top := 0
 eco_hold_repair_ume_tile := 1
 eco_hold_repair_ume_sched := 1
 eco_hold_repair_ume_top := 1
+
+# ECO repairs by level
+# The top's ECO, with 7,188 cells added for its clock balance and hold, left 44,709
+# violations after its router's first pass, and 39,900 well into its second, because the
+# new cells crowd the spine. Until the top's clock is rebuilt with less latency, its ECO
+# stage keeps the routed database as it is.
+eco_repair_ume_tile := 1
+eco_repair_ume_sched := 1
+eco_repair_ume_top := 0
 
 # clock gate copies, in the levels that set clone_gate_limit
 cts_files_ume_tile := flow/clone_gates.tcl
@@ -139,7 +148,7 @@ build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/n
 	$$(stamp)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
-	ECO_REPAIR=1 ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco,$(eco_threads_$(1))) || { \
+	ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco,$(eco_threads_$(1))) || { \
 	  cp build/$(1)/eco.log build/$(1)/eco_repair.log; \
 	  ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad,$(1),eco); }
 	@grep -E 'cells added|setup_|hold_' build/$(1)/eco.log

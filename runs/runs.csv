@@ -53,3 +53,8 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 28,ume_tile,eco (DRT-1231 in the third pass; stage run again without repairs),13551,21885,4215,3207.9,240.1 x 70.2,60.7,-0.013,-0.038,-0.046,0,0,,4,eco-route.rst
 28,ume_sched,route (as run 26; extracted),51821,52476,1888,7636.7,93.4 x 145.3,58.9,-0.024,,0.002,0,0,,8,eco-route.rst
 28,ume_sched,eco (stopped in round 2; layout of run 26 kept),51821,,1888,,93.4 x 145.3,,,,,,,,8,eco-route.rst
+29,ume_tile,eco (clock groups balanced on extraction; full route 74 min),13551,24485,4215,3405.3,240.1 x 70.2,61.9,-0.063,-0.106,-0.016,0,0,,6,eco-route.rst
+29,ume_sched,eco (full route 168 min),51821,52491,1888,7638.7,93.4 x 145.3,58.9,-0.000,-0.000,-0.003,0,0,,8,eco-route.rst
+29,ume_top,cts (balance to 778 ps; hold repair at its limit; 7152 buffers),8969,19454,,2617.0,354.7 x 304.3,79.0,-0.038,-0.059,-0.240,not run,not run,,8,top-second.rst
+29,ume_top,grt (no hold repair),8969,19460,,2619.4,354.7 x 304.3,79.0,-0.007,-0.008,-0.341,0,not run,,8,top-second.rst
+29,ume_top,route (21 min; extracted),8969,19460,,2619.4,354.7 x 304.3,79.0,0.078,0.000,-0.251,0,0,,8,top-second.rst
