@@ -161,38 +161,41 @@ come from bus_plan.tcl on the routed top (make bus-plan). The flat slack is
 the setup slack at SS and the hold slack at FF, in functional mode, of the
 boundary group that holds the segment in the flat timing run (make
 flat-timing). Segments that cross no partition pin are timed only in the
-whole design, whose worst slacks are -23 ps of setup at SS, inside the
-scheduler, and -218 ps of hold at FF, inside the tile's intake.
+whole design, whose worst slacks are -16 ps of setup at SS, inside the tile
+(config_valid into a staging register file), and -234 ps of hold at FF, at the
+top's lane input fab_in3_data[193]. The figures are those of the second pass's
+routed levels (runs/flat-timing.rst, runs/top-second.rst).
 
 The top's repeaters on the fabric lanes are mostly hold buffers from the
-top's clock tree stage (7,106 in all), not repeaters for distance. The lane
-return segments miss hold by 74 to 104 ps at FF and the staged reports of
-tiles 0 to 2 by 25 to 70 ps, because the tile's clock latency spreads over
-about 150 ps inside it (runs/tile-signoff.rst). The tightest
-setup across a boundary is cfg_clear into the tile intake, +97 ps at SS on
-tile 0.
+top's clock tree stage (7,152 in all), not repeaters for distance. The lane
+return segments miss hold by 107 to 139 ps at FF, because the top's return
+registers are clocked after the tiles' output registers (on bank 2, 424 ps
+later at SS), and the top's ECO, which balances them against the partitions,
+is held back. The staged reports of tiles 0 to 2 miss hold into the scheduler
+by 33 to 79 ps at FF, for a cause not yet analysed. The tightest setup across
+a boundary is cfg_clear into the tile intake, +14 ps at SS on tile 0.
 
 Fabric lanes:
 
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-fab_in0    282   1         up to 14     M4, M6            47.7      842        M3 43%, M2 27%    none         whole design
-lane_in0   282   1         up to 14     M4, M6            70.1      1          M3 39%, M4 28%    none         +335 / +48
-lane_out0  265   1         up to 14     M4, M6            42.9      263        M4 46%, M2 31%    none         +828 / -77
-fab_out0   265   1         up to 14     M4, M6            79.5      265        M4 43%, M3 32%    none         whole design
-fab_in1    282   1         up to 14     M4, M6            74.1      1906       M3 35%, M4 30%    none         whole design
-lane_in1   282   1         up to 14     M4, M6            66.8      1          M3 39%, M4 29%    none         +370 / +50
-lane_out1  265   1         up to 14     M4, M6            40.3      263        M4 47%, M2 30%    none         +834 / -74
-fab_out1   265   1         up to 14     M4, M6            42.3      265        M4 38%, M3 30%    none         whole design
-fab_in2    282   1         up to 14     M4, M6            74.5      1960       M3 36%, M4 29%    none         whole design
-lane_in2   282   1         up to 14     M4, M6            64.4      4          M3 36%, M4 28%    none         +342 / +1
-lane_out2  265   1         up to 14     M4, M6            41.2      265        M4 47%, M2 27%    none         +733 / -104
-fab_out2   265   1         up to 14     M4, M6            50.1      265        M4 32%, M3 30%    none         whole design
-fab_in3    282   1         up to 14     M4, M6            62.2      1442       M3 40%, M4 28%    none         whole design
-lane_in3   282   1         up to 14     M4, M6            51.5      7          M3 39%, M4 29%    none         +414 / +4
-lane_out3  265   1         up to 14     M4, M6            60.8      265        M4 44%, M2 29%    none         +635 / -90
-fab_out3   265   1         up to 14     M4, M6            67.0      265        M4 36%, M3 31%    none         whole design
+fab_in0    282   1         up to 14     M4, M6            49.0      1290       M3 39%, M4 27%    none         whole design
+lane_in0   282   1         up to 14     M4, M6            67.6      0          M3 40%, M4 29%    none         +312 / +137
+lane_out0  265   1         up to 14     M4, M6            42.5      264        M4 47%, M2 28%    none         +744 / -107
+fab_out0   265   1         up to 14     M4, M6            78.8      265        M4 43%, M3 31%    none         whole design
+fab_in1    282   1         up to 14     M4, M6            72.8      1962       M3 37%, M4 30%    none         whole design
+lane_in1   282   1         up to 14     M4, M6            67.6      0          M3 42%, M4 28%    none         +341 / +143
+lane_out1  265   1         up to 14     M4, M6            40.8      264        M4 46%, M2 30%    none         +754 / -109
+fab_out1   265   1         up to 14     M4, M6            42.1      265        M4 39%, M3 29%    none         whole design
+fab_in2    282   1         up to 14     M4, M6            70.6      1962       M3 35%, M4 30%    none         whole design
+lane_in2   282   1         up to 14     M4, M6            66.3      1          M3 37%, M4 28%    none         +344 / +67
+lane_out2  265   1         up to 14     M4, M6            40.9      264        M4 45%, M2 30%    none         +676 / -139
+fab_out2   265   1         up to 14     M4, M6            50.6      265        M4 33%, M3 31%    none         whole design
+fab_in3    282   1         up to 14     M4, M6            37.4      1002       M3 43%, M4 23%    none         whole design
+lane_in3   282   1         up to 14     M4, M6            53.1      0          M3 40%, M4 27%    none         +350 / +64
+lane_out3  265   1         up to 14     M4, M6            40.5      264        M4 43%, M2 31%    none         +718 / -124
+fab_out3   265   1         up to 14     M4, M6            75.6      265        M4 41%, M3 33%    none         whole design
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 
 Scheduler buses:
@@ -200,19 +203,19 @@ Scheduler buses:
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-fire0      18    0         11 to 82     M5, M7, M4, M6    104.5     0          M5 67%, M7 28%    none         +97 / +183
-staged0    8     0         11 to 82     M5, M7, M4, M6    99.0      0          M5 85%, M7 9%     none         +590 / -25
-cfg0       31    0         11 to 82     M5, M7, M4, M6    248.4     2          M5 72%, M7 20%    none         +97 / +183
-fire1      18    0         5 to 76      M4, M6, M5        44.3      0          M5 54%, M7 31%    none         +131 / +148
-staged1    8     0         5 to 76      M4, M6, M5        27.3      0          M7 81%, M6 19%    none         +693 / -70
-cfg1       31    0         5 to 76      M4, M6, M5        248.4     2          M5 72%, M7 20%    none         +131 / +148
-fire2      18    0         5 to 76      M4, M6, M5        31.8      0          M5 53%, M7 29%    none         +240 / +134
-staged2    8     0         5 to 76      M4, M6, M5        24.5      0          M7 78%, M6 22%    none         +692 / -48
-cfg2       31    0         5 to 76      M4, M6, M5        248.4     1          M5 72%, M7 21%    none         +240 / +134
-fire3      18    0         11 to 82     M5, M7, M4, M6    71.7      0          M5 54%, M7 38%    none         +274 / +88
-staged3    8     0         11 to 82     M5, M7, M4, M6    63.2      0          M7 92%, M6 8%     none         +593 / +31
-cfg3       31    0         11 to 82     M5, M7, M4, M6    248.4     0          M5 72%, M7 22%    none         +274 / +88
-cfg_spine  2     1         about 370    M4, M6, M5, M7    716.8     8          M5 38%, M2 35%    none         whole design
+fire0      18    0         11 to 82     M5, M7, M4, M6    104.5     0          M5 73%, M7 22%    none         +14 / +169
+staged0    8     0         11 to 82     M5, M7, M4, M6    99.6      0          M5 71%, M7 24%    none         +469 / -33
+cfg0       31    0         11 to 82     M5, M7, M4, M6    250.7     2          M5 71%, M7 22%    none         +14 / +169
+fire1      18    0         5 to 76      M4, M6, M5        44.3      0          M5 54%, M7 31%    none         +52 / +158
+staged1    8     0         5 to 76      M4, M6, M5        27.3      0          M7 81%, M6 19%    none         +584 / -79
+cfg1       31    0         5 to 76      M4, M6, M5        250.7     2          M5 71%, M7 22%    none         +52 / +158
+fire2      18    0         5 to 76      M4, M6, M5        31.8      0          M5 52%, M7 29%    none         +217 / +108
+staged2    8     0         5 to 76      M4, M6, M5        24.5      0          M7 78%, M6 22%    none         +537 / -36
+cfg2       31    0         5 to 76      M4, M6, M5        250.7     1          M5 71%, M7 23%    none         +217 / +108
+fire3      18    0         11 to 82     M5, M7, M4, M6    71.7      0          M5 55%, M7 38%    none         +251 / +75
+staged3    8     0         11 to 82     M5, M7, M4, M6    63.2      0          M7 92%, M6 8%     none         +473 / +49
+cfg3       31    0         11 to 82     M5, M7, M4, M6    245.9     0          M5 70%, M7 24%    none         +251 / +75
+cfg_spine  2     1         about 370    M4, M6, M5, M7    678.0     8          M2 43%, M5 42%    none         whole design
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 
 Top logic to the scheduler:
@@ -220,8 +223,8 @@ Top logic to the scheduler:
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-tbl        79    1         up to 80     M2 to M7          33.5      18         M3 42%, M5 24%    none         +204 / +3
-edge       100   1         up to 80     M2 to M7          113.9     97         M3 92%, M2 3%     none         +204 / +3
+tbl        79    1         up to 80     M2 to M7          80.5      7          M3 51%, M5 21%    none         +165 / -19
+edge       100   1         up to 80     M2 to M7          105.4     97         M3 93%, M2 3%     none         +165 / -19
 =========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
 
 The flat slack of a segment is the setup slack of its group at func_SS and the

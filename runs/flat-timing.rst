@@ -83,3 +83,44 @@ misses it by 19 ps, and the paths out of the tiles miss by 7 to 39 ps at FF
 (74 to 104 before) and by 25 to 80 ps at SS. The
 whole design's worst setup is still the scheduler's own path, and its worst
 hold is still at the top's lane inputs.
+
+Second pass, every level rebuilt
+--------------------------------
+
+`make flat-timing` on the final netlists and SPEF of the second pass: the
+tile and the scheduler after their ECO, and the top rebuilt against their
+views (runs/top-second.rst). The flat SPEF joined 174,443 nets at 2,777 block
+pins with every driver annotated. Worst of func SS and func FF, in ps:
+
+=====================  =====  =====  =====  =====
+boundary               bank0  bank1  bank2  bank3
+=====================  =====  =====  =====  =====
+sched to tile, setup   +14    +52    +217   +251
+sched to tile, hold    +169   +158   +108   +75
+tile to sched, setup   +469   +584   +537   +473
+tile to sched, hold    -33    -79    -36    +49
+spine to tile, setup   +312   +341   +344   +350
+spine to tile, hold    +137   +143   +67    +64
+tile to spine, setup   +744   +754   +676   +718
+tile to spine, hold    -194   -190   -242   -219
+=====================  =====  =====  =====  =====
+
+::
+
+  FLAT func_SS whole setup -0.016 hold -0.349
+  FLAT func_FF whole setup 0.313 hold -0.234
+  FLAT shift_SS whole setup 5.460 hold -0.273
+  FLAT shift_FF whole setup 5.644 hold -0.199
+
+The top to the scheduler has +165 ps of setup and -19 ps of hold at FF, the
+scheduler to the top +632 and -87 ps at SS. The whole design's setup miss is
+now the tile's own (config_valid into the staging register file, -16 ps, as
+in its sign-off run), and its worst hold is the top's lane input
+fab_in3_data[140] into the spine's operand buffer (-349 ps at SS). The paths
+from the tiles to the spine miss hold by 190 to 242 ps at SS. There the
+top's return register is clocked 424 ps after the tile's output register
+(1,437 against 1,013 ps at SS, derates included). The top's ECO, which
+balances the top's registers against the partitions' on extracted
+parasitics, was held back (runs/top-second.rst). The paths between
+the scheduler and the tiles are within 80 ps of hold and keep at least 14 ps
+of setup (cfg_clear into tile 0).

@@ -58,3 +58,4 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 29,ume_top,cts (balance to 778 ps; hold repair at its limit; 7152 buffers),8969,19454,,2617.0,354.7 x 304.3,79.0,-0.038,-0.059,-0.240,not run,not run,,8,top-second.rst
 29,ume_top,grt (no hold repair),8969,19460,,2619.4,354.7 x 304.3,79.0,-0.007,-0.008,-0.341,0,not run,,8,top-second.rst
 29,ume_top,route (21 min; extracted),8969,19460,,2619.4,354.7 x 304.3,79.0,0.078,0.000,-0.251,0,0,,8,top-second.rst
+29,ume_top,eco (stopped at 39900 violations in the router's second pass; run again without repairs),8969,,,,354.7 x 304.3,,,,,,,,8,top-second.rst

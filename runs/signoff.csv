@@ -7,18 +7,18 @@ ume_sched,bench_read_latency_bank3,10
 ume_sched,bench_step_cycles,40
 ume_sched,bench_workload_end_ns,19033.6
 ume_sched,bench_workload_start_ns,14658.8
-ume_sched,cell_area_um2,7636.71
+ume_sched,cell_area_um2,7638.67
 ume_sched,core_area_um2,13570.2
 ume_sched,die_area_um2,13829.1
 ume_sched,excepted_endpoints,0
 ume_sched,exceptions,2
-ume_sched,hold_slack_ns,-0.002353
+ume_sched,hold_slack_ns,-0.002898
 ume_sched,period_ns,1.176
-ume_sched,power_mw,6.68564
-ume_sched,setup_slack_ns,-0.023506
+ume_sched,power_mw,6.68512
+ume_sched,setup_slack_ns,-0.000141
 ume_sched,synth_cells,51820
 ume_sched,timed_endpoints,32046
-ume_sched,wire_length_um,399355
+ume_sched,wire_length_um,399390
 ume_tile,bench_port_entries,160
 ume_tile,bench_read_latency_bank0,10
 ume_tile,bench_read_latency_bank1,10

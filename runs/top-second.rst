@@ -46,15 +46,26 @@ plain buffers could not mend them either, since each would break setup::
 
 Legalizing the 7,188 new and changed cells moved them by 1.5 um on average
 and 76.4 um at most, and raised their nets' length by 59%, because the spine
-has little free room beside the lane registers.
+has little free room beside the lane registers. The full route that followed
+did not converge::
+
+  [INFO DRT-0199]   Number of violations = 44709.
+      Completing 70% with 39900 violations.
+
+against 3,993 after the route stage's first pass. It was stopped in its
+second pass, and make ran the stage again without repairs, so the top's
+layout is its route stage's. The Makefile now holds the top's ECO back
+(eco_repair_ume_top = 0), so that a rebuild gives this layout too.
 
 Cause
 -----
 
 The target of 911 ps at FF is set by the partitions: the tile's own
-insertion (about 352 ps at FF) behind a top tree that reaches the tile pins
-at 310 to 460 ps, through the root wire, the tree's own delay buffers and two
-shared levels. The port budgets count from the register nearest the mean
+insertion (about 352 ps at FF) behind the top's tree to the tile pins. In the
+first pass's top that tree reached the tile pins at 310 to 460 ps at FF,
+through the root wire, five of the tree builder's delay buffers and two shared
+levels, and it put 17 more delay buffers after the branch to a tile pin on the
+way to the spine's registers. The port budgets count from the register nearest the mean
 arrival, and with 5% derates the early reference and the late capture then
 lie about a tenth of the latency apart, for hold and setup alike. At this
 latency that leaves the edge record's inputs, with 640 ps of input delay and
@@ -65,3 +76,34 @@ a lower insertion in the tile. The first also shortens the clock path that the
 partitions share with the top's registers, so the paths across the partition
 boundaries lose part of their reconvergence credit, and it has to be judged on
 both kinds of path.
+
+Sign-off run
+------------
+
+`signoff run signoff/ume_top.toml --record` on this layout (the route stage's,
+with the partitions' second-pass views and GDS). Passed: lock, placement,
+size, structure, design, grid, crossings, equivalence, parasitics, corners,
+routing, rtl, macros, exceptions, constrained, sdc, power, bench, gatesim
+(read latency 10 on every bank), coverage, LVS and mutants. The static drop
+now passes with the M7 straps on the tiles' centre lines::
+
+  VDD  Worstcase IR drop: 2.77e-03 V  Percentage drop : 0.40 %
+  VSS  Worstcase IR drop: 2.64e-03 V  Percentage drop : 0.38 %
+
+against 2.9% and 3.4% in the first pass. Setup passes in both modes, so the
+scan ports beyond the scheduler's ends removed the first pass's -98.5 ps path.
+
+=============  ==============================================================
+check          miss
+=============  ==============================================================
+slack          hold -227 ps at SS on 2,698 endpoints (the tiles' return
+               lanes into the spine) and -154 ps at FF on 2,837 (the lane
+               inputs); output hold -83 ps at SS on 5 scan_out ports
+clocks         port skew 90 ps at SS, 931 of 3,509 port registers over;
+               clock slew 87 ps at TT on 16 pins (the core reset copies)
+electrical     31 pins over 320 ps of slew at FF (worst 337 ps);
+               scan_out[22] and [23] without a port buffer
+=============  ==============================================================
+
+The scan shift simulation passed all 24 chains of this netlist
+(make scan-sim).

@@ -16,15 +16,17 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** Every level is routed with no router violation
-and streamed to GDS, and each has had a full `signoff run` in both modes
-(SIGNOFF FAIL at every level). The tile was rebuilt in the second pass with
-its clock gates copied and its clock groups balanced on global route
-parasitics, which brought its hold miss at FF from -114 to -46 ps. The
-scheduler and the top keep the layouts of the first pass, and the top has not
-yet been rebuilt against the new tile's views. Flat timing across both levels
-has run on the extracted layouts. The misses are listed in signoff/pending and
-below.
+**Status: not signed off.** Every level was rebuilt by make in the second
+pass, routed with no router violation and streamed to GDS. The partitions
+went through an ECO stage that balances the tile's clock groups on extracted
+parasitics, repairs the last misses and routes the whole block again
+(runs/eco-route.rst). `signoff run` gives SIGNOFF OPEN for the tile (24
+checks passed; setup, hold, port skew and slew misses) and for the scheduler
+(26 passed; setup -0.14 ps on one endpoint and hold -2.9 ps at FF on five).
+The top was rebuilt against those views. Its own ECO did not converge, so its
+layout is its route stage's. It misses hold at its inputs and on the tiles'
+return lanes by up to 227 ps at SS, which follows from its registers' clock
+latency of 700 to 900 ps at FF (runs/top-second.rst). The misses are listed in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -34,8 +36,8 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +12.9 ps; sched -23.5 ps on 5 endpoints; top -98.5 ps on one scan input path (first pass); flat -23 ps (the sched's path) | `signoff run`, runs/signoff.csv; runs/clock-groups.rst, runs/flat-timing.rst |
-| hold, SS and FF, extracted | no violation | tile -45.7 ps at FF and -58.2 ps at SS (was -114 ps at FF); sched -2.4 ps on 3; top -144 ps on 3,005 (first pass); flat -163 ps at FF at the top's lane inputs | runs/clock-groups.rst, runs/flat-timing.rst |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile -63.2 ps on the lane_out_valid output and -16.7 ps inside on 3 endpoints; sched -0.14 ps on 1 endpoint; top meets setup; flat -16 ps (the tile's path) | `signoff run`, runs/signoff.csv; runs/eco-route.rst, runs/flat-timing.rst |
+| hold, SS and FF, extracted | no violation | tile -15.8 ps at FF on 39 endpoints and -9.1 ps at SS; sched -2.9 ps at FF on 5 inputs; top -227 ps at SS on 2,698 endpoints; flat -349 ps at SS at the top's lane inputs | runs/eco-route.rst, runs/top-second.rst, runs/flat-timing.rst |
 | read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of each level's final netlist (tile, scheduler, top; the other levels as RTL) | `signoff run` bench and gatesim, runs/tile-signoff.rst |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
@@ -43,10 +45,10 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
 | outline aspect ratio | at most 1.2:1 | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
 | SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl |
-| static IR drop | 1% per level, 2% in all | tile and sched pass; top 2.9% (VDD) and 3.4% (VSS) at tile 3 in the first pass, 0.31% and 0.33% with the offset M7 straps in a scratch build not yet made by make | `signoff run`; runs/top-ir.rst |
+| static IR drop | 1% per level, 2% in all | tile and sched pass; top 0.40% (VDD) and 0.38% (VSS) with the M7 straps on the tiles' centre lines (2.9% and 3.4% in the first pass) | `signoff run`; runs/top-ir.rst |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
 | DRC, LVS | clean | DRC and LVS pass at every level (the top's DRC on 224 sampled windows) | `signoff run` |
-| scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the final netlists | make scan-sim |
+| scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the second pass's final netlists | make scan-sim |
 | four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
 | coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
 
@@ -54,11 +56,11 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 | item | state |
 |---|---|
-| tile clock | gates copied and groups balanced on global route parasitics (runs/clock-groups.rst); hold still misses at the staging register files' write data at FF and between intake and side registers at SS, and the intake registers are 95 ps early at SS against the port skew limit, since the groups are balanced at FF only |
-| ECO stage | it now clears the wires of the pins that the router stops on (DRT-1231) and routes again, but the tile's third pass stopped on another scan pin and the scheduler's second round did not converge, so neither level carries its ECO repairs (runs/eco-route.rst) |
-| top rebuild | the top has not been rebuilt against the second pass's tile; its tree, hold and port skew follow from the tile's insertion delay |
-| top hold | 7,106 hold buffers from the tree stage, and -144 ps left at the lane inputs at FF (runs/top-route.rst); more repair in the route stage congested its global route (GRT-0232) |
-| top IR drop | fixed in flow/pdn.tcl by offsetting the M7 straps to where the check loads each tile, shown in a scratch build only (runs/top-ir.rst) |
+| ECO new nets | the ECO's repairs take the wires of the nets that they create or change as wire load, so long nets stayed unbuffered (tile slew misses on 23 pins) and the new clock leaf buffers came out 50 to 70 ps late (tile port skew and lane_out_valid setup); these nets need placement parasitics in the ECO (runs/eco-route.rst) |
+| tile and scheduler hold | the ECO repairs hold to +5 ps in its own view, which left -15.8 ps in the tile and -2.9 ps at the scheduler's edge record inputs at sign-off; the margin must cover the full route that follows |
+| top clock latency | the top's registers sit at 700 to 900 ps at FF behind the partitions' insertion, so every input pays about a tenth of that to the derates, and its hold misses at the inputs and at the tiles' return paths (runs/top-second.rst) |
+| top ECO | its clock balance and 7,188 hold cells crowded the spine and the route did not converge (44,709 violations after the first pass), so the top's ECO is held back (eco_repair_ume_top) |
+| bus plan | segment figures are from the second pass's top without its ECO (doc/bus_plan.rst) |
 
 ## Running it
 
