@@ -59,3 +59,4 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 29,ume_top,grt (no hold repair),8969,19460,,2619.4,354.7 x 304.3,79.0,-0.007,-0.008,-0.341,0,not run,,8,top-second.rst
 29,ume_top,route (21 min; extracted),8969,19460,,2619.4,354.7 x 304.3,79.0,0.078,0.000,-0.251,0,0,,8,top-second.rst
 29,ume_top,eco (stopped at 39900 violations in the router's second pass; run again without repairs),8969,,,,354.7 x 304.3,,,,,,,,8,top-second.rst
+29,ume_top,final (route stage's layout; signoff run),8969,19460,,2619.4,354.7 x 304.3,79.0,0.011,,-0.227,0,0,,8,top-second.rst

@@ -83,15 +83,25 @@ Sign-off run
 `signoff run signoff/ume_top.toml --record` on this layout (the route stage's,
 with the partitions' second-pass views and GDS). Passed: lock, placement,
 size, structure, design, grid, crossings, equivalence, parasitics, corners,
-routing, rtl, macros, exceptions, constrained, sdc, power, bench, gatesim
-(read latency 10 on every bank), coverage, LVS and mutants. The static drop
-now passes with the M7 straps on the tiles' centre lines::
+routing, rtl, macros, exceptions, constrained, sdc, power (311.8 mW), bench,
+gatesim (read latency 10 on every bank), coverage, LVS, mutants, goals and
+DRC (on 224 of the die's 1,116 windows, 48 minutes on 8 cores). The run
+ended::
+
+  SIGNOFF FAIL ume_top (not signed off): 24 passed; failed: ir, slack, electrical; open: clocks, levels
+
+The pending list that it read was the first pass's. ir failed only on its
+stale row, and slack and electrical on misses that the list did not yet name.
+The list now names this layout's misses. The run was not repeated. levels is
+open because the partitions' own runs are OPEN, not PASS. The static drop
+passes with the M7 straps on the tiles' centre lines::
 
   VDD  Worstcase IR drop: 2.77e-03 V  Percentage drop : 0.40 %
   VSS  Worstcase IR drop: 2.64e-03 V  Percentage drop : 0.38 %
 
-against 2.9% and 3.4% in the first pass. Setup passes in both modes, so the
-scan ports beyond the scheduler's ends removed the first pass's -98.5 ps path.
+against 2.9% and 3.4% in the first pass. Setup passes in both modes (+10.9 ps
+at SS), so the scan ports beyond the scheduler's ends removed the first
+pass's -98.5 ps path.
 
 =============  ==============================================================
 check          miss
@@ -100,9 +110,10 @@ slack          hold -227 ps at SS on 2,698 endpoints (the tiles' return
                lanes into the spine) and -154 ps at FF on 2,837 (the lane
                inputs); output hold -83 ps at SS on 5 scan_out ports
 clocks         port skew 90 ps at SS, 931 of 3,509 port registers over;
-               clock slew 87 ps at TT on 16 pins (the core reset copies)
-electrical     31 pins over 320 ps of slew at FF (worst 337 ps);
-               scan_out[22] and [23] without a port buffer
+               clock slew 87 ps at TT on 16 pins (registers up to 79 um from
+               the delay chain that drives their leaf)
+electrical     31 pins over 320 ps of slew at FF (worst 337 ps, on a 134-pin
+               spine net); scan_out[22] and [23] without a port buffer
 =============  ==============================================================
 
 The scan shift simulation passed all 24 chains of this netlist

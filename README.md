@@ -47,7 +47,7 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 | SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl |
 | static IR drop | 1% per level, 2% in all | tile and sched pass; top 0.40% (VDD) and 0.38% (VSS) with the M7 straps on the tiles' centre lines (2.9% and 3.4% in the first pass) | `signoff run`; runs/top-ir.rst |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
-| DRC, LVS | clean | DRC and LVS pass at every level (the top's DRC on 224 sampled windows) | `signoff run` |
+| DRC, LVS | clean | DRC and LVS pass at every level on the second pass's layouts (the top's DRC on 224 sampled windows) | `signoff run` |
 | scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the second pass's final netlists | make scan-sim |
 | four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
 | coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
