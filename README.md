@@ -38,7 +38,7 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 |---|---|---|---|
 | core clock, SS, extracted | 1.176 ns, no setup violation | tile -63.2 ps on the lane_out_valid output and -16.7 ps inside on 3 endpoints; sched -0.14 ps on 1 endpoint; top meets setup; flat -16 ps (the tile's path) | `signoff run`, runs/signoff.csv; runs/eco-route.rst, runs/flat-timing.rst |
 | hold, SS and FF, extracted | no violation | tile -15.8 ps at FF on 39 endpoints and -9.1 ps at SS; sched -2.9 ps at FF on 5 inputs; top -227 ps at SS on 2,698 endpoints; flat -349 ps at SS at the top's lane inputs | runs/eco-route.rst, runs/top-second.rst, runs/flat-timing.rst |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of each level's final netlist (tile, scheduler, top; the other levels as RTL) | `signoff run` bench and gatesim, runs/tile-signoff.rst |
+| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of each level's final netlist of the second pass (tile, scheduler, top; the other levels as RTL) | `signoff run` bench and gatesim, runs/signoff.csv |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
