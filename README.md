@@ -34,6 +34,9 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
+Figures of the second pass come from the layouts that make built with the flow
+of commit 95e6637 (the partitions' ECO stage as committed in 67e622a).
+
 | target | specification | result | source |
 |---|---|---|---|
 | core clock, SS, extracted | 1.176 ns, no setup violation | tile -63.2 ps on the lane_out_valid output and -16.7 ps inside on 3 endpoints; sched -0.14 ps on 1 endpoint; top meets setup; flat -16 ps (the tile's path) | `signoff run`, runs/signoff.csv; runs/eco-route.rst, runs/flat-timing.rst |
