@@ -97,3 +97,7 @@ figure = "read_latency_bank3_minus_bank0"
 value = "bench_read_latency_bank3 - bench_read_latency_bank0"
 min = 0
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 108700
