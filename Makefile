@@ -52,7 +52,8 @@ eco_repair_ume_sched := 1
 eco_repair_ume_top := 0
 
 # clock gate copies, in the levels that set clone_gate_limit
-cts_files_ume_tile := flow/clone_gates.tcl
+cts_files_ume_tile := flow/clone_gates.tcl flow/clock_entry.tcl
+cts_files_ume_top := flow/top_clock.tcl flow/clock_entry.tcl
 gds_views_ume_top := $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 
 kit_files := flow/kit.tcl flow/load.tcl

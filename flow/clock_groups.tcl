@@ -95,13 +95,13 @@ proc delay_leaf_registers {leaf count} {
   }
 }
 
-# mean FF latency of the sinks behind each delay point, registers and macros apart
+# mean latency of the sinks behind each delay point at each corner, registers and macros apart
 proc group_latencies {} {
   global macro_masters
   set groups {}
   dict for {clock pins} [::clock_arrival::latencies {}] {
     dict for {pin corners} $pins {
-      if {![dict exists $corners fast]} {
+      if {![dict exists $corners fast] || ![dict exists $corners slow]} {
         continue
       }
       set term [sta::sta_to_db_pin $pin]
@@ -111,18 +111,24 @@ proc group_latencies {} {
       set point [delay_point $term]
       set kind [expr {[[[$term getInst] getMaster] getName] in $macro_masters ? "macro" : "register"}]
       set key [list $kind [expr {$point eq "" ? "" : [$point getName]}]]
-      dict lappend groups $key [dict get $corners fast]
+      dict lappend groups $key [list [dict get $corners fast] [dict get $corners slow]]
     }
   }
-  return [dict map {key values} $groups {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  return [dict map {key values} $groups {
+    set count [llength $values]
+    list [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 0}]] / $count}] \
+      [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]] / $count}]
+  }]
 }
 
 # The tree builder balances each gated branch on its own, and the gated groups came out
 # up to 100 ps apart, which failed hold at the input ports against the mean arrival. Each
 # gate, leaf buffer and macro clock buffer is delayed by whole buffers until its sinks'
-# mean latency at FF, where hold is judged, is within 5 ps of the latest group of registers.
+# mean latency is near the latest group of registers. A balance at FF alone left groups
+# 90 ps from the mean at SS, where wire weighs less than in the buffers that are added, so
+# the count is the mean of what FF and SS each ask for.
 proc balance_clock_groups {refresh} {
-  global step_delay
+  global step_delays
   set block [ord::get_db_block]
   if {![info exists ::clock_delays]} {
     set ::clock_delays 0
@@ -132,19 +138,26 @@ proc balance_clock_groups {refresh} {
       }
     }
   }
-  set step_delay 15e-12
+  set step_delays {15e-12 25e-12}
   set means [group_latencies]
-  set target 0
-  dict for {key mean} $means {
+  set targets {0 0}
+  dict for {key latency} $means {
     if {[lindex $key 0] eq "register"} {
-      set target [expr {max($target, $mean)}]
+      foreach corner {0 1} {
+        lset targets $corner [expr {max([lindex $targets $corner], [lindex $latency $corner])}]
+      }
     }
   }
   for {set pass 0} {$pass < 3} {incr pass} {
     set added {}
-    dict for {key mean} $means {
-      set count [expr {int(($target - $mean) / $step_delay)}]
-      if {[lindex $key 1] eq "" || $target - $mean < 5e-12 || $count < 1} {
+    dict for {key latency} $means {
+      set steps {}
+      foreach corner {0 1} {
+        lappend steps [expr {([lindex $targets $corner] - [lindex $latency $corner]) / [lindex $step_delays $corner]}]
+      }
+      set count [expr {int(([lindex $steps 0] + [lindex $steps 1]) / 2.0)}]
+      set short [expr {[lindex $targets 0] - [lindex $latency 0]}]
+      if {[lindex $key 1] eq "" || $short < 5e-12 || $count < 1} {
         continue
       }
       set point [$block findInst [lindex $key 1]]
@@ -163,18 +176,21 @@ proc balance_clock_groups {refresh} {
     eval $refresh
     set before $means
     set means [group_latencies]
-    set gained 0.0
+    set gained {0.0 0.0}
     set buffers 0
     dict for {key count} $added {
       if {[dict exists $means $key]} {
-        set gained [expr {$gained + [dict get $means $key] - [dict get $before $key]}]
+        foreach corner {0 1} {
+          lset gained $corner [expr {[lindex $gained $corner] + [lindex [dict get $means $key] $corner] - [lindex [dict get $before $key] $corner]}]
+        }
         incr buffers $count
       }
     }
     if {$buffers} {
-      set step_delay [expr {max(5e-12, $gained / $buffers)}]
+      set step_delays [lmap total $gained {expr {max(5e-12, $total / $buffers)}}]
     }
-    puts [format "clock groups pass %d: target %.1f ps, %d delay buffers, %.1f ps each" \
-      $pass [expr {$target * 1e12}] $::clock_delays [expr {$step_delay * 1e12}]]
+    puts [format "clock groups pass %d: target %.1f ps at FF and %.1f at SS, %d delay buffers, %.1f and %.1f ps each" \
+      $pass [expr {[lindex $targets 0] * 1e12}] [expr {[lindex $targets 1] * 1e12}] $::clock_delays \
+      [expr {[lindex $step_delays 0] * 1e12}] [expr {[lindex $step_delays 1] * 1e12}]]
   }
 }

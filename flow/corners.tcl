@@ -90,12 +90,28 @@ proc write_reports {stage} {
 }
 
 # Hold repair that reaches its buffer limit (RSZ-0060) leaves the rest of its misses for
-# sign-off to report, and the stage goes on.
+# sign-off to report, and the stage goes on. Where the level names delay cells for hold,
+# they take a first pass and plain buffers the rest, because the repair keeps one cell
+# and stops where that cell's delay would break setup.
 proc repair_hold {buffer_percent} {
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $buffer_percent} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
+  global hold_margin hold_cells
+  set margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
+  set passes {{}}
+  if {[info exists hold_cells]} {
+    set passes [list $hold_cells {}]
+  }
+  foreach cells $passes {
+    if {[llength $cells]} {
+      unset_dont_use [get_lib_cells $cells]
     }
-    puts "hold repair stopped at its limit of $buffer_percent% new buffers"
+    if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "hold repair stopped at its limit of $buffer_percent% new buffers"
+    }
+    if {[llength $cells]} {
+      set_dont_use [get_lib_cells $cells]
+    }
   }
 }

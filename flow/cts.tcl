@@ -126,9 +126,20 @@ if {[info exists clone_gate_limit]} {
   clone_gates {*}$clone_gate_limit
 }
 
+# gates sized to drive their registers, and the clock entry split at the stacks
 set tree_options {}
-if {[info exists balance_gated_levels]} {
-  lappend tree_options -balance_levels
+if {[info exists clock_gate_master]} {
+  source flow/clock_entry.tcl
+  size_clock_gates $clock_gate_master
+}
+if {[info exists clock_west_limit]} {
+  set entry_nets [split_clock_entry clk $clock_west_limit]
+  lappend tree_options -clk_nets [join $entry_nets " "]
+}
+if {[info exists top_clock_offset]} {
+  source flow/top_clock.tcl
+  set top_nets [build_top_clock clk]
+  lappend tree_options -clk_nets [join $top_nets " "]
 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -206,6 +217,19 @@ set_propagated_clock [all_clocks]
 free_scan_enable
 detailed_placement
 estimate_parasitics -placement
+
+# The west tree is shorter than the east one by its whole span, so its entry buffer takes
+# one chain of delay buffers ahead of the group balance.
+if {[info exists clock_west_limit]} {
+  delay_entry clk_entry_west clk_entry_east {estimate_parasitics -placement}
+}
+if {[info exists top_clock_offset]} {
+  balance_top_clock $top_clock_offset {estimate_parasitics -placement}
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+  estimate_parasitics -placement
+}
 
 # The port budgets count from the register nearest the mean arrival, which the delays
 # move, so the constraints are read again before repair.

@@ -24,5 +24,10 @@ write_spef $out/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }
+
+# The port budgets' reference register is chosen when the constraints are read, so they
+# are read again on the extracted parasitics, as sign-off reads them.
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 write_reports final
 write_metrics final

@@ -185,5 +185,10 @@ proc place_pins_by_side {} {
       set_io_pin_constraint -pin_names $names -region $::bank_side:$low-$high
     }
   }
+  if {[info exists ::clock_pin_region]} {
+    dict for {name region} $::clock_pin_region {
+      set_io_pin_constraint -pin_names $name -region $region
+    }
+  }
   place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 }

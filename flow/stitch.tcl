@@ -257,4 +257,62 @@ if {$level eq "ume_top"} {
   }
 }
 
+# scan port cells
+# A chain's last flop drove its scan_out port straight, with no port buffer, and at the
+# top the scheduler's scan pins stand about 1 um inside the east edge, where a port buffer
+# alone leaves their hold short, so the ports that the level names get a delay cell.
+proc port_cell {bterm master name} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [$bterm getNet]
+  set inner [odb::dbNet_create $block ${name}_port]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    $bterm disconnect
+    $bterm connect $inner
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $inner
+  } else {
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 1000)}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_* $name]} {
+    continue
+  }
+  set index [regexp -inline {[0-9]+} $name]
+  if {[info exists scan_delay_ports] && [regexp $scan_delay_ports $name]} {
+    port_cell $bterm $scan_delay_cell scan_delay_[expr {[$bterm getIoType] eq "OUTPUT" ? "out" : "in"}]_$index
+    incr port_cells
+    continue
+  }
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver ""
+  foreach term [[$bterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver ne "" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    port_cell $bterm BUFx2_ASAP7_75t_L scan_out_buffer_$index
+    incr port_cells
+  }
+}
+puts "scan port cells: $port_cells"
+
 write_db $out/stitch.odb

@@ -29,10 +29,14 @@ set place_density 0.62
 set port_register_sides {east 4.0}
 
 # clock tree
-# The side registers' gates fed flops on both sides of the staging stacks, and their trees
-# crossed the stacks, so each gate is copied for every cluster of its flops within 60 um
-# of half perimeter.
-set clone_gate_limit {60.0 16}
+# Each clock gate is copied for every cluster of at most 16 of its registers, and the
+# copies, sized to ICGx3, drive their registers with no tree below them, so a gated
+# register is reached through one gate instead of a gate and two levels of buffers.
+set clone_gate_limit {10.0 16}
+set clock_gate_master ICGx3_ASAP7_75t_L
+
+# The sinks west of the staging stacks get a tree of their own from the pin.
+set clock_west_limit 22.0
 
 # The lane inputs are held against the mean clock arrival, so every gated group of
 # registers, and every macro, is brought to the latency of the latest group.

@@ -17,7 +17,7 @@ set macro_halo 1.0
 
 # pins by side, lanes beside their own tiles, the north group above u_sched
 set pin_sides {
-  north {edge_* step_done reg_* clk rst_n ctl_clk ctl_rst_n}
+  north {edge_* step_done reg_* rst_n ctl_clk ctl_rst_n}
   east  {scan_en scan_in?1[6-9]? scan_out?1[6-9]? scan_in?2[0-3]? scan_out?2[0-3]?}
 }
 
@@ -28,20 +28,35 @@ set scan_spans {
   above {scan_in?[89]? scan_out?[89]? scan_in?1[0-5]? scan_out?1[0-5]?}
 }
 set lane_patterns {fab_in<b>_* fab_out<b>_*}
+
+# u_sched's scan pins lie at the east edge with almost no top wiring to its ports
+set scan_delay_ports {^scan_(in|out)\[1[6-9]\]$}
+set scan_delay_cell HB2xp67_ASAP7_75t_L
 set north_above ume_sched
 
 # placement
 set place_density 0.60
+
+# The clock pin stands above the spine, where the trunk to the tiles' clock pins starts.
+set clock_pin_region {clk top:4.0-10.0}
 
 # The top's own chains are stitched after placement, so until then the tie cells drive
 # these ports and they are left unconstrained.
 set waived_endpoints {scan_out\[2[0-3]\]}
 
 # clock tree
-# The spine's gated groups of 280 flops came out up to 100 ps apart and failed hold at
-# every lane input against the mean arrival, so the groups are brought to one latency.
-set balance_gated_levels 1
-set split_shared_leaves 1
+# The trunk, the H to the tiles and the branch to u_sched are built by flow/top_clock.tcl.
+# The spine's and the north-east box's input capture registers are set 20 ps (32 at SS)
+# ahead of their partition's registers and their output launch registers 10 ps (16 at SS)
+# behind, so that the ports, which need no setup margin, get a hold window from it. The
+# launch side takes less, because its return registers also capture from the tiles.
+set top_clock_offset {20e-12 10e-12}
+set top_clock_chain {BUFx12_ASAP7_75t_L 20.0}
+set other_clock_ports {ctl_clk}
+
+# Every input bit needs hold padding against the reference register, and the platform's
+# hold cells give it in a third of the cells that plain buffers take.
+set hold_cells {HB*xp67_ASAP7_75t_L}
 
 # ECO
 # The lane, edge and control inputs are held against a reference register whose early
