@@ -269,6 +269,7 @@ foreach {group selection} $results {
   }
 }
 close $summary
+source scripts/boundary_clocks.tcl
 
 if {!$parasitics} {
   fail "placed views without parasitics, so the slack is only an estimate"

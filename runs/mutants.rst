@@ -1,0 +1,79 @@
+Surviving mutants
+=================
+
+The sign-off command's mutant runs catch 29 of 30 mutants at ume_top and 29
+of 30 at ume_sched (20 of 20 control mutants at each), which meets the run
+set's bars. One mutant survives at each level:
+
+=========  ==========================================  ======================================================
+level      mutant                                      mutated pin
+=========  ==========================================  ======================================================
+ume_top    8, rtl/ume_staging_regfile.sv line 13,      wclk of u_tile2.u_intake.g_data_file[2].u_file.u_macro
+           clock inverted
+ume_sched  4, rtl/ume_base_sram.sv line 10,            clk of u_table.u_base_sram.u_macro
+           clock inverted
+=========  ==========================================  ======================================================
+
+Both were run again with `signoff run signoff/ume_sched.toml --only mutants`
+and the same for ume_top, each in its own output folder (6 min 29 s and
+9 min 14 s with -j 4). Both stay as listed misses, for the reason below.
+
+Why no test shows them
+----------------------
+
+Each mutant inverts the clock pin of one macro model. Every input of these
+macros comes from registers clocked on the rising edge, so in a zero-delay
+simulation the falling edge samples the same address, data and enables, and
+the only change is that the macro's contents or output change half a cycle
+early. A register file so mutated returns the new row only to a read made in
+the cycle of the write, and the mutated SRAM differs only at the end of the
+second of two back-to-back accesses.
+
+No legal input makes either happen. A staging row is written only when it is
+free, and it is freed only after the pick has read it (Ergene-UME interface,
+Staging), so the earliest rewrite of a row comes in the cycle
+after its read. The scheduler selects the base SRAM in the cycle that decodes
+a base-word access and in the read cycle of each walk step, and uses its
+output only in the following cycle, in which the SRAM is never selected.
+Over the twelve bench runs, tile 2's data file 2 took 27,207 writes, 4,761
+of them in the cycle right after their row was read and none in the same
+cycle. The base SRAM saw 21,827 accesses, never two in consecutive cycles.
+
+Stimulus tried
+--------------
+
+Two cases were run with each mutant switched in, in a scratch copy of the
+testbench built from the mutated netlists that the command wrote:
+
+* staging reuse: on every bank the lanes were filled three steps ahead, so
+  that every freed row was refilled from a side register in the next cycle,
+  with random data in all four 64-bit columns, reads checked against the
+  ordering rule;
+* base and width copy: walks with gaps of two and three cycles between SRAM
+  reads, a read-back of every entry and base word, traffic at every width,
+  and a core reset swept over 40 cycles of a run-set walk.
+
+=====================  ===========================================  =======================================
+case                   mutant switched in                           result
+=====================  ===========================================  =======================================
+staging reuse          none                                         pass
+staging reuse          top 8                                        pass
+staging reuse          sched 4                                      pass
+staging reuse          top 98 (tile 0 intake_valid stuck at 1)      fail: no step progress for 6,000 cycles
+base and width copy    none                                         pass
+base and width copy    top 8                                        pass
+base and width copy    sched 4                                      pass
+base and width copy    top 17 (base SRAM select inverted)           fail, 1,407 mismatches
+base and width copy    sched 107 (base_fetch inverted)              fail, 163 mismatches
+=====================  ===========================================  =======================================
+
+Neither case was added to the bench, since neither shows a survivor and
+every run slot is in use. A two-model testbench of the macro models alone
+shows the mechanism: a read in the cycle of a write returns the new row only
+from the mutated register file, and back-to-back reads return the second
+word early only from the mutated SRAM.
+
+Not checked: the result rests on zero-delay RTL with the project's own macro
+models, not on macro timing. A core reset during a run-set copy, whose
+outcome the interface document states, is not checked by any bench run,
+and the scratch sweep above only printed its outcome.
