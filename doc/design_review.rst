@@ -173,6 +173,70 @@ Second review
        bank, and 64.00 at 64 before NUM_PORTS was set to 160)
      - passes
 
+Clock distribution review
+-------------------------
+
+The clock distribution was reviewed again after the second pass, by a reader
+who had the requirements, the plan and that pass's run records, and who
+worked boundary paths through the revised plan at SS and FF. The status
+column gives the state of the run named, from the run record of the clock
+distribution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - CR1
+     - A median balance target cannot lower the tile's insertion. Balancing
+       adds whole buffers, so on the second pass's extraction (278.9 to
+       358.4 ps at FF) the groups would end at 326 to 358 ps, 135 ps over the
+       200 ps aim.
+     - serious
+     - Insertion is cut by a shallower tree: gate copies of at most 16
+       registers drive them directly, the clock entry is split at the
+       staging stacks, and the groups are balanced to the latest natural
+       group.
+     - tile trial at the tree stage, latency per group at SS and FF
+     - 229 to 279 ps at FF at global route (was 329 to 368); the 200 ps aim
+       is not reached
+   * - CR2
+     - The port budgets count from one reference register, so the top's
+       port paths get no common-path credit. A fab_in bit with minimum delay 0
+       needs about 55 ps of path at FF at a latency of 450 ps, and about 2,800
+       hold buffers land in a 79% spine.
+     - serious
+     - Input capture registers are clocked ahead of their partition and
+       output launch registers behind it, in groups of their own; hold cells
+       of the platform pad the rest.
+     - hold at the top's lane and edge inputs and outputs at SS and FF, and
+       the spine's utilization after repair
+     - top tree stage on the second pass's partition views: 3,634 hold cells,
+       78.8% utilization, hold +3.5 ps at FF; not routed
+   * - CR3
+     - Every aim and balance of the second pass was set at FF only, and both
+       stood 90 to 95 ps from the mean at SS.
+     - serious
+     - Aims and balances at SS and FF together; the spine's delay chains are
+       made of stages that drive a wire, like the tiles' tree stages.
+     - port skew and return lane hold at SS, TT and FF on the top's tree stage
+     - port registers within 29.9, 33.5 and 40.1 ps of the mean at FF, TT and
+       SS; return lane hold not yet measured on routed views
+   * - CR4
+     - u_sched's scan pins lie about 1 um inside the die's east edge, so its
+       scan ports 16 to 19 miss hold by about 10 ps in both modes.
+     - minor
+     - A delay cell (HB2xp67) at each of those top ports, made in the stitch
+       stage.
+     - hold on scan_in and scan_out 16 to 19 in func and shift
+     - cells placed at the top's tree stage trial; hold not yet measured on a
+       routed top
+
 Protocol models
 ---------------
 

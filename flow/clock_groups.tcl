@@ -45,7 +45,7 @@ proc delay_clock_pin {term count} {
   for {set step 0} {$step < $count} {incr step} {
     set name clkdelay_[incr ::clock_delays]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
@@ -121,6 +121,56 @@ proc group_latencies {} {
   }]
 }
 
+# Take up to count delay buffers off the chain that drives a delay point's clock pin.
+proc undelay_clock_pin {term count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [$term getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkdelay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set source [[$buffer findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        $load disconnect
+        $load connect $source
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# A group that stands out late behind delay buffers of an earlier balance, where routing
+# gave a chain's wire far more delay than its estimate (51 ps on one net beside the
+# staging stacks), would set the target for every other group. It loses those buffers
+# first, down to the latest group without such an excess.
+proc trim_late_groups {means} {
+  set block [ord::get_db_block]
+  set registers [lsort -real -decreasing [lmap {key latency} $means {
+    expr {[lindex $key 0] eq "register" ? [lindex $latency 0] : [continue]}}]]
+  if {[llength $registers] < 20} {
+    return 0
+  }
+  set limit [lindex $registers [expr {[llength $registers] / 50}]]
+  set trimmed 0
+  dict for {key latency} $means {
+    set excess [expr {[lindex $latency 0] - $limit}]
+    if {[lindex $key 0] ne "register" || [lindex $key 1] eq "" || $excess < 10e-12} {
+      continue
+    }
+    set point [$block findInst [lindex $key 1]]
+    set pin [expr {[string match ICG* [[$point getMaster] getName]] ? "CLK" : "A"}]
+    incr trimmed [undelay_clock_pin [$point findITerm $pin] [expr {int(round($excess / 15e-12))}]]
+  }
+  puts [format "clock groups above %.1f ps at FF: %d delay buffers taken off" [expr {$limit * 1e12}] $trimmed]
+  return $trimmed
+}
+
 # The tree builder balances each gated branch on its own, and the gated groups came out
 # up to 100 ps apart, which failed hold at the input ports against the mean arrival. Each
 # gate, leaf buffer and macro clock buffer is delayed by whole buffers until its sinks'
@@ -140,6 +190,10 @@ proc balance_clock_groups {refresh} {
   }
   set step_delays {15e-12 25e-12}
   set means [group_latencies]
+  if {[trim_late_groups $means]} {
+    eval $refresh
+    set means [group_latencies]
+  }
   set targets {0 0}
   dict for {key latency} $means {
     if {[lindex $key 0] eq "register"} {

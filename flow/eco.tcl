@@ -5,14 +5,16 @@ source flow/net_names.tcl
 read_corners
 read_constraints
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-free_scan_enable
 
 # timing on the parasitics extracted from the routed database
+# The port budgets' reference register is chosen when the constraints are read, so they
+# are read once the parasitics are in place, as sign-off reads them.
 foreach corner {slow fast} {
   read_spef -corner $corner $out/route.spef
 }
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+free_scan_enable
 write_reports eco_before
 write_metrics eco_before
 
@@ -22,13 +24,141 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
   exit
 }
 
-# The last misses are repaired on the routed database, and every net is then routed
-# again from its guides, new and resized cells joined by incremental global routing.
+# The last misses are repaired on the routed database. New and changed nets are routed
+# globally and judged on estimates of their own wire, the other nets keep their extracted
+# parasitics and their wires, and only the changed nets are routed in detail again.
+set block [ord::get_db_block]
 set places [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
 global_route -start_incremental
+
+proc cell_changed {inst} {
+  global places
+  set name [$inst getName]
+  return [expr {![dict exists $places $name] ||
+    [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+# nets that gained, lost or moved a pin in the ECO
+proc touched_nets {} {
+  global pins_before
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![cell_changed $inst]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] ||
+        [dict get $pins_before $name] != [llength [$net getITerms]])} {
+      dict set touched $name 1
+    }
+  }
+  return [dict keys $touched]
+}
+
+# Nets of the cells beside a new or changed cell in its row, whose pins' access the new
+# cell can block: the router stopped on the scan input of two such registers (DRT-1231).
+proc neighbour_nets {distance} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $distance]
+  set bucket [ord::microns_to_dbu 5.0]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend grid [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![cell_changed $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    for {set i [expr {$x0 / $bucket - 1}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket - 1}]} {$j <= $y1 / $bucket} {incr j} {
+        if {![dict exists $grid [list $i $j]]} {
+          continue
+        }
+        foreach other [dict get $grid [list $i $j]] {
+          set near [$other getBBox]
+          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] <= $y0 || [$near yMin] >= $y1} {
+            continue
+          }
+          foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Only new and resized cells move, so that the other nets keep their wires and guides.
+proc place_new_cells {} {
+  global places
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+        [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Parasitics after edits: the changed nets are routed globally and estimated on that
+# route, and put in place of their extracted parasitics in one SPEF a corner, because
+# OpenSTA drops a corner's parasitics when it reads another SPEF for it.
+proc eco_parasitics {} {
+  global out level
+  place_new_cells
+  global_route -end_incremental
+  set touched [touched_nets]
+  set stream [open $out/eco_touched.txt w]
+  puts $stream [join $touched \n]
+  close $stream
+  estimate_parasitics -global_routing -spef_file $out/eco_estimate.spef
+  # the repairs' own estimates come from placement, since most nets have no global route here
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    exec python3 flow/merge_spef.py $out/route.spef $out/eco_estimate_$corner.spef \
+      $out/eco_touched.txt $out/eco_$corner.spef >@ stdout
+    read_spef -corner $corner $out/eco_$corner.spef
+  }
+  puts "eco parasitics: [llength $touched] nets estimated"
+
+  # the port budgets' reference register is chosen on the parasitics in place
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+  global_route -start_incremental
+}
 
 # far registers on a clock leaf
 # The tree builder's clusters left two lane registers at the west edge on a leaf net whose
@@ -70,7 +200,7 @@ foreach net [$block getNets] {
   set y [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far]))}]
   set name clkleaf_[incr leaf_splits]
   set buffer [odb::dbInst_create $block $leaf_master $name]
-  set leaf_net [odb::dbNet_create $block $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $leaf_net
@@ -87,190 +217,75 @@ puts "clock leaves split: $leaf_splits"
 # clock groups on extracted parasitics
 # Delay chains balanced on global route parasitics came out up to 70 ps early once routed,
 # because the estimate gives each short net of a chain about a routing cell of wire. The
-# tile's groups are balanced again here, and the new chain nets count no wire.
+# tile's groups are balanced again here, each new chain judged on its own route.
 if {[info exists balance_gated_levels] && ![info exists partitions]} {
   source flow/clock_groups.tcl
-  balance_clock_groups {}
+  balance_clock_groups eco_parasitics
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
   free_scan_enable
 }
 
-# top clock groups against the partitions' registers
-# A partition's registers see its clock pin's arrival plus its own insertion, which its
-# timing view gives as the mean of its clock tree path arcs. Every group of the top's
-# registers on clk, and every partition, is delayed by whole buffers to the latest of them.
-if {[info exists balance_gated_levels] && [info exists partitions]} {
-  source flow/clock_groups.tcl
-  set ::clock_delays 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> index]} {
-      set ::clock_delays [expr {max($::clock_delays, $index)}]
-    }
-  }
-  set insertion [dict create]
-  foreach partition $partitions {
-    set text [read [set file [open build/$partition/abstract/${partition}_fast.lib]]]
-    close $file
-    set values {}
-    foreach kind {min max} {
-      set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)}
-      if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-        error "no $kind clock tree path in the fast view of $partition"
-      }
-      lappend values $value
-    }
-    dict set insertion $partition [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-12}]
-  }
-
-  set step_delay 15e-12
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set groups [dict create]
-    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
-      set term [sta::sta_to_db_pin $pin]
-      if {![dict exists $corners fast] || $term eq "NULL" || $term eq ""} {
-        continue
-      }
-      set master [[$term getInst] getMaster]
-      if {[$master getName] in $partitions} {
-        dict lappend groups [list partition [[$term getInst] getName] [[$term getMTerm] getName]] \
-          [expr {[dict get $corners fast] + [dict get $insertion [$master getName]]}]
-        continue
-      }
-      set point [delay_point $term]
-      if {$point ne ""} {
-        dict lappend groups [list register [$point getName]] [dict get $corners fast]
-      }
-    }
-    set means [dict map {key values} $groups {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-    if {$pass > 0} {
-      set gained 0.0
-      set buffers 0
-      dict for {key count} $added {
-        if {[dict exists $means $key]} {
-          set gained [expr {$gained + [dict get $means $key] - [dict get $before $key]}]
-          incr buffers $count
-        }
-      }
-      if {$buffers} {
-        set step_delay [expr {max(5e-12, $gained / $buffers)}]
-      }
-    }
-    if {$pass == 0} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    puts [format "top clock groups pass %d: %d groups from %.1f to %.1f ps, %.1f ps a buffer" $pass \
-      [dict size $means] [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e12}] \
-      [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}] [expr {$step_delay * 1e12}]]
-    set added [dict create]
-    dict for {key mean} $means {
-      set count [expr {round(($target - $mean) / $step_delay)}]
-      if {$count < 1} {
-        continue
-      }
-      lassign $key kind name pin
-      if {$kind eq "partition"} {
-        delay_clock_pin [[$block findInst $name] findITerm $pin] $count
-      } elseif {[string match ICG* [[[$block findInst $name] getMaster] getName]]} {
-        delay_clock_pin [[$block findInst $name] findITerm CLK] $count
-      } else {
-        delay_leaf_registers [$block findInst $name] $count
-      }
-      dict set added $key $count
-    }
-    if {![dict size $added]} {
-      break
-    }
-    set before $means
-  }
+# The top's groups are balanced against its partitions' views again on its own extraction.
+if {[info exists top_clock_offset]} {
+  source flow/top_clock.tcl
+  rebuild_top_clock_groups
+  balance_top_clock $top_clock_offset eco_parasitics
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
   free_scan_enable
 }
 
-# scan outputs
-# The stitch joined each chain's last flop straight to its scan_out port.
-set buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set driver ""
-  foreach term [[$bterm getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    }
-  }
-  if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set index [regexp -inline {[0-9]+} [$bterm getName]]
-  set net_name [string map {\[ \\[ \] \\]} [[$bterm getNet] getName]]
-  insert_buffer -buffer_cell $buffer -net [get_nets $net_name] \
-    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
-    -buffer_name scan_out_buffer_$index -net_name scan_out_driver_$index
+# repairs, judged again once their own nets have a route
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
 }
-
+eco_parasitics
 repair_design
+eco_parasitics
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Where the level names delay cells for hold, they take the first pass and plain buffers
-# the rest, because the repair keeps one cell and stops where that cell's delay would
-# break setup.
 if {$::env(ECO_HOLD_REPAIR)} {
-  set hold_buffer_percent [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
-  if {[info exists eco_hold_cells]} {
-    unset_dont_use [get_lib_cells $eco_hold_cells]
-    repair_hold $hold_buffer_percent
-    set_dont_use [get_lib_cells $eco_hold_cells]
-  }
-  repair_hold $hold_buffer_percent
+  repair_hold [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
+  eco_parasitics
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_hold [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
 }
-
-# Only new and resized cells move, so that the other nets keep their guides.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-      [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_new_cells
 check_placement -verbose
 
+set touched [lsort -unique [concat [touched_nets] [neighbour_nets 0.5]]]
 set edits 0
-set present [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $places $name] ||
-      [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    incr edits
-  }
+foreach inst [$block getInsts] {
+  incr edits [cell_changed $inst]
 }
 foreach name [dict keys $places] {
-  if {![dict exists $present $name]} {
+  if {[$block findInst $name] eq "NULL"} {
     incr edits
   }
 }
 puts "cells added, removed, moved or resized: $edits"
+puts "nets to route again: [llength $touched]"
 global_route -end_incremental
 
-# Wires kept from the routed database made the router stop on pins of untouched cells
-# that it then found no access point for (DRT-1231), so every signal and clock net loses
-# its wires and is routed again from its guides.
+# Only the changed nets lose their wires. Where the router stops on an untouched pin that
+# it finds no access point for (DRT-1231), every signal and clock net is routed again from
+# its guides, which the second pass had to do on every run.
 if {$edits} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "incremental detailed route stopped: $message"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
 }
 write_db $out/eco.odb

@@ -22,12 +22,21 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
 
 # repair with global route parasitics
-estimate_parasitics -global_routing
+# The port budgets' reference register is chosen when the constraints are read, so they
+# are read again on each new estimate.
+proc read_on_estimate {} {
+  global level
+  estimate_parasitics -global_routing
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+}
+read_on_estimate
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
+read_on_estimate
 repair_timing -setup -setup_margin 10 -repair_tns 100
 if {$::env(ROUTE_HOLD_REPAIR)} {
   repair_hold 40
@@ -37,7 +46,7 @@ detailed_placement -max_displacement {60 10}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
 check_placement -verbose
 
-estimate_parasitics -global_routing
+read_on_estimate
 write_guides $out/route.guide
 write_db $out/grt.odb
 write_reports grt

@@ -233,6 +233,19 @@ proc delay_chain_along {term count master hop} {
   $term connect $source
 }
 
+# the groups of a database whose tree was built in an earlier session
+proc rebuild_top_clock_groups {} {
+  set ::top_clock_groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^top_clk_(lane[0-3]|box)_(capture|launch)_(gates|registers)$} [$inst getName] -> branch side kind]} {
+      lappend ::top_clock_groups [list [$inst getName] $branch $side]
+    }
+  }
+  if {![llength $::top_clock_groups]} {
+    error "no top clock group in the database"
+  }
+}
+
 # mean latency of the registers behind a driver, at FF and SS
 proc driver_latency {name} {
   return [entry_latency $name]
@@ -251,6 +264,11 @@ proc balance_top_clock {offsets refresh} {
   set steps {17e-12 27e-12}
   if {![info exists ::clock_delays]} {
     set ::clock_delays 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> index]} {
+        set ::clock_delays [expr {max($::clock_delays, $index)}]
+      }
+    }
   }
 
   proc pin_arrival {term} {

@@ -41,3 +41,10 @@ set clock_west_limit 22.0
 # The lane inputs are held against the mean clock arrival, so every gated group of
 # registers, and every macro, is brought to the latency of the latest group.
 set balance_gated_levels 1
+
+# hold repair
+# From global route to extraction, hold fell by 16.6 ps or more on 1% of the tile's
+# near-critical endpoints at FF (runs/hold-margin.rst), so the route stage repairs to that
+# margin. The ECO repairs on extracted parasitics and needs only the default.
+set hold_margin 17.0
+set eco_hold_margin 5.0

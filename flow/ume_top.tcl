@@ -58,10 +58,11 @@ set other_clock_ports {ctl_clk}
 # hold cells give it in a third of the cells that plain buffers take.
 set hold_cells {HB*xp67_ASAP7_75t_L}
 
+# The tree stage repairs hold on placement parasitics, and the reference register of the
+# port budgets is chosen again whenever the constraints are read, which moved every input
+# by about 17 ps in the trial (runs/clock-distribution.rst).
+set hold_margin 15.0
+
 # ECO
-# The lane, edge and control inputs are held against a reference register whose early
-# latency, with the derating, lies 70 to 100 ps before the spine's late arrival at FF, so
-# every input bit needs several hold buffers. On the first layout that took 12,400 plain
-# buffers, or 4,800 of the platform's hold cells, which its settings otherwise bar.
+# Hold repair at the ECO may add up to 40% cells, since the top's inputs all need padding.
 set eco_hold_buffer_percent 40
-set eco_hold_cells {HB*xp67_ASAP7_75t_L}
