@@ -14,7 +14,7 @@ Parameters
 ============  =======  ==================================================
 name          value    meaning
 ============  =======  ==================================================
-NUM_PORTS     256      port-table entries, a multiple of 4 from 160 to 256
+NUM_PORTS     160      port-table entries, a multiple of 4 from 160 to 256
 BANKS         4        banks, each served by one tile and one pick engine
 SLOTS         64       entries that one bank can hold
 L             10       read latency, pick to return lane, in cycles

@@ -143,12 +143,13 @@ proc eco_parasitics {} {
   set stream [open $out/eco_touched.txt w]
   puts $stream [join $touched \n]
   close $stream
+  # A changed net that the incremental route left alone has no global route, so it takes
+  # the placement estimate. The repairs' own estimates come from placement too.
   estimate_parasitics -global_routing -spef_file $out/eco_estimate.spef
-  # the repairs' own estimates come from placement, since most nets have no global route here
-  estimate_parasitics -placement
+  estimate_parasitics -placement -spef_file $out/eco_placement.spef
   foreach corner {slow fast} {
-    exec python3 flow/merge_spef.py $out/route.spef $out/eco_estimate_$corner.spef \
-      $out/eco_touched.txt $out/eco_$corner.spef >@ stdout
+    exec python3 flow/merge_spef.py $out/route.spef $out/eco_touched.txt $out/eco_$corner.spef \
+      $out/eco_estimate_$corner.spef $out/eco_placement_$corner.spef >@ stdout
     read_spef -corner $corner $out/eco_$corner.spef
   }
   puts "eco parasitics: [llength $touched] nets estimated"
@@ -237,11 +238,13 @@ if {[info exists top_clock_offset]} {
 }
 
 # repairs, judged again once their own nets have a route
+# The repair estimates the wire of each net that it changes, so slew is repaired with a
+# fifth in hand: the routed tile had 26 pins over the limit that the estimate put under it.
 if {[info exists eco_hold_margin]} {
   set hold_margin $eco_hold_margin
 }
 eco_parasitics
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 eco_parasitics
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {$::env(ECO_HOLD_REPAIR)} {

@@ -99,24 +99,25 @@ def rescale(block, factor_c, factor_r):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("extracted")
-    parser.add_argument("estimated")
     parser.add_argument("touched", help="file with one net name a line")
     parser.add_argument("output")
+    parser.add_argument("estimated", nargs="+", help="estimates, the first that holds a net serves")
     args = parser.parse_args()
     try:
         with open(args.touched) as stream:
             touched = {plain(line.strip()) for line in stream if line.strip()}
         header, names, nets = read_nets(args.extracted)
-        estimate_header, estimate_names, estimates = read_nets(args.estimated)
         target = units(header)
-        source = units(estimate_header)
-        factor_c = source["*C_UNIT"] / target["*C_UNIT"]
-        factor_r = source["*R_UNIT"] / target["*R_UNIT"]
         replacements = {}
-        for block in estimates:
-            name = net_name(block, estimate_names)
-            if name in touched:
-                replacements[name] = rescale(block, factor_c, factor_r)
+        for path in args.estimated:
+            estimate_header, estimate_names, estimates = read_nets(path)
+            source = units(estimate_header)
+            factor_c = source["*C_UNIT"] / target["*C_UNIT"]
+            factor_r = source["*R_UNIT"] / target["*R_UNIT"]
+            for block in estimates:
+                name = net_name(block, estimate_names)
+                if name in touched and name not in replacements:
+                    replacements[name] = rescale(block, factor_c, factor_r)
         missing = touched - set(replacements)
         kept = 0
         with open(args.output, "w") as stream:

@@ -45,6 +45,7 @@ set balance_gated_levels 1
 # hold repair
 # From global route to extraction, hold fell by 16.6 ps or more on 1% of the tile's
 # near-critical endpoints at FF (runs/hold-margin.rst), so the route stage repairs to that
-# margin. The ECO repairs on extracted parasitics and needs only the default.
+# margin. The ECO repairs on extracted parasitics, and 5 ps there left 3 scan inputs 7.7 ps
+# short after its route.
 set hold_margin 17.0
-set eco_hold_margin 5.0
+set eco_hold_margin 10.0
