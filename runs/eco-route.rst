@@ -89,3 +89,55 @@ new buffer at the far registers' centre, whose input wire the balance could
 not see, so those registers came out late (lane_out_valid 111 ps after the
 mean at SS). Both need the stage to time new nets on placement parasitics,
 and that is not yet done.
+
+Changed nets on their own route
+-------------------------------
+
+The stage now routes the nets that its edits change globally, in the same
+incremental session, and times them on an estimate of that route. OpenSTA
+drops a corner's parasitics when it reads another SPEF for that corner, so
+flow/merge_spef.py writes one SPEF a corner: the extracted file with every
+changed net replaced by its global-route estimate, or by its placement
+estimate where the incremental route left the net alone. Changed nets are
+those that gained, lost or moved a pin. The constraints are read again after
+each merge, since the port budgets' reference register is chosen on the
+parasitics in place. Only the changed nets, and those of the cells beside a
+new cell in its row, lose their wires before the detailed route; a stop on
+DRT-1231 falls back to routing every net again.
+
+The stage was tried on the second pass's routed tile (6 threads), in a
+scratch checkout::
+
+  merged SPEF: 22903 nets extracted, 344 estimated, 1 touched nets without an estimate
+  [INFO RSZ-0034] Found 30 slew violations.
+  [INFO RSZ-0038] Inserted 14 buffers in 32 nets.
+  [INFO RSZ-0046] Found 1244 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 873 hold buffers.
+  merged SPEF: 21396 nets extracted, 3790 estimated, 180 touched nets without an estimate
+  [INFO RSZ-0046] Found 7 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 6 hold buffers.
+  cells added, removed, moved or resized: 2166
+  nets to route again: 3977
+
+The first repair of slew now saw 30 nets over the limit that the old stage,
+which took new wires as load, had not. The second hold round found 7
+endpoints that the first had left, once the first round's buffers had a
+route. The detailed route kept the other nets' wires; its first pass over the
+die took 16 minutes with 5,118 violations and its second left 1,425, and it
+then stopped on two scan inputs of registers beside new hold buffers::
+
+  [ERROR DRT-1231] Pin u_pipeline.s4_data\[142\]$_DFF_P_/SI does not have access point
+  [ERROR DRT-1231] Pin u_pipeline.s4_data\[107\]$_DFF_P_/SI does not have access point
+  incremental detailed route stopped: DRT-1231
+
+The stage fell back to routing every net, and that route was stopped by hand
+after its first pass (9,842 violations) to free the cores for the top's
+route, so this trial has no final figures. Two changes followed it and are
+untried: the nets of cells beside a new cell in its row now lose their wires
+too, since a new cell can block a neighbour's pin access, and the 180 changed
+nets without a global-route estimate take the placement estimate.
+
+The tile of this pass went through the earlier form of the stage (full route
+of every net, new nets taken as wire-free), in 25 minutes, 2,077 cells
+changed and 1,232 hold buffers; its figures are in the clock distribution
+record.

@@ -60,3 +60,9 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 29,ume_top,route (21 min; extracted),8969,19460,,2619.4,354.7 x 304.3,79.0,0.078,0.000,-0.251,0,0,,8,top-second.rst
 29,ume_top,eco (stopped at 39900 violations in the router's second pass; run again without repairs),8969,,,,354.7 x 304.3,,,,,,,,8,top-second.rst
 29,ume_top,final (route stage's layout; signoff run),8969,19460,,2619.4,354.7 x 304.3,79.0,0.011,,-0.227,0,0,,8,top-second.rst
+30,ume_tile,cts (gate copies drive their registers; entry split; balanced on global route),13551,16081,,2739.0,240.1 x 70.2,57.9,0.002,0.000,-0.101,not run,not run,,4,clock-distribution.rst
+30,ume_tile,grt (hold margin 5 ps),13551,19923,,3028.9,240.1 x 70.2,59.6,-0.014,-0.016,-0.016,0,not run,,4,clock-distribution.rst
+30,ume_tile,route (36 min; extracted),13551,19923,,3028.9,240.1 x 70.2,59.6,-0.041,-0.054,-0.023,0,0,,4,clock-distribution.rst
+30,ume_tile,eco (2077 cells; full route 25 min; final extraction),13551,21998,,3204.8,240.1 x 70.2,60.7,-0.000,-0.000,-0.008,0,0,,6,clock-distribution.rst
+31,ume_top,cts (trunk and branches; second pass's partition views; 3634 hold cells),8969,15831,,2473.2,354.7 x 304.3,78.8,0.041,0.000,0.004,not run,not run,,8,clock-distribution.rst
+31,ume_top,grt (trial stopped here),8969,15836,,2475.9,354.7 x 304.3,78.8,-0.016,-0.016,-0.012,0,not run,,8,clock-distribution.rst
