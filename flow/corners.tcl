@@ -92,7 +92,8 @@ proc write_reports {stage} {
 # Hold repair that reaches its buffer limit (RSZ-0060) leaves the rest of its misses for
 # sign-off to report, and the stage goes on. Where the level names delay cells for hold,
 # they take a first pass and plain buffers the rest, because the repair keeps one cell
-# and stops where that cell's delay would break setup.
+# and stops where that cell's delay would break setup. Repair keeps 20 ps of setup slack,
+# since the top's edge record inputs lost 17 ps of setup to hold cells once routed.
 proc repair_hold {buffer_percent} {
   global hold_margin hold_cells
   set margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
@@ -104,7 +105,7 @@ proc repair_hold {buffer_percent} {
     if {[llength $cells]} {
       unset_dont_use [get_lib_cells $cells]
     }
-    if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent} message]} {
+    if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 20 -max_buffer_percent $buffer_percent} message]} {
       if {![string match *RSZ-0060* $message]} {
         error $message
       }

@@ -271,6 +271,10 @@ proc port_cell {bterm master name} {
     $bterm connect $inner
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $inner
+    # the driver's net must not keep the port's name, or a written netlist joins it to the port
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename ${name}_source
+    }
   } else {
     foreach term [$net getITerms] {
       $term disconnect
