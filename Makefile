@@ -31,10 +31,9 @@ partitions_ume_top := $(PARTITIONS)
 
 # hold repair after the tree stage
 # The tile repairs hold only from the route stage on, after its clock groups are balanced
-# on global route parasitics. At the top, repair at the tree stage stops at its limit of
-# 7,106 buffers, and more buffers in the route stage left its global route congested
-# (GRT-0232), so the top's later stages add none. Its ECO stage, which would repair hold on
-# extracted parasitics after balancing its clock groups there, is held back below.
+# on global route parasitics. The top repairs hold at its tree stage, with the platform's
+# hold cells, and again in its ECO on extracted parasitics, but not at global route, where
+# more buffers had left its route congested (GRT-0232) in the second pass.
 route_hold_repair_ume_tile := 1
 route_hold_repair_ume_sched := 1
 route_hold_repair_ume_top := 0
@@ -43,13 +42,13 @@ eco_hold_repair_ume_sched := 1
 eco_hold_repair_ume_top := 1
 
 # ECO repairs by level
-# The top's ECO, with 7,188 cells added for its clock balance and hold, left 44,709
-# violations after its router's first pass, and 39,900 well into its second, because the
-# new cells crowd the spine. Until the top's clock is rebuilt with less latency, its ECO
-# stage keeps the routed database as it is.
+# The top's ECO balances its register groups against the partitions on its own
+# extraction, repairs the last misses and routes only the nets that changed. With the
+# third pass's clock distribution it changed 374 cells and routed them with no violation
+# (runs/eco-route.rst); the second pass's 7,188 cells had left 44,709 violations.
 eco_repair_ume_tile := 1
 eco_repair_ume_sched := 1
-eco_repair_ume_top := 0
+eco_repair_ume_top := 1
 
 # clock gate copies, in the levels that set clone_gate_limit
 cts_files_ume_tile := flow/clone_gates.tcl flow/clock_entry.tcl

@@ -229,6 +229,7 @@ if {[info exists balance_gated_levels] && ![info exists partitions]} {
 
 # The top's groups are balanced against its partitions' views again on its own extraction.
 if {[info exists top_clock_offset]} {
+  source flow/clock_groups.tcl
   source flow/top_clock.tcl
   rebuild_top_clock_groups
   balance_top_clock $top_clock_offset eco_parasitics
