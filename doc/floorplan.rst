@@ -170,54 +170,58 @@ the end of the chain. A synchronizer's first stage is always followed by its
 own second stage, so no chain ends on a first stage and no first stage feeds
 another flop. SDFH has only QN, so every stage inverts the shifted bit.
 
-=========  ======  ======  ========  ============================
-level      chains  clock   length    order
-=========  ======  ======  ========  ============================
-ume_tile   0-3     clk     1,093     build/ume_tile/chains.txt
-ume_sched  16-19   clk     1,925     build/ume_sched/chains.txt
-ume_top    20-22   clk     1,198     build/ume_top/chains.txt
-ume_top    23      ctl_clk 86        build/ume_top/chains.txt
-=========  ======  ======  ========  ============================
+=========  ======  =======  ========  ============================
+level      chains  clock    length    order
+=========  ======  =======  ========  ============================
+ume_tile   0-3     clk      1,093     build/ume_tile/chains.txt
+ume_sched  16-19   clk      1,925     build/ume_sched/chains.txt
+ume_top    20-22   clk      1,200     build/ume_top/chains.txt
+ume_top    23      ctl_clk  86        build/ume_top/chains.txt
+=========  ======  =======  ========  ============================
 
-The scheduler's lengths are 1,925, 1,924, 1,924 and 1,924, and the tile's last
-chain has 1,092. Each chain in the order file starts with a line that gives its
+The scheduler's lengths are 1,925, 1,924, 1,924 and 1,924, the tile's last
+chain has 1,092 and the top's chain 22 has 1,199. Each chain in the order file starts with a line that gives its
 bit, clock, ports and length, followed by its flops from scan_in to scan_out.
 
 Clock tree
 ----------
 
-The partitions' trees are built by clock_tree_synthesis with BUFx12 at the
-root and BUFx4 to BUFx12 below it, and the clock wires are estimated on M5.
-The SRAM and register file clock pins are kept off the tree builder, which
-would put them on a tree of their own. Afterwards each macro gets a BUFx8,
-driven from the net above the leaf buffer nearest to its clock pins, so it
-sees the latency of the registers around it. The tile's mean insertion delay
-is about 400 ps at SS and the scheduler's about 360 ps.
+The scheduler's tree is built by clock_tree_synthesis with BUFx12 at the root
+and BUFx4 to BUFx12 below it, and the clock wires are estimated on M5. In
+every partition the SRAM and register file clock pins are kept off the tree
+builder, which would put them on a tree of their own. Afterwards each macro
+gets a BUFx8, driven from the net above the leaf buffer nearest to its clock
+pins, so it sees the latency of the registers around it.
 
-Synthesis gives each enable one clock gate, however far apart its registers
-lie. In the tile a gate whose registers span more than 60 um of half
-perimeter is copied before the tree, one copy for each cluster of at least 16
-registers, and each copy stands at the centre of its cluster. The side
-registers' and the intake's gates otherwise fed registers on both sides of the
-staging stacks, and their trees crossed the stacks. In the tile 23 gates get
-74 copies in all.
+In the tile every clock gate is copied for each cluster of at most 16 of its
+registers (or within 10 um), and each copy, sized to ICGx3, drives its
+registers with no tree below it, so a gated register is reached through one
+gate. The pin drives two entry buffers: a BUFx24 whose tree serves every sink
+east of the staging stacks and a BUFx12 whose tree serves the 87 sinks west of
+them, so that no clock net crosses the stacks. The west tree takes one chain
+of delay buffers at its entry. The groups are then balanced by whole BUFx4
+stages to the latest group, the count being the mean of what FF and SS ask
+for, first on placement parasitics, again on the route stage's global route
+and again in the ECO on extracted parasitics. Before each balance a group that
+stands more than 10 ps above the latest 2% of groups loses the delay buffers
+of an earlier balance. On the third pass's final extraction the tile's
+registers lie at 270.6 to 302.1 ps at FF and 442.6 to 494.9 ps at SS
+(runs/clock-distribution.rst).
 
-The tree builder balances each gated branch on its own, so in the tile and
-the top the groups are brought to one latency afterwards. Each clock gate,
-each leaf buffer of the ungated tree and each macro's clock buffer is delayed
-by whole BUFx4 stages until the mean FF latency of its registers is within
-5 ps of the latest group. The tile is balanced twice, on placement parasitics
-and again on a global route with the route stage's layers and derating, since
-its groups moved up to 140 ps apart once routed. The delay buffers of the
-second balance are routed incrementally, because a second global route in one
-session reads the clock nets 20 to 40 ps longer. The top keeps the balance on
-placement parasitics, because its partitions' clock pins carry insertion
-delay that its groups do not count (runs/clock-groups.rst).
-
-The top builds its own tree for its registers and the partitions' clock pins.
-The partitions' views carry their insertion delay as clock tree path arcs,
-which the tree builder balances against with delay buffers on the register
-side.
+The top builds its own distribution (flow/top_clock.tcl). The clk pin stands
+on the north edge above the spine. A trunk of BUFx16f runs down the spine to
+the centre of the tiles' clock pins and splits into an H of two levels, so
+every tile pin sees the same buffers and about the same wire. A branch from
+the trunk's middle runs along the channel between tiles 2 and 3 to u_sched's
+pin. Beside each tile's pin buffer the spine registers of that lane, and
+beside u_sched's pin the north-east box's registers, hang in groups of their
+own: input capture and output launch registers apart, clock gates and plain
+registers apart. After the tree, u_sched's pin and then every group are
+delayed until the group meets its partition's registers (pin arrival plus the
+insertion of the partition's view), capture groups 20 ps (32 at SS) ahead and
+launch groups 10 ps (16 at SS) behind, with delay stages that alternate
+between two points 20 um apart so that they scale from FF to SS as tree
+stages do.
 
 The scheduler's reset from rst_n reaches every entry's clock gate and every
 flop with a reset value. It is built as a tree of clusters of at most 16 loads
@@ -225,7 +229,7 @@ before the clock tree, each buffer at the centre of its loads, which gives two
 levels behind the port buffer.
 
 Timing is repaired after the tree at both corners, setup at SS with 15 ps of
-margin and hold at FF with 5 ps, with scan_en free so that the shift paths
+margin and hold at FF with 5 ps (15 ps at the top), with scan_en free so that the shift paths
 get hold buffers. The tile repairs hold from the route stage on, after its
 second balance. The scan_en paths themselves exist only while shifting and
 are not timed in the flow.
@@ -237,10 +241,12 @@ Signals route on M2 up to the level's top layer (M6 in the partitions, M7 at
 the top) and clocks from M4. Global routing holds back 10% of every layer.
 The platform's 25% left over a thousand overflows in the tile beside the
 staging stacks, where the lanes and the register files' data cross the stacks
-on M6. Setup is repaired again on global route parasitics, and hold too
-except at the top, where the tree stage's hold repair stops at its limit of
-7,106 buffers and more buffers left the global route congested (GRT-0232). The router runs to at most 64 iterations. Filler and decap cells fill the rows
-after routing.
+on M6. Setup is repaired again on global route parasitics, and hold too in
+the partitions, the tile with a margin of 17 ps that covers the loss from
+global route to extraction on 99% of its near-critical endpoints
+(runs/hold-margin.rst). The top repairs hold at its tree stage only, with the
+platform's hold cells first and a margin of 15 ps. The router runs to at most
+64 iterations. Filler and decap cells fill the rows after routing.
 
 Partition port budgets
 ----------------------

@@ -9,8 +9,11 @@ intake and control port. The fabric lanes leave on the west edge, the edge
 record, step done, control port, clocks and resets on the north edge, and the
 scan ports on the east edge.
 
-The layouts behind these notes are the second pass of 2026-12-21, which is not
-signed off (Open items). Every figure names the file or run that it comes
+The figures in these notes are those of the second pass's layouts, which are
+not signed off (Open items). The third pass rebuilt the tile and the top with
+a new clock distribution and moved the clk pin to the north edge above the
+spine (Ergene-UME floorplan, Clock tree); its figures are in the run records
+and replace these at the release. Every figure names the file or run that it comes
 from, so that it can be refreshed when the layouts are rebuilt. Positions are
 in um from the lower left corner of the level named, and delays are in ps.
 
@@ -127,7 +130,7 @@ step_done          out  291.420             one-cycle pulse per step
 edge_valid         in   294.876             edge record offered
 edge_ready         out  295.740             edge record taken
 reg_wdata[31:0]    in   334.620 to 354.204  control write data
-clk                in   335.580             core clock
+clk                in   9.948               core clock (third pass; 335.580 before)
 reg_we             in   337.116             control write
 reg_addr[11:0]     in   338.460 to 351.132  control word address
 reg_req            in   338.940             control request
@@ -274,7 +277,8 @@ much as the chip grid's own drop does.
 Clock
 -----
 
-clk enters at x = 335.580 on the north edge (M5). The constraints drive every
+clk enters at x = 9.948 on the north edge (M5), above the spine, in the third
+pass (x = 335.580 in the second). The constraints drive every
 input, clk included, from a BUFx2_ASAP7_75t_R. The top's tree feeds the clock
 pins of the five partitions and the top's own registers. Each partition has
 its own tree from its clk pin.

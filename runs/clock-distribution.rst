@@ -245,14 +245,78 @@ route.
 The scheduler's scan ports 16 to 19 got an HB2xp67 each at their top port,
 and scan_out 20 to 23 a port buffer, in the stitch stage (12 cells).
 
+Top to GDS
+----------
+
+The top was then built from synthesis to GDS by make against the tile's new
+views (clock tree path 258.7 to 296.8 ps at FF) and the scheduler's second
+pass views, 8 threads: tree stage 2.5 minutes with 3,634 hold cells (margin
+15 ps), global route 3.4 minutes with no overflow, detailed route 18 minutes
+with no violation. The flow's final report on the extraction gives setup
+-16.9 ps at SS, hold +22.2 ps at SS and +3.1 ps at FF. A first build joined
+u_sched's scan_out 16 to 19 to their ports past the new delay cells in the
+written netlist (flat timing found 8 drivers unannotated); the stitch stage
+was corrected and the top rebuilt from it.
+
+Flat timing of the three levels (make flat-timing, the tile's and the top's
+new layouts with the scheduler's second pass), worst slack of each boundary
+class over the four banks, in ps, before the top's ECO and after it (the ECO
+is described in the ECO route record):
+
+========================  ===============  ===============  ===============  ==================
+class                     func SS          func FF          func SS, FF      second pass, hold
+                          setup / hold     setup / hold     hold after ECO   SS / FF
+========================  ===============  ===============  ===============  ==================
+tile to spine             +580 / +49       +853 / +1        +60 / +8         -242 / -139
+spine to tile             +537 / +82       +794 / +34       +82 / +34        +194 / +64
+sched to tile             +227 / +85       +594 / +21       +132 / +50       +195 / +75
+tile to sched             +398 / +164      +716 / +87       +111 / +55       -40 / -79
+edge intake to sched      +365 / +73       +720 / +20       +60 / +19        +170 / +38
+sched to top              +682 / +89       +897 / +24       +77 / +29        not reported
+========================  ===============  ===============  ===============  ==================
+
+Every boundary class meets setup and hold at SS and FF in both modes. Before
+the top's ECO the whole runs failed only on the levels' own misses, func SS
+setup -17 ps (the top's edge record inputs) and func FF hold -8 ps (the
+tile's scan inputs). After it, func SS, shift SS and shift FF pass (func SS
+whole setup +3 ps, hold +4 ps), and func FF fails on the tile's -8 ps alone.
+`make scan-sim` passes every chain of the three levels on the netlists before
+the ECO (tile 4 chains, scheduler 4, top 24).
+
+Clock latency of the top's registers on the final extraction, from
+`scripts/clock_report.tcl`::
+
+  CLOCK ume_top FF build/ume_top/final.spef: 3599 sinks, latency 344.9 to 430.9 ps, mean 393.6 ps
+  CLOCK port registers FF: 3509, 0 over 58.8 ps from the mean, worst -47.9 ps
+  CLOCK ume_top TT build/ume_top/final.spef: 3599 sinks, latency 414.1 to 523.8 ps, mean 478.8 ps
+  CLOCK port registers TT: 3509, 3 over 58.8 ps from the mean, worst -64.0 ps
+  CLOCK ume_top SS build/ume_top/final.spef: 3599 sinks, latency 536.7 to 686.2 ps, mean 628.7 ps
+  CLOCK port registers SS: 3509, 167 over 58.8 ps from the mean, worst -91.1 ps
+
+The aim of about 450 ps at FF is met (706 to 918 ps in the second pass). The
+top's own sign-off misses, from a run of the timing and clock checks:
+
+* setup -16.9 ps at SS on 22 edge record inputs (edge_record[49] into
+  sched_edge_record[49]);
+* port skew at SS on 167 of 3,509 port registers and at TT on 2, none at FF,
+  worst u_edge_intake.u_record_buffer.tail_valid 91.1 ps before the mean at
+  SS;
+* slew on 70 pins at SS, 68 at TT and 92 at FF, up to 361 ps.
+
+The first two have one cause. The north-east box hangs on the branch to
+u_sched's pin, five BUFx16f hops of 50 um along the channel. Its stages carry
+more wire than the tiles' trees, so the branch scales less from FF to SS, and
+the tree stage's balance, on placement parasitics and with the mean of what
+FF and SS ask for, left the box's capture registers early at SS. Hold passes
+everywhere at the top, where the second pass missed by 227 ps. The top's ECO,
+which balances the groups again on the extraction, put the box within its
+aims and cleared all three misses (the ECO route record).
+
 Not done in this pass
 ---------------------
 
-* The top was not routed or signed off with the new distribution: its
-  partitions' new views come from the tile being rebuilt with its new tree,
-  and the trial used the old ones.
-* Return lane and spine-to-tile hold on routed views (CR3's run) and the
-  scheduler's scan port hold (CR4's run) wait for that top.
+* The scheduler was not rebuilt with this pass's flow; its layout and views
+  are the second pass's.
 * The launch groups' offset must grow if the capture registers are to lead
   the mean: with two thirds of the registers in the capture groups, a lead
   of 25 ps on the mean needs the launch groups about 50 ps behind it, within

@@ -141,3 +141,36 @@ The tile of this pass went through the earlier form of the stage (full route
 of every net, new nets taken as wire-free), in 25 minutes, 2,077 cells
 changed and 1,232 hold buffers; its figures are in the clock distribution
 record.
+
+The top's ECO
+-------------
+
+The top's ECO had been held back since the second pass, whose 7,188 new cells
+crowded the spine and left 44,709 router violations. On the third pass's top
+(runs/clock-distribution.rst) it was run by its script with repairs on, as
+make now runs it (6 threads, 34 minutes). Balanced on the extraction, the
+north-east box's capture registers took 2 delay buffers (387.0 and 601.5 ps
+at FF and SS against aims of 391.4 and 615.0) and its launch registers 1,
+and u_sched's pin 2. Then::
+
+  [INFO RSZ-0034] Found 4 slew violations.
+  [INFO RSZ-0038] Inserted 3 buffers in 4 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 362 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 280 hold buffers.
+  [INFO RSZ-0046] Found 1 endpoints with hold violations.
+  cells added, removed, moved or resized: 374
+  nets to route again: 2219
+  [INFO DRT-0199]   Number of violations = 3561.
+  [INFO DRT-0199]   Number of violations = 317.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The incremental route met no DRT-1231 here. The flow's final report on the
+new extraction gives setup +31.4 ps at SS, hold +39.8 ps at SS and +8.1 ps at
+FF, against -16.9, +22.2 and +3.1 before the ECO. A run of the timing, clock
+and electrical checks of `signoff run` then found no miss: setup, hold, port
+skew at every corner and slew all pass, where the route stage's layout had
+missed setup on 22 edge record inputs, port skew on 167 registers at SS and
+slew on up to 92 pins. The ECO's repair_design saw only 4 slew nets on its
+estimate; how the other slew misses were cleared (the re-routed nets, the
+resized cells or a changed reference register) was not traced.

@@ -66,3 +66,7 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 30,ume_tile,eco (2077 cells; full route 25 min; final extraction),13551,21998,,3204.8,240.1 x 70.2,60.7,-0.000,-0.000,-0.008,0,0,,6,clock-distribution.rst
 31,ume_top,cts (trunk and branches; second pass's partition views; 3634 hold cells),8969,15831,,2473.2,354.7 x 304.3,78.8,0.041,0.000,0.004,not run,not run,,8,clock-distribution.rst
 31,ume_top,grt (trial stopped here),8969,15836,,2475.9,354.7 x 304.3,78.8,-0.016,-0.016,-0.012,0,not run,,8,clock-distribution.rst
+32,ume_top,cts (trunk and branches; third pass tile views; 3634 hold cells at 15 ps margin),8969,17018,,2581.2,354.7 x 304.3,78.9,0.014,0.000,0.013,not run,not run,,8,clock-distribution.rst
+32,ume_top,grt,8969,17023,,2583.6,354.7 x 304.3,78.9,-0.038,-0.038,0.005,0,not run,,8,clock-distribution.rst
+32,ume_top,route (18 min; extracted; ECO held back),8969,17023,,2583.6,354.7 x 304.3,78.9,-0.017,-0.108,0.003,0,0,,8,clock-distribution.rst
+32,ume_top,eco (374 cells; incremental route 34 min; final extraction),8969,17397,,2623.9,354.7 x 304.3,79.0,0.031,0.000,0.008,0,0,,6,eco-route.rst
