@@ -174,3 +174,14 @@ missed setup on 22 edge record inputs, port skew on 167 registers at SS and
 slew on up to 92 pins. The ECO's repair_design saw only 4 slew nets on its
 estimate; how the other slew misses were cleared (the re-routed nets, the
 resized cells or a changed reference register) was not traced.
+
+The full sign-off run of this layout (--record, 12 cores, 40 minutes)::
+
+  SIGNOFF OPEN ume_top (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every check passed but levels, which needs the partitions' own runs to pass:
+DRC on 224 of the 1,116 windows (39 minutes), LVS, IR drop, setup +31.4 ps,
+hold +8.1 ps, port skew at every corner, clock slew and slew. `make scan-sim`
+passes all 24 chains on its netlist, and flat timing with it passes in func
+SS, shift SS and shift FF and fails in func FF only on the tile's own hold
+miss.

@@ -16,17 +16,21 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** Every level was rebuilt by make in the second
-pass, routed with no router violation and streamed to GDS. The partitions
-went through an ECO stage that balances the tile's clock groups on extracted
-parasitics, repairs the last misses and routes the whole block again
-(runs/eco-route.rst). `signoff run` gives SIGNOFF OPEN for the tile (24
-checks passed; setup, hold, port skew and slew misses) and for the scheduler
-(26 passed; setup -0.14 ps on one endpoint and hold -2.9 ps at FF on five).
-The top was rebuilt against those views. Its own ECO did not converge, so its
-layout is its route stage's. It misses hold at its inputs and on the tiles'
-return lanes by up to 227 ps at SS, which follows from its registers' clock
-latency of 700 to 900 ps at FF (runs/top-second.rst). The misses are listed in signoff/pending and below.
+**Status: not signed off.** The third pass rebuilt the clock distribution of
+the tile and the top (runs/clock-distribution.rst) and took both through
+every stage to GDS: the tile by make in a scratch checkout with the flow of
+commit f7a3711, the top by make against the tile's new views and the scheduler's second
+pass views (named with -o) with the flow of commit 1af0cf1 and then through its ECO, run by its script as
+make now runs it (commit ad0605c). The scheduler keeps its second pass
+layout. The tile gives SIGNOFF OPEN (24 checks passed): setup passes, hold
+misses by 7.7 ps at FF on 3 scan inputs, and clock slew (77 pins at TT) and
+slew (26 pins at SS) are open. The scheduler gives SIGNOFF OPEN (26 passed;
+setup -0.14 ps on one endpoint, hold -2.9 ps at FF on five). The top gives
+SIGNOFF OPEN with 27 checks passed, DRC and LVS among them, and only the
+levels check open, because its partitions are not PASS; it meets setup, hold,
+port skew and slew, where the second pass missed hold by 227 ps, and flat timing of the three levels meets setup and hold
+across every partition boundary at SS and FF, failing only on the tile's own
+hold miss in func FF. Every miss is listed in signoff/pending and below.
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -34,24 +38,28 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
-Figures of the second pass come from the layouts that make built with the flow
-of commit 95e6637 (the partitions' ECO stage as committed in 67e622a).
+Figures of the third pass come from the tile built with the flow of commit
+f7a3711 and the top built with that of commit 1af0cf1 and its ECO of commit
+ad0605c; the scheduler's are the second pass's, built with the flow of
+commit 95e6637.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile -63.2 ps on the lane_out_valid output and -16.7 ps inside on 3 endpoints; sched -0.14 ps on 1 endpoint; top meets setup; flat -16 ps (the tile's path) | `signoff run`, runs/signoff.csv; runs/eco-route.rst, runs/flat-timing.rst |
-| hold, SS and FF, extracted | no violation | tile -15.8 ps at FF on 39 endpoints and -9.1 ps at SS; sched -2.9 ps at FF on 5 inputs; top -227 ps at SS on 2,698 endpoints; flat -349 ps at SS at the top's lane inputs | runs/eco-route.rst, runs/top-second.rst, runs/flat-timing.rst |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of each level's final netlist of the second pass (tile, scheduler, top; the other levels as RTL) | `signoff run` bench and gatesim, runs/signoff.csv |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +0.6 ps; sched -0.14 ps on 1 endpoint; top +31.4 ps; flat: every boundary class meets setup, the whole +3 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
+| hold, SS and FF, extracted | no violation | tile -7.7 ps at FF on 3 scan inputs; sched -2.9 ps at FF on 5 inputs; top +8.1 ps at FF (was -227 ps at SS); flat: every boundary class meets hold (tile to spine +8 ps at FF, was -139), the whole -8 ps at FF (the tile's scan inputs) | runs/signoff.csv, runs/clock-distribution.rst |
+| port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile and top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
+| clock latency | top registers about 450 ps at FF or less | tile 270.6-302.1 ps at FF (was 342-423); top registers 344.9-430.9 ps at FF, mean 393.6, on the extraction before its ECO (was 706-918) | runs/clock-distribution.rst |
+| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all gate-level runs of the tile's and the top's third pass netlists | `signoff run` bench and gatesim, runs/signoff.csv |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
-| outline aspect ratio | at most 1.2:1 | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
+| outline | aspect ratio at most 1.2:1; die areas within the locked goals | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
 | SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl |
-| static IR drop | 1% per level, 2% in all | tile and sched pass; top 0.40% (VDD) and 0.38% (VSS) with the M7 straps on the tiles' centre lines (2.9% and 3.4% in the first pass) | `signoff run`; runs/top-ir.rst |
+| static IR drop | 1% per level, 2% in all | every level passes | `signoff run`; runs/top-ir.rst |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
-| DRC, LVS | clean | DRC and LVS pass at every level on the second pass's layouts (the top's DRC on 224 sampled windows) | `signoff run` |
-| scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the second pass's final netlists | make scan-sim |
+| DRC, LVS | clean | pass at every level: the tile and the top of the third pass (the top's DRC on 224 sampled windows), the scheduler of the second | `signoff run` |
+| scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the third pass's tile and top (after its ECO) netlists with the scheduler's second pass netlist | make scan-sim |
 | four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
 | coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
 
@@ -59,11 +67,13 @@ of commit 95e6637 (the partitions' ECO stage as committed in 67e622a).
 
 | item | state |
 |---|---|
-| ECO new nets | the ECO's repairs take the wires of the nets that they create or change as wire load, so long nets stayed unbuffered (tile slew misses on 23 pins) and the new clock leaf buffers came out 50 to 70 ps late (tile port skew and lane_out_valid setup); these nets need placement parasitics in the ECO (runs/eco-route.rst) |
-| tile and scheduler hold | the ECO repairs hold to +5 ps in its own view, which left -15.8 ps in the tile and -2.9 ps at the scheduler's edge record inputs at sign-off; the margin must cover the full route that follows |
-| top clock latency | the top's registers sit at 700 to 900 ps at FF behind the partitions' insertion, so every input pays about a tenth of that to the derates, and its hold misses at the inputs and at the tiles' return paths (runs/top-second.rst) |
-| top ECO | its clock balance and 7,188 hold cells crowded the spine and the route did not converge (44,709 violations after the first pass), so the top's ECO is held back (eco_repair_ume_top) |
-| bus plan | segment figures are from the second pass's top without its ECO (doc/bus_plan.rst) |
+| tile clock slew | gate copies that drive 16 registers directly over a long wire break the 60 ps clock slew limit at TT on 77 pins |
+| tile and scheduler hold | a few endpoints miss by 3 to 8 ps after the ECO's full route; the ECO now repairs changed nets on their own route, which the top's layout has and the partitions' do not yet |
+| ECO route | on the second pass's tile the incremental detailed route stopped on DRT-1231 at two scan inputs beside new hold cells and fell back to a full route; on the top it routed 2,219 nets clean (runs/eco-route.rst) |
+| scheduler | not rebuilt with the third pass's flow; a closing `make signoff` from a clean checkout has not been run |
+| hand-off and release | views and their read-back check in place (make handoff, make check-handoff), integration notes written on the second pass's figures; final budgets, bus plan and release not done |
+| surviving mutants | two macro clock inversions that no legal input shows (runs/mutants.rst) |
+| tile insertion | 285 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 
 ## Running it
 
@@ -88,6 +98,8 @@ placed database. Other targets:
 | `make flat-timing` | flat timing of both levels with joined parasitics, at SS and FF in both modes |
 | `make bus-plan` | the bus plan's measured figures from the top's database |
 | `make signoff` | every level to GDS, `signoff run` on each, then the own checks |
+| `make handoff` | the hand-off views of every level in build/handoff/ (GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, manifest) |
+| `make check-handoff` | reads every view back with the tool that consumes it and times ume_top from its hand-off netlist, SPEF and SDC |
 
 ## Tools
 
@@ -107,8 +119,8 @@ through FLOW_HOME), GNU make and, for `make model`, rumur.
 | murphi/ | protocol models of staging and the bank pipeline |
 | constraints/ | SDC by level and mode |
 | flow/ | one Yosys or OpenROAD script per stage |
-| scripts/ | own checks and the layout picture |
+| scripts/ | own checks, flat timing with its boundary clock report, the clock tree record, hold degradation, pin map and the layout picture |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | designs/ | design descriptions for sign-off |
-| doc/ | plan, interface, floorplan, design review, protocol models |
+| doc/ | plan, interface, floorplan, design review, protocol models, integration notes, bus plan |
 | runs/ | run table and records |
