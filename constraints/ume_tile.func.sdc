@@ -22,6 +22,10 @@ if {![info exists ::ume_abstract]} {
 set_load 5 [all_outputs]
 
 # partition ports, registered on the driving side
+# The plan's budgets (400 ps in, 891 ps out, minimum 0) stand for the scan ports. Each class of
+# functional ports has the budget that flat timing of the third pass's layouts gave it: the
+# middle of the window between the tile's own bound and the outside's, or the outside's bound
+# where the two do not meet (scripts/budgets.py; the floorplan notes, "Partition port budgets").
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
@@ -29,3 +33,18 @@ set_input_delay {*}$outside -max 400 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 891 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+# lanes from the spine
+set_input_delay {*}$outside -max 405 [get_ports {lane_in_valid lane_in_data*}]
+set_input_delay {*}$outside -min 5 [get_ports {lane_in_valid lane_in_data*}]
+# fire and configuration from u_sched
+set_input_delay {*}$outside -max 485 [get_ports {fire_* cfg_*}]
+set_input_delay {*}$outside -min 15 [get_ports {fire_* cfg_*}]
+# reset from the top's copy of it
+set_input_delay {*}$outside -max 260 [get_ports {rst_n}]
+set_input_delay {*}$outside -min -45 [get_ports {rst_n}]
+# lanes to the spine: its capture registers need the data 100 ps after the tile's mean at SS
+set_output_delay {*}$outside -max 625 [get_ports {lane_out_* lane_in_ready}]
+set_output_delay {*}$outside -min -100 [get_ports {lane_out_* lane_in_ready}]
+# staged rows to u_sched
+set_output_delay {*}$outside -max 755 [get_ports {staged_*}]
+set_output_delay {*}$outside -min -15 [get_ports {staged_*}]

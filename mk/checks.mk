@@ -72,3 +72,23 @@ bus-plan:
 	  grep '^BUS PLAN FAIL' $(BUS_PLAN_DIR)/run.log; \
 	  if [ $$code -ne 0 ]; then grep -q '^BUS PLAN FAIL' $(BUS_PLAN_DIR)/run.log || echo "BUS PLAN FAIL: openroad exit $$code, see $(BUS_PLAN_DIR)/run.log"; exit 1; fi; \
 	  tail -1 $(BUS_PLAN_DIR)/bus_plan.txt | grep -q '^BUS PLAN DONE' || { echo "BUS PLAN FAIL: no table, see $(BUS_PLAN_DIR)/run.log"; exit 1; }
+
+# partition port budgets from flat timing
+# The partitions' own port slack at SS and FF in functional mode, against their present
+# constraints, and the crossings' slack that make flat-timing wrote, give each class of ports
+# its window and budget (scripts/budgets.py). Run after make flat-timing on the same layouts.
+BUDGET_DIR := $(CHECKS_DIR)/budgets
+
+.PHONY: budgets
+budgets:
+	@mkdir -p $(BUDGET_DIR)
+	@for level in $(PARTITIONS); do for corner in SS FF; do \
+	  LEVEL=$$level BUDGET_MODE=func BUDGET_CORNER=$$corner BUDGET_OUT=$(BUDGET_DIR) \
+	    timeout 1800 sta -no_init -no_splash -exit -threads 1 scripts/budget_own.tcl > $(BUDGET_DIR)/$${level}_$$corner.log 2>&1 & \
+	done; done; wait
+	@status=0; for level in $(PARTITIONS); do for corner in SS FF; do \
+	  grep -q '^BUDGET ' $(BUDGET_DIR)/$${level}_$$corner.log || { status=1; \
+	    grep '^BUDGET FAIL' $(BUDGET_DIR)/$${level}_$$corner.log || echo "BUDGET FAIL $$level $$corner: no rows, see $(BUDGET_DIR)/$${level}_$$corner.log"; }; \
+	done; done; exit $$status
+	python3 scripts/budgets.py --modes func --flat-dir $(FLAT_DIR) --own-dir $(BUDGET_DIR) \
+	  --out $(BUDGET_DIR)/budgets.tsv --rst $(BUDGET_DIR)/budgets.rst

@@ -271,6 +271,15 @@ foreach {group selection} $results {
 close $summary
 source scripts/boundary_clocks.tcl
 
+# slack of every partition crossing, for the partition budgets (scripts/budgets.py)
+source scripts/budget_pins.tcl
+set crossing_rows {}
+foreach {instance level} $copies {
+  lappend crossing_rows {*}[budget_rows $instance]
+}
+budget_write $out/$name.crossings.tsv $crossing_rows
+puts "FLAT $name crossings: [llength $crossing_rows] partition pins, $out/$name.crossings.tsv"
+
 if {!$parasitics} {
   fail "placed views without parasitics, so the slack is only an estimate"
 }
