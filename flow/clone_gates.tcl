@@ -13,20 +13,38 @@
 # The loads are split along the longer side of their box, at the widest gap between
 # neighbours where that gap is a macro's width or more, else at the median, until each
 # part's half perimeter is within the limit or it has no more than the fewest loads.
-proc split_by_span {loads limit fewest} {
-  if {[llength $loads] <= $fewest} {
+# A part of the fewest loads or less whose half perimeter is still over the reach is split
+# at its widest gap, whatever the size of its parts: a copy that drove 13 registers over
+# 121 um of half perimeter gave them 89 ps of clock slew at TT, against a limit of 60.
+proc split_by_span {loads limit fewest {reach inf}} {
+  set count [llength $loads]
+  if {$count < 2} {
     return [list $loads]
   }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  if {$count <= $fewest} {
+    if {$width + $height <= $reach} {
+      return [list $loads]
+    }
+    set widest -1.0
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    return [concat [split_by_span [lrange $sorted 0 [expr {$cut - 1}]] $limit $fewest $reach] \
+      [split_by_span [lrange $sorted $cut end] $limit $fewest $reach]]
+  }
   if {$width + $height <= $limit} {
     return [list $loads]
   }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $index $loads]
-  set count [llength $sorted]
   set cut [expr {$count / 2}]
   set widest 0.0
   for {set i $fewest} {$i <= $count - $fewest} {incr i} {
@@ -39,8 +57,8 @@ proc split_by_span {loads limit fewest} {
   if {$widest >= $::clone_gap} {
     set cut $split
   }
-  return [concat [split_by_span [lrange $sorted 0 [expr {$cut - 1}]] $limit $fewest] \
-    [split_by_span [lrange $sorted $cut end] $limit $fewest]]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$cut - 1}]] $limit $fewest $reach] \
+    [split_by_span [lrange $sorted $cut end] $limit $fewest $reach]]
 }
 
 proc centre_of {group} {
@@ -52,8 +70,9 @@ proc centre_of {group} {
   return [list $x $y]
 }
 
-# limit: largest half perimeter of one copy's registers, in um
-proc clone_gates {limit fewest} {
+# limit: largest half perimeter of one copy's registers, in um, down to the fewest loads;
+# reach: largest half perimeter of a copy of the fewest loads or less
+proc clone_gates {limit fewest {reach inf}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {![info exists ::clone_gap]} {
@@ -81,7 +100,7 @@ proc clone_gates {limit fewest} {
       lassign [$term getAvgXY] found x y
       lappend loads [list $term [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    set groups [split_by_span $loads $limit $fewest]
+    set groups [split_by_span $loads $limit $fewest $reach]
     if {[llength $groups] < 2} {
       continue
     }

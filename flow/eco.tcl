@@ -120,8 +120,7 @@ proc place_new_cells {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-        [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -164,9 +163,12 @@ proc eco_parasitics {} {
 # far registers on a clock leaf
 # The tree builder's clusters left two lane registers at the west edge on a leaf net whose
 # buffer stands 80 um away, and their clock slew broke the limit. Registers over 50 um
-# from their leaf buffer are moved to a buffer of their own at their centre.
+# from their leaf buffer are moved to a buffer of their own at their centre. Where every
+# load of a leaf is that far (the tile's east port registers, 87 um from their buffer and
+# 84 ps of clock slew at TT), the buffer itself moves to their centre.
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaf_splits 0
+set leaf_moves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -194,11 +196,20 @@ foreach net [$block getNets] {
       lappend far [list $term $x $y]
     }
   }
-  if {![llength $far] || [llength $far] == $count} {
+  if {![llength $far]} {
     continue
   }
   set x [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / double([llength $far]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far]))}]
+  if {[llength $far] == $count} {
+    set inst [$driver getInst]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr leaf_moves
+    }
+    continue
+  }
   set name clkleaf_[incr leaf_splits]
   set buffer [odb::dbInst_create $block $leaf_master $name]
   set leaf_net [odb::dbNet_create $block ${name}_net]
@@ -213,7 +224,7 @@ foreach net [$block getNets] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-puts "clock leaves split: $leaf_splits"
+puts "clock leaves split: $leaf_splits, leaf buffers moved to their registers: $leaf_moves"
 
 # clock groups on extracted parasitics
 # Delay chains balanced on global route parasitics came out up to 70 ps early once routed,

@@ -32,7 +32,10 @@ set port_register_sides {east 4.0}
 # Each clock gate is copied for every cluster of at most 16 of its registers, and the
 # copies, sized to ICGx3, drive their registers with no tree below them, so a gated
 # register is reached through one gate instead of a gate and two levels of buffers.
-set clone_gate_limit {10.0 16}
+# A copy of 16 registers or less whose registers span more than 40 um of half perimeter is
+# split again: the third pass's copies that broke the clock slew limit at TT spanned 52 to
+# 121 um (runs/clock-distribution.rst).
+set clone_gate_limit {10.0 16 40.0}
 set clock_gate_master ICGx3_ASAP7_75t_L
 
 # The sinks west of the staging stacks get a tree of their own from the pin.
