@@ -61,7 +61,13 @@ set spef [need build/$level/final.spef]
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc [need constraints/$level.$mode.sdc]
+# the budgets that these slacks were timed against go beside them
+file copy -force constraints/$level.$mode.sdc $out/$name.sdc
 set_propagated_clock [all_clocks]
+if {$mode eq "shift"} {
+  source scripts/shift_enable.tcl
+  shift_enable_at_registers
+}
 read_spef $spef
 
 source scripts/budget_pins.tcl

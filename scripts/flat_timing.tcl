@@ -123,6 +123,10 @@ read_sdc [need constraints/ume_top.$mode.sdc]
 if {$views eq "final"} {
   set_propagated_clock [all_clocks]
 }
+if {$mode eq "shift"} {
+  source scripts/shift_enable.tcl
+  puts "FLAT $name scan enable held at [shift_enable_at_registers] scan register pins"
+}
 
 # The top's constraints hold no SRAM, so the partitions' doubled derate on the typical-only views is repeated here.
 set srams [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_256x32}]

@@ -1,0 +1,76 @@
+Partition port budgets from flat timing
+=======================================
+
+What was run
+------------
+
+On the third pass's layouts (the tile of the third pass, the scheduler of the
+second pass, the top after its ECO; the build that runs/signoff.csv names for
+those rows):
+
+- make flat-timing, which now also writes the slack of every partition crossing
+  (scripts/budget_pins.tcl, 2,788 partition pins in each of the four runs);
+- make budgets: scripts/budget_own.tcl times each partition's final netlist and
+  extraction against its own functional constraints, at SS and at FF, one
+  corner a session, and writes every port's worst setup and hold slack;
+  scripts/budgets.py joins the two (doc/floorplan.rst, "Partition port
+  budgets", gives the rule).
+
+The budgets that it gave are in constraints/ume_tile.func.sdc and
+constraints/ume_sched.func.sdc, by class of ports, after the plan's figures,
+which the scan ports keep.
+
+Checks of the derivation
+------------------------
+
+- The own session's port slack equals report_checks on the same port:
+  lane_in_data[5] of the tile, hold +23.37 ps at FF both ways; lane_out_data[5],
+  +59.28 ps both ways.
+- Run again with the new budgets in place on the same layouts, every class's
+  window came out the same (within 0.1 ps, rounding), and so did its budget: the
+  windows do not depend on the budget, as the rule says.
+- budgets.py stops with BUDGETS FAIL on a missing input (seen with an empty
+  folder for the own sessions), on an unparsed delay line or target, on a class
+  that matches no port, and on sessions of two corners timed against different
+  budgets. An earlier version read the budgets from constraints/ and, once the
+  new budgets stood there, joined them with slacks timed against the old ones;
+  the own session now keeps a copy of the constraints it read, and budgets.py
+  reads that copy.
+
+Figures (ps)
+------------
+
+Worst slack of each class in flat timing and in the partition's own session at
+the plan's budgets, over the SS and FF corners and the four tiles:
+
+===============  =========  ========  ==========  =========
+class            flat hold  own hold  flat setup  own setup
+===============  =========  ========  ==========  =========
+tile lane in     33.8       7.5       540.2       274.4
+tile sched in    49.6       6.6       174.3       127.1
+tile reset       136.0      111.5     339.5       26.4
+tile lane out    8.0        40.4      553.1       -0.3
+tile staged out  95.3       60.3      444.7       85.3
+sched edge in    19.2       -2.9      368.6       67.3
+sched staged in  95.3       6.8       444.7       312.4
+sched reset      83.5       47.3      359.9       32.4
+sched tile out   49.6       30.6      174.3       11.6
+sched edge out   28.6       34.5      681.5       75.8
+===============  =========  ========  ==========  =========
+
+The hold cells of the third pass's top, by where their chain starts
+(scripts/hold_cells.tcl on its final database): 5,294 in all; 1,877 between
+the top's own scan registers; 2,248 behind the fabric inputs and 288 behind
+the edge record input, whose minimum delays are the block's port budgets; 803
+on the tiles' lane outputs (775 data, 28 tag). The tile's new lane output
+budget puts the hold delay of the last group in the tiles.
+
+What was not done
+-----------------
+
+- The shift mode's scan ports keep the plan's budgets (minimum 0). The own
+  sessions timed most scan registers not at all in shift mode until
+  scripts/shift_enable.tcl (OpenSTA passes no edge through a clock gate whose
+  SE is held at 1); the scan crossings were not derived again after that.
+- The budgets come from one set of layouts. The layouts built with them have
+  not been measured against them yet.

@@ -95,7 +95,8 @@ placed database. Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make xprop` | four-state simulation (Icarus) of the synthesized netlists: no control output unknown after reset |
 | `make scan-sim` | shift simulation through every scan chain of every level |
-| `make flat-timing` | flat timing of both levels with joined parasitics, at SS and FF in both modes |
+| `make flat-timing` | flat timing of both levels with joined parasitics, at SS and FF in both modes; in shift mode the scan enable's constant is put on the scan registers' SE pins, since OpenSTA passes no edge through a clock gate whose SE is held at 1 |
+| `make budgets` | after `make flat-timing`: each class of partition ports, its window between the partition's own bound and the outside's, and its budget (doc/floorplan.rst) |
 | `make bus-plan` | the bus plan's measured figures from the top's database |
 | `make signoff` | every level to GDS, `signoff run` on each, then the own checks |
 | `make handoff` | the hand-off views of every level in build/handoff/ (GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, manifest) |
@@ -119,7 +120,7 @@ through FLOW_HOME), GNU make and, for `make model`, rumur.
 | murphi/ | protocol models of staging and the bank pipeline |
 | constraints/ | SDC by level and mode |
 | flow/ | one Yosys or OpenROAD script per stage |
-| scripts/ | own checks, flat timing with its boundary clock report, the clock tree record, hold degradation, pin map and the layout picture |
+| scripts/ | own checks, flat timing with its boundary clock report, partition budgets, the clock tree record, hold degradation, hold cell count, pin map and the layout picture |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | designs/ | design descriptions for sign-off |
 | doc/ | plan, interface, floorplan, design review, protocol models, integration notes, bus plan |
