@@ -232,14 +232,26 @@ checks: $(foreach level,$(LEVELS),check-$(level))
 ci-flow: place-ume_tile check-ume_tile
 
 # every level to GDS, the sign-off command on each, then the project's own checks
-# Each step runs to its end whatever an earlier one gave, and the target fails if any failed.
+# The partitions' sign-off runs go side by side with the top's build, on 3 cores each
+# beside its 8 threads. Each step runs to its end whatever an earlier one gave, and the
+# target fails if any failed. SIGNOFF_ARGS=--record writes each run's figures to
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff_cores_partition := 3
+
 .PHONY: signoff
 signoff:
 	$(MAKE) -j 2 gds-ume_tile gds-ume_sched abstract-ume_tile abstract-ume_sched
-	$(MAKE) gds-ume_top
-	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) -k checks scan-sim xprop flat-timing bus-plan || status=1; \
+	@status=0; pids=""; \
+	for level in $(PARTITIONS); do \
+	  signoff run -j $(signoff_cores_partition) $(SIGNOFF_ARGS) signoff/$$level.toml > build/$$level/signoff.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	$(MAKE) gds-ume_top || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(PARTITIONS); do echo "== $$level"; grep -E '^SIGNOFF' build/$$level/signoff.out || tail -n 5 build/$$level/signoff.out; done; \
+	signoff run $(SIGNOFF_ARGS) signoff/ume_top.toml || status=1; \
+	$(MAKE) -k checks scan-sim xprop flat-timing bus-plan budgets || status=1; \
 	exit $$status
 
 FORCE:
