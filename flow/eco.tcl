@@ -249,6 +249,65 @@ if {[info exists top_clock_offset]} {
   free_scan_enable
 }
 
+# Endpoints that repair_timing leaves short of the hold margin (RSZ-0064: at the tile's
+# global route it left scan inputs 27 ps short, where a chain crosses from one gated group
+# to another clocked 53 ps later) get the platform's delay cells in front of their own pin,
+# as many as their deficit needs at FF, where their setup keeps 20 ps beyond the cells'
+# delay at SS. The delays are the cells' at light load and fast input slew.
+proc mend_hold {margin} {
+  set masters {
+    HB4xp67_ASAP7_75t_L 28.0 50.0
+    HB2xp67_ASAP7_75t_L 15.0 27.0
+    HB1xp67_ASAP7_75t_L 10.0 17.0
+  }
+  if {![info exists ::hold_mends]} {
+    set ::hold_mends 0
+  }
+  # The path ends are read in full first: a setup query or an inserted cell makes them stale.
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [$end pin] [expr {[$end slack] * 1e12}]]
+  }
+  set short {}
+  foreach entry $ends {
+    lassign $entry pin slack
+    if {$margin - $slack > 0 && ![$pin is_top_level_port]} {
+      lappend short [list $pin $slack [get_property $pin slack_max]]
+    }
+  }
+  set mended 0
+  set skipped 0
+  foreach entry $short {
+    lassign $entry pin slack setup
+    set deficit [expr {$margin - $slack}]
+    set chosen {}
+    set fast 0.0
+    set slow 0.0
+    while {$fast < $deficit && [llength $chosen] < 4} {
+      foreach {master ff ss} $masters {
+        if {$deficit - $fast >= $ff || $master eq [lindex $masters end-2]} {
+          break
+        }
+      }
+      lappend chosen $master
+      set fast [expr {$fast + $ff}]
+      set slow [expr {$slow + $ss}]
+    }
+    if {$setup eq "" || $setup - $slow < 20.0} {
+      puts "hold mend: [get_full_name $pin] left at [format %.1f $slack] ps, setup [format %.1f $setup] ps"
+      incr skipped
+      continue
+    }
+    foreach master $chosen {
+      set name hold_mend_[incr ::hold_mends]
+      insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $name -net_name ${name}_net
+    }
+    incr mended
+  }
+  puts "hold mend: [llength $short] register pins under [format %.1f $margin] ps, $mended mended, $skipped left for setup"
+  return $mended
+}
+
 # repairs, judged again once their own nets have a route
 # The repair estimates the wire of each net that it changes, so slew is repaired with a
 # fifth in hand: the routed tile had 26 pins over the limit that the estimate put under it.
@@ -264,6 +323,12 @@ if {$::env(ECO_HOLD_REPAIR)} {
   eco_parasitics
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_hold [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
+  for {set round 0} {$round < 2} {incr round} {
+    eco_parasitics
+    if {![mend_hold [expr {[info exists hold_margin] ? $hold_margin : 5}]]} {
+      break
+    }
+  }
 }
 place_new_cells
 check_placement -verbose
