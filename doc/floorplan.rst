@@ -328,5 +328,8 @@ window, 2.9 to 4.5 ps: its own hold at those inputs was -2.9 ps at FF.
 
 The constraints of each partition (constraints/ume_tile.func.sdc and
 constraints/ume_sched.func.sdc, which the flow and sign-off read) set the plan's
-figures on every port first and each class's budget after them.
+figures on every port first and each class's budget after them. The same
+figures stand as the partitions' port entries in their sign-off configurations
+(signoff/ume_tile.toml and signoff/ume_sched.toml), ahead of the plan's entry,
+and the sign-off's sdc check holds the constraints to them.
 

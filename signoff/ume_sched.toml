@@ -31,6 +31,85 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+# Partition budgets of the functional ports, by class, from flat timing of the third
+# pass's layouts (scripts/budgets.py; the floorplan notes, "Partition port budgets"); the
+# same figures as the constraints. They come ahead of the plan's entry for every port, which
+# the scan ports keep, because the first entry that matches binds.
+[[timing.port]]
+name = "edge_valid"
+modes = ["func"]
+input_ns = [0.0035, 0.320]
+
+[[timing.port]]
+name = "edge_record*"
+modes = ["func"]
+input_ns = [0.0035, 0.320]
+
+[[timing.port]]
+name = "tbl_req"
+modes = ["func"]
+input_ns = [0.0035, 0.320]
+
+[[timing.port]]
+name = "tbl_write"
+modes = ["func"]
+input_ns = [0.0035, 0.320]
+
+[[timing.port]]
+name = "tbl_addr*"
+modes = ["func"]
+input_ns = [0.0035, 0.320]
+
+[[timing.port]]
+name = "tbl_wdata*"
+modes = ["func"]
+input_ns = [0.0035, 0.320]
+
+[[timing.port]]
+name = "staged_*"
+modes = ["func"]
+input_ns = [0.035, 0.495]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.010, 0.255]
+
+[[timing.port]]
+name = "fire_*"
+modes = ["func"]
+output_ns = [-0.010, 0.880]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+output_ns = [-0.010, 0.880]
+
+[[timing.port]]
+name = "edge_ready"
+modes = ["func"]
+output_ns = [-0.040, 0.635]
+
+[[timing.port]]
+name = "edge_enable"
+modes = ["func"]
+output_ns = [-0.040, 0.635]
+
+[[timing.port]]
+name = "step_done"
+modes = ["func"]
+output_ns = [-0.040, 0.635]
+
+[[timing.port]]
+name = "tbl_ack"
+modes = ["func"]
+output_ns = [-0.040, 0.635]
+
+[[timing.port]]
+name = "tbl_rdata*"
+modes = ["func"]
+output_ns = [-0.040, 0.635]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -31,6 +31,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+# Partition budgets of the functional ports, by class, from flat timing of the third
+# pass's layouts (scripts/budgets.py; the floorplan notes, "Partition port budgets"); the
+# same figures as the constraints. They come ahead of the plan's entry for every port, which
+# the scan ports keep, because the first entry that matches binds.
+[[timing.port]]
+name = "lane_in_valid"
+modes = ["func"]
+input_ns = [0.005, 0.405]
+
+[[timing.port]]
+name = "lane_in_data*"
+modes = ["func"]
+input_ns = [0.005, 0.405]
+
+[[timing.port]]
+name = "fire_*"
+modes = ["func"]
+input_ns = [0.015, 0.485]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.015, 0.485]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.045, 0.260]
+
+[[timing.port]]
+name = "lane_out_*"
+modes = ["func"]
+output_ns = [-0.100, 0.625]
+
+[[timing.port]]
+name = "lane_in_ready"
+modes = ["func"]
+output_ns = [-0.100, 0.625]
+
+[[timing.port]]
+name = "staged_*"
+modes = ["func"]
+output_ns = [-0.015, 0.755]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
