@@ -42,9 +42,9 @@ set_input_delay {*}$outside -min 15 [get_ports {fire_* cfg_*}]
 # reset from the top's copy of it
 set_input_delay {*}$outside -max 260 [get_ports {rst_n}]
 set_input_delay {*}$outside -min -45 [get_ports {rst_n}]
-# lanes to the spine: its capture registers need the data 100 ps after the tile's mean at SS
+# lanes to the spine: the tile holds them 45 ps after its mean, and the top repairs the rest
 set_output_delay {*}$outside -max 625 [get_ports {lane_out_* lane_in_ready}]
-set_output_delay {*}$outside -min -100 [get_ports {lane_out_* lane_in_ready}]
+set_output_delay {*}$outside -min -45 [get_ports {lane_out_* lane_in_ready}]
 # staged rows to u_sched
 set_output_delay {*}$outside -max 755 [get_ports {staged_*}]
 set_output_delay {*}$outside -min -15 [get_ports {staged_*}]

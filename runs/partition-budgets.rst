@@ -62,8 +62,17 @@ The hold cells of the third pass's top, by where their chain starts
 (scripts/hold_cells.tcl on its final database): 5,294 in all; 1,877 between
 the top's own scan registers; 2,248 behind the fabric inputs and 288 behind
 the edge record input, whose minimum delays are the block's port budgets; 803
-on the tiles' lane outputs (775 data, 28 tag). The tile's new lane output
-budget puts the hold delay of the last group in the tiles.
+on the tiles' lane outputs (775 data, 28 tag).
+
+The tile's lane outputs first took the outside's bound of their empty window
+(-100 ps), which would have put the hold delay of that last group in the tiles.
+Built so (make in a clean clone, commit e24d6ea), the tile's global route stage
+took 650 hold buffers and 7% more cell area, left scan inputs 27.4 ps short
+(RSZ-0064), its legalization added 6% of wire length (HPWL 194,775 to 207,067
+um), and its incremental global route then ran 68 minutes in maze routing
+without ending, where the whole stage had taken 22 minutes in the third pass.
+It was stopped. The lane outputs now take the tile's own bound (-45 ps), and
+the top repairs the rest, as it did in the third pass.
 
 What was not done
 -----------------

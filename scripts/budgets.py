@@ -20,7 +20,8 @@ A class of ports shares one budget, so the bounds of every port of the class and
 intersected, and the budget is the middle of what remains, rounded to 5 ps towards the
 partition's side: each side then keeps half of the class's common window. An empty window (a port
 whose own slack is short while another's outside is tight) is reported, and the outside's bound is
-taken, since that is what flat timing needs.
+taken, so that the partition repairs, unless the class names the outside as the side that repairs,
+where the partition's own bound is taken.
 
 Usage: budgets.py --flat-dir D --own-dir D --out FILE.tsv [--rst FILE.rst]
 It exits non-zero if a class has no port, a port has no row, or a row has no timed path.
@@ -34,7 +35,12 @@ import sys
 
 CORNERS = ("SS", "FF")
 
-# class: level, instances, direction, ports, far side, mode
+# class: level, instances, direction, ports, far side, mode, and the side that repairs where
+# the class's windows do not meet. The tile's lane outputs leave it to the top: with the
+# outside's bound (-100 ps) the tile's global route stage took 650 hold buffers and 7% more
+# cell area, its legalization added 6% of wire length, and its incremental global route ran
+# 68 minutes without ending and was stopped, while the third pass's top had taken 803 hold
+# cells for the same paths and routed clean.
 CLASSES = [
     ("tile lane in", "ume_tile", "u_tile0 u_tile1 u_tile2 u_tile3", "input",
      "lane_in_valid lane_in_data*", "spine", "func"),
@@ -43,7 +49,7 @@ CLASSES = [
     ("tile reset", "ume_tile", "u_tile0 u_tile1 u_tile2 u_tile3", "input",
      "rst_n", "top reset copies", "func"),
     ("tile lane out", "ume_tile", "u_tile0 u_tile1 u_tile2 u_tile3", "output",
-     "lane_out_* lane_in_ready", "spine", "func"),
+     "lane_out_* lane_in_ready", "spine", "func", "outside"),
     ("tile staged out", "ume_tile", "u_tile0 u_tile1 u_tile2 u_tile3", "output",
      "staged_*", "u_sched", "func"),
     ("tile scan in", "ume_tile", "u_tile0 u_tile1 u_tile2 u_tile3", "input",
@@ -166,7 +172,8 @@ def main():
             budgets[(level, mode)] = found[0]
 
     results = []
-    for name, level, instances, direction, patterns, far, mode in CLASSES:
+    for name, level, instances, direction, patterns, far, mode, *rest in CLASSES:
+        repairs = rest[0] if rest else "partition"
         if mode not in modes:
             continue
         ports = sorted(port for (_, port), row in own[(level, mode, "SS")].items()
@@ -223,9 +230,15 @@ def main():
                 middle = (low + high) / 2
                 chosen[side] = math.floor(middle * 2) / 2 if side == "min" else math.ceil(middle * 2) / 2
             else:
-                value = high if side == "min" else low
+                # the partition's own bound leaves the repair to the outside, the outside's
+                # bound leaves it to the partition
+                if repairs == "outside":
+                    value = low if side == "min" else high
+                    notes.append(f"-{side} window empty, the partition's own bound taken, the outside repairs")
+                else:
+                    value = high if side == "min" else low
+                    notes.append(f"-{side} window empty, the outside's bound taken, the partition repairs")
                 chosen[side] = math.floor(value / 5) * 5 if side == "min" else math.ceil(value / 5) * 5
-                notes.append(f"-{side} window empty, the outside's bound taken")
         results.append(dict(name=name, level=level, direction=direction, ports=len(ports), far=far, mode=mode,
                             patterns=patterns, present_min=present["min"], present_max=present["max"],
                             min_low=bounds["min"][0], min_high=bounds["min"][1], budget_min=chosen["min"],

@@ -63,12 +63,12 @@ input_ns = [-0.045, 0.260]
 [[timing.port]]
 name = "lane_out_*"
 modes = ["func"]
-output_ns = [-0.100, 0.625]
+output_ns = [-0.045, 0.625]
 
 [[timing.port]]
 name = "lane_in_ready"
 modes = ["func"]
-output_ns = [-0.100, 0.625]
+output_ns = [-0.045, 0.625]
 
 [[timing.port]]
 name = "staged_*"
