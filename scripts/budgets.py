@@ -239,7 +239,21 @@ def main():
                     value = high if side == "min" else low
                     notes.append(f"-{side} window empty, the outside's bound taken, the partition repairs")
                 chosen[side] = math.floor(value / 5) * 5 if side == "min" else math.ceil(value / 5) * 5
+        # whether the budgets in force hold on these layouts: inside the window, or on the
+        # side that the class names for an empty one
+        holds = {}
+        for side in ("min", "max"):
+            low, high = bounds[side]
+            value = present[side]
+            if low <= high:
+                holds[side] = low - 0.05 <= value <= high + 0.05
+            elif (repairs == "outside") == (side == "min"):
+                holds[side] = value <= low + 0.05 if side == "min" else value >= high - 0.05
+            else:
+                holds[side] = value <= high + 0.05 if side == "min" else value >= low - 0.05
         results.append(dict(name=name, level=level, direction=direction, ports=len(ports), far=far, mode=mode,
+                            present_holds="yes" if holds["min"] and holds["max"] else
+                            "no (" + ", ".join(f"-{k}" for k in ("min", "max") if not holds[k]) + ")",
                             patterns=patterns, present_min=present["min"], present_max=present["max"],
                             min_low=bounds["min"][0], min_high=bounds["min"][1], budget_min=chosen["min"],
                             max_low=bounds["max"][0], max_high=bounds["max"][1], budget_max=chosen["max"],
@@ -247,7 +261,7 @@ def main():
 
     columns = ["name", "level", "mode", "direction", "ports", "far", "patterns", "present_min", "min_low",
                "min_high", "budget_min", "present_max", "max_low", "max_high", "budget_max",
-               "flat_hold", "own_hold", "flat_setup", "own_setup", "notes"]
+               "flat_hold", "own_hold", "flat_setup", "own_setup", "present_holds", "notes"]
     with open(args.out, "w") as stream:
         stream.write("\t".join(columns) + "\n")
         for row in results:
@@ -271,7 +285,8 @@ def main():
     for row in results:
         print(f"BUDGET {row['name']}: min {row['budget_min']:.1f} (window {row['min_low']:.1f} to "
               f"{row['min_high']:.1f}, now {row['present_min']:g}), max {row['budget_max']:.1f} (window "
-              f"{row['max_low']:.1f} to {row['max_high']:.1f}, now {row['present_max']:g})"
+              f"{row['max_low']:.1f} to {row['max_high']:.1f}, now {row['present_max']:g}); "
+              f"budgets in force hold: {row['present_holds']}"
               + (f" [{row['notes']}]" if row["notes"] else ""))
     print(f"BUDGETS DONE {len(results)} classes, {args.out}")
 
