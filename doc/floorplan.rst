@@ -317,12 +317,14 @@ the tile's mean (lane_out_data[108]), while at SS the spine needs them 99.1 ps
 after it (u_tile3, lane_out_data[63]). One budget serves every corner, so one
 side has to repair. The scheduler's edge outputs take the outside's bound and
 are held 40 ps. The tile's lane outputs first took it too (-100 ps): the
-tile's global route stage then took 650 hold buffers and 7% more cell area, its
-legalization added 6% of wire length, and its incremental global route ran 68
-minutes without ending and was stopped. The third pass's top had put 803 hold
-cells on the same paths in the spine, at 79.0% utilization, and routed clean
-(counted by scripts/hold_cells.tcl on its final database). The lane outputs
-therefore take the tile's own bound, -45 ps, and the top repairs the rest.
+tile's global route stage then took 650 hold buffers and 7% more cell area, and
+its incremental global route after them ran 68 minutes without ending and was
+stopped. The third pass's top had put 803 hold cells on the same paths in the
+spine, at 79.0% utilization, and routed clean (counted by scripts/hold_cells.tcl
+on its final database). The lane outputs therefore take the tile's own bound,
+-45 ps, and the top repairs the rest. With it the tile's global route stage
+took 1,109 hold buffers, most of them for its own margin of 17 ps, and ended in
+29 minutes; why the first route ran so long was not traced.
 
 The maximum delays follow the same rule. Where flat timing had room (the tile's
 lane outputs had 553 ps of setup slack at SS into the spine), the partition's

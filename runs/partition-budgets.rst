@@ -72,7 +72,13 @@ took 650 hold buffers and 7% more cell area, left scan inputs 27.4 ps short
 um), and its incremental global route then ran 68 minutes in maze routing
 without ending, where the whole stage had taken 22 minutes in the third pass.
 It was stopped. The lane outputs now take the tile's own bound (-45 ps), and
-the top repairs the rest, as it did in the third pass.
+the top repairs the rest, as it did in the third pass. Built again so (commit
+64c190e), the same stage found 5,047 hold endpoints (5,185 before), took 1,109
+hold buffers (+6.4% area), left the scan inputs 28.7 ps short (RSZ-0064),
+added 5% of wire length in legalization, and ended in 29 minutes. So the hold
+margin of 17 ps at global route, used on the tile for the first time in this
+pass, not the lane outputs, takes most of the buffers; what made the first
+incremental route run so long was not traced.
 
 What was not done
 -----------------

@@ -36,11 +36,12 @@ import sys
 CORNERS = ("SS", "FF")
 
 # class: level, instances, direction, ports, far side, mode, and the side that repairs where
-# the class's windows do not meet. The tile's lane outputs leave it to the top: with the
-# outside's bound (-100 ps) the tile's global route stage took 650 hold buffers and 7% more
-# cell area, its legalization added 6% of wire length, and its incremental global route ran
-# 68 minutes without ending and was stopped, while the third pass's top had taken 803 hold
-# cells for the same paths and routed clean.
+# the class's windows do not meet. The tile's lane outputs leave it to the top, which took
+# 803 hold cells for the same paths in the third pass and routed clean. With the outside's
+# bound (-100 ps) the tile's global route stage took 650 hold buffers and 7% more cell area,
+# and its incremental global route after them ran 68 minutes without ending and was
+# stopped; with the tile's own bound the same stage took 1,109 hold buffers and ended in
+# 29 minutes. Why the first route ran so long was not traced.
 CLASSES = [
     ("tile lane in", "ume_tile", "u_tile0 u_tile1 u_tile2 u_tile3", "input",
      "lane_in_valid lane_in_data*", "spine", "func"),
