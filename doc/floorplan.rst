@@ -323,7 +323,7 @@ stopped. The third pass's top had put 803 hold cells on the same paths in the
 spine, at 79.0% utilization, and routed clean (counted by scripts/hold_cells.tcl
 on its final database). The lane outputs therefore take the tile's own bound,
 -45 ps, and the top repairs the rest. With it the tile's global route stage
-took 1,109 hold buffers, most of them for its own margin of 17 ps, and ended in
+took 1,109 hold buffers for 5,047 endpoints under its margin of 17 ps, and ended in
 29 minutes; why the first route ran so long was not traced.
 
 The maximum delays follow the same rule. Where flat timing had room (the tile's

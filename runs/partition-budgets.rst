@@ -77,7 +77,7 @@ the top repairs the rest, as it did in the third pass. Built again so (commit
 hold buffers (+6.4% area), left the scan inputs 28.7 ps short (RSZ-0064),
 added 5% of wire length in legalization, and ended in 29 minutes. So the hold
 margin of 17 ps at global route, used on the tile for the first time in this
-pass, not the lane outputs, takes most of the buffers; what made the first
+pass, finds most of the endpoints (5,047 against 266 lane outputs); what made the first
 incremental route run so long was not traced.
 
 What was not done
