@@ -67,6 +67,10 @@ kit_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7
 openroad = LEVEL=$(1) THREADS=$(or $(3),$(threads_$(1))) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(2) %e s" \
   openroad -exit -no_init -threads $(or $(3),$(threads_$(1))) -log build/$(1)/$(2).log flow/$(2).tcl \
   > build/$(1)/$(2).out 2>&1 || { grep -E '^(Error|\[ERROR)' build/$(1)/$(2).out; false; }
+# the same with a log and time of its own name: level, script, name, threads
+openroad_as = LEVEL=$(1) THREADS=$(or $(4),$(threads_$(1))) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(3) %e s" \
+  openroad -exit -no_init -threads $(or $(4),$(threads_$(1))) -log build/$(1)/$(3).log flow/$(2).tcl \
+  > build/$(1)/$(3).out 2>&1 || { grep -E '^(Error|\[ERROR)' build/$(1)/$(3).out; false; }
 
 # a check passes only if it ran to its verdict and the verdict is PASS
 check = @LEVEL=$(1) openroad -exit -no_init scripts/$(2).tcl > build/$(1)/$(2).out 2>&1; \
@@ -146,12 +150,24 @@ build/$(1)/route.odb: build/$(1)/route.inputs
 build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl flow/clock_groups.tcl \
   $(route_files) flow/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
+# Two ECO rounds: the first on the route stage's extraction, the second on the first's own
+# extraction, which it leaves as it is when that meets setup, hold, slew and capacitance.
+# The tile's first round alone left it 0.6 ps short of setup and 0.4 ps of hold, and 24
+# pins over the slew limit at SS. A round whose repairs cannot be routed is run again
+# without them.
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
-	ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) $(call openroad,$(1),eco,$(eco_threads_$(1))) || { \
+	ECO_LOG=eco ECO_OUTPUT=eco1 ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
+	  $(call openroad,$(1),eco,$(eco_threads_$(1))) || { \
 	  cp build/$(1)/eco.log build/$(1)/eco_repair.log; \
-	  ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad,$(1),eco); }
+	  ECO_OUTPUT=eco1 ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad,$(1),eco); }
 	@grep -E 'cells added|setup_|hold_' build/$(1)/eco.log
+	ECO_INPUT=eco1 $(call openroad_as,$(1),extract,extract2)
+	ECO_LOG=eco2 ECO_INPUT=eco1 ECO_OUTPUT=eco ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
+	  $(call openroad_as,$(1),eco,eco2,$(eco_threads_$(1))) || { \
+	  cp build/$(1)/eco2.log build/$(1)/eco2_repair.log; \
+	  ECO_INPUT=eco1 ECO_OUTPUT=eco ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad_as,$(1),eco,eco2); }
+	@grep -E 'cells added|setup_|hold_|kept as it is' build/$(1)/eco2.log
 
 build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl flow/net_names.tcl $(route_files) flow/$(1).tcl \
   constraints/$(1).func.sdc FORCE

@@ -1,6 +1,10 @@
 source flow/load.tcl
 source flow/corners.tcl
-read_db $out/route.odb
+# An ECO round reads a routed database and its extraction and writes the next database:
+# the first from the route stage, the second from the first round (ECO_INPUT, ECO_OUTPUT).
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $out/$input.odb
 source flow/net_names.tcl
 read_corners
 read_constraints
@@ -10,18 +14,39 @@ set ::clock_tree_built 1
 # The port budgets' reference register is chosen when the constraints are read, so they
 # are read once the parasitics are in place, as sign-off reads them.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $out/$input.spef
 }
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 free_scan_enable
-write_reports eco_before
-write_metrics eco_before
+write_reports ${output}_before
+write_metrics ${output}_before
 
 # a second run, after repairs that could not be routed, keeps the routed database as it is
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
-  write_db $out/eco.odb
+  write_db $out/$output.odb
   exit
+}
+
+# A later round on a database that meets setup, hold, slew and capacitance at both
+# corners on its extraction keeps it as it is.
+if {$input ne "route"} {
+  set clean 1
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[corner_slack $corner $side] < 0} {
+        set clean 0
+      }
+    }
+  }
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    set clean 0
+  }
+  if {$clean} {
+    puts "eco round on $input: no violation, kept as it is"
+    write_db $out/$output.odb
+    exit
+  }
 }
 
 # The last misses are repaired on the routed database. New and changed nets are routed
@@ -147,7 +172,7 @@ proc eco_parasitics {} {
   estimate_parasitics -global_routing -spef_file $out/eco_estimate.spef
   estimate_parasitics -placement -spef_file $out/eco_placement.spef
   foreach corner {slow fast} {
-    exec python3 flow/merge_spef.py $out/route.spef $out/eco_touched.txt $out/eco_$corner.spef \
+    exec python3 flow/merge_spef.py $out/$input.spef $out/eco_touched.txt $out/eco_$corner.spef \
       $out/eco_estimate_$corner.spef $out/eco_placement_$corner.spef >@ stdout
     read_spef -corner $corner $out/eco_$corner.spef
   }
@@ -163,12 +188,13 @@ proc eco_parasitics {} {
 # far registers on a clock leaf
 # The tree builder's clusters left two lane registers at the west edge on a leaf net whose
 # buffer stands 80 um away, and their clock slew broke the limit. Registers over 50 um
-# from their leaf buffer are moved to a buffer of their own at their centre. Where every
-# load of a leaf is that far (the tile's east port registers, 87 um from their buffer and
-# 84 ps of clock slew at TT), the buffer itself moves to their centre.
+# from their leaf buffer are moved to a buffer of their own at their centre, also where
+# every load of the leaf is that far (the tile's east port registers, 87 um from their
+# buffer and 84 ps of clock slew at TT). Moving that buffer itself to them instead put the
+# long wire on its parent net and clocked those port registers 97 ps after the tile's mean
+# at SS, against a limit of 58.8.
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaf_splits 0
-set leaf_moves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -201,15 +227,6 @@ foreach net [$block getNets] {
   }
   set x [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / double([llength $far]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far]))}]
-  if {[llength $far] == $count} {
-    set inst [$driver getInst]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr leaf_moves
-    }
-    continue
-  }
   set name clkleaf_[incr leaf_splits]
   set buffer [odb::dbInst_create $block $leaf_master $name]
   set leaf_net [odb::dbNet_create $block ${name}_net]
@@ -224,7 +241,7 @@ foreach net [$block getNets] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-puts "clock leaves split: $leaf_splits, leaf buffers moved to their registers: $leaf_moves"
+puts "clock leaves split: $leaf_splits"
 
 # clock groups on extracted parasitics
 # Delay chains balanced on global route parasitics came out up to 70 ps early once routed,
@@ -329,6 +346,10 @@ if {$::env(ECO_HOLD_REPAIR)} {
       break
     }
   }
+  # Hold cells stand by their loads, so a long net now runs to them: the tile's first ECO
+  # left 24 pins over the slew limit at SS, the worst at a hold buffer's input (489 ps).
+  eco_parasitics
+  repair_design -slew_margin 20 -cap_margin 20
 }
 place_new_cells
 check_placement -verbose
@@ -347,25 +368,89 @@ puts "cells added, removed, moved or resized: $edits"
 puts "nets to route again: [llength $touched]"
 global_route -end_incremental
 
-# Only the changed nets lose their wires. Where the router stops on an untouched pin that
-# it finds no access point for (DRT-1231), every signal and clock net is routed again from
-# its guides, which the second pass had to do on every run.
-if {$edits} {
-  foreach name $touched {
+# Only the changed nets lose their wires. The router can stop on a pin that it finds no
+# access point for (DRT-1231) among the wires that stay: the scheduler's first ECO of this
+# pass stopped on the D pin of g_bank[0].u_engine.slot_tag[37], none of whose nets had
+# changed and beside which no cell had moved. The pin named in the log then loses the wires
+# of its cell's nets and of every cell within 1 um, and the route runs again, three times
+# at most. If it still stops, every signal and clock net is routed again from its guides,
+# which the second pass had to do on every run.
+proc clear_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# the cell of the pin that the last DRT-1231 in this session's log names
+proc stopped_cell {} {
+  global out
+  set log $out/[expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "eco"}].log
+  if {![file exists $log]} {
+    return ""
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $found]} {
+    return ""
+  }
+  set pin [lindex $found end]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  return [[ord::get_db_block] findInst $name]
+}
+
+proc nets_around {inst distance} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $distance]
+  set box [$inst getBBox]
+  set names {}
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] < [$box xMin] - $reach || [$b xMin] > [$box xMax] + $reach ||
+        [$b yMax] < [$box yMin] - $reach || [$b yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+if {$edits} {
+  clear_wires $touched
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  set routed 0
+  for {set try 0} {$try < 4} {incr try} {
+    if {![catch {detailed_route -output_drc $out/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      set routed 1
+      break
+    }
     puts "incremental detailed route stopped: $message"
+    set inst [expr {$try < 3 ? [stopped_cell] : ""}]
+    if {$inst eq "" || $inst eq "NULL"} {
+      break
+    }
+    set around [nets_around $inst 1.0]
+    puts "incremental detailed route again without the wires of [llength $around] nets around [$inst getName]"
+    clear_wires $around
+  }
+  if {!$routed} {
+    puts "incremental detailed route given up: every net is routed again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/${output}_drc.rpt -droute_end_iter 64 -verbose 1
   }
 }
-write_db $out/eco.odb
+write_db $out/$output.odb

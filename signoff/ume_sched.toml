@@ -119,6 +119,81 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = "edge_valid"
+modes = ["shift"]
+input_ns = [0.0035, 4.0]
+
+[[timing.port]]
+name = "edge_record*"
+modes = ["shift"]
+input_ns = [0.0035, 4.0]
+
+[[timing.port]]
+name = "tbl_req"
+modes = ["shift"]
+input_ns = [0.0035, 4.0]
+
+[[timing.port]]
+name = "tbl_write"
+modes = ["shift"]
+input_ns = [0.0035, 4.0]
+
+[[timing.port]]
+name = "tbl_addr*"
+modes = ["shift"]
+input_ns = [0.0035, 4.0]
+
+[[timing.port]]
+name = "tbl_wdata*"
+modes = ["shift"]
+input_ns = [0.0035, 4.0]
+
+[[timing.port]]
+name = "staged_*"
+modes = ["shift"]
+input_ns = [0.035, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.01, 4.0]
+
+[[timing.port]]
+name = "fire_*"
+modes = ["shift"]
+output_ns = [-0.01, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+output_ns = [-0.01, 4.0]
+
+[[timing.port]]
+name = "edge_ready"
+modes = ["shift"]
+output_ns = [-0.04, 4.0]
+
+[[timing.port]]
+name = "edge_enable"
+modes = ["shift"]
+output_ns = [-0.04, 4.0]
+
+[[timing.port]]
+name = "step_done"
+modes = ["shift"]
+output_ns = [-0.04, 4.0]
+
+[[timing.port]]
+name = "tbl_ack"
+modes = ["shift"]
+output_ns = [-0.04, 4.0]
+
+[[timing.port]]
+name = "tbl_rdata*"
+modes = ["shift"]
+output_ns = [-0.04, 4.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]

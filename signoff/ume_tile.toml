@@ -84,6 +84,46 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = "lane_in_valid"
+modes = ["shift"]
+input_ns = [0.005, 4.0]
+
+[[timing.port]]
+name = "lane_in_data*"
+modes = ["shift"]
+input_ns = [0.005, 4.0]
+
+[[timing.port]]
+name = "fire_*"
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.045, 4.0]
+
+[[timing.port]]
+name = "lane_out_*"
+modes = ["shift"]
+output_ns = [-0.045, 4.0]
+
+[[timing.port]]
+name = "lane_in_ready"
+modes = ["shift"]
+output_ns = [-0.045, 4.0]
+
+[[timing.port]]
+name = "staged_*"
+modes = ["shift"]
+output_ns = [-0.015, 4.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
