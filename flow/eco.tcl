@@ -160,7 +160,7 @@ proc place_new_cells {} {
 # route, and put in place of their extracted parasitics in one SPEF a corner, because
 # OpenSTA drops a corner's parasitics when it reads another SPEF for it.
 proc eco_parasitics {} {
-  global out level
+  global out level input
   place_new_cells
   global_route -end_incremental
   set touched [touched_nets]
