@@ -157,14 +157,14 @@ build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/n
 # without them; a round that stops anywhere else fails the stage.
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
-	ECO_LOG=eco ECO_OUTPUT=eco1 ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
+	ECO_OUTPUT=eco1 ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
 	  $(call openroad,$(1),eco,$(eco_threads_$(1))) || { \
 	  grep -q 'ERROR DRT-' build/$(1)/eco.log || { echo "ECO round 1 of $(1) stopped, not in the router"; false; }; \
 	  cp build/$(1)/eco.log build/$(1)/eco_repair.log; \
 	  ECO_OUTPUT=eco1 ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad,$(1),eco); }
 	@grep -E 'cells added|setup_|hold_' build/$(1)/eco.log
 	ECO_INPUT=eco1 $(call openroad_as,$(1),extract,extract2)
-	ECO_LOG=eco2 ECO_INPUT=eco1 ECO_OUTPUT=eco ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
+	ECO_INPUT=eco1 ECO_OUTPUT=eco ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
 	  $(call openroad_as,$(1),eco,eco2,$(eco_threads_$(1))) || { \
 	  grep -q 'ERROR DRT-' build/$(1)/eco2.log || { echo "ECO round 2 of $(1) stopped, not in the router"; false; }; \
 	  cp build/$(1)/eco2.log build/$(1)/eco2_repair.log; \

@@ -371,7 +371,7 @@ global_route -end_incremental
 # Only the changed nets lose their wires. The router can stop on a pin that it finds no
 # access point for (DRT-1231) among the wires that stay: the scheduler's first ECO of this
 # pass stopped on the D pin of g_bank[0].u_engine.slot_tag[37], none of whose nets had
-# changed and beside which no cell had moved. The pin named in the log then loses the wires
+# changed and beside which no cell had moved. The pin that the router names then loses the wires
 # of its cell's nets and of every cell within 1 um, and the route runs again, three times
 # at most. If it still stops, every signal and clock net is routed again from its guides,
 # which the second pass had to do on every run.
@@ -385,16 +385,9 @@ proc clear_wires {names} {
   }
 }
 
-# the cell of the pin that the last DRT-1231 in this session's log names
-proc stopped_cell {} {
-  global out
-  set log $out/[expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "eco"}].log
-  if {![file exists $log]} {
-    return ""
-  }
-  set stream [open $log]
-  set text [read $stream]
-  close $stream
+# the cell of the pin that the last DRT-1231 in the router's messages names (the log file
+# is not yet written out when the router stops, so the messages are taken as they go)
+proc stopped_cell {text} {
   set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
   if {![llength $found]} {
     return ""
@@ -430,12 +423,15 @@ if {$edits} {
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   set routed 0
   for {set try 0} {$try < 4} {incr try} {
-    if {![catch {detailed_route -output_drc $out/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $out/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$stopped} {
       set routed 1
       break
     }
     puts "incremental detailed route stopped: $message"
-    set inst [expr {$try < 3 ? [stopped_cell] : ""}]
+    set inst [expr {$try < 3 ? [stopped_cell $messages] : ""}]
     if {$inst eq "" || $inst eq "NULL"} {
       break
     }
