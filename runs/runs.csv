@@ -70,3 +70,12 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 32,ume_top,grt,8969,17023,,2583.6,354.7 x 304.3,78.9,-0.038,-0.038,0.005,0,not run,,8,clock-distribution.rst
 32,ume_top,route (18 min; extracted; ECO held back),8969,17023,,2583.6,354.7 x 304.3,78.9,-0.017,-0.108,0.003,0,0,,8,clock-distribution.rst
 32,ume_top,eco (374 cells; incremental route 34 min; final extraction),8969,17397,,2623.9,354.7 x 304.3,79.0,0.031,0.000,0.008,0,0,,6,eco-route.rst
+33,ume_tile,place (derived budgets; clean clone),13551,14197,4215,2599.3,240.1 x 70.2,57.1,0.195,0.000,0.013,not run,not run,45,4,fourth-pass.rst
+33,ume_tile,cts (330 gate copies at a reach of 40 um),13551,15888,,2732.1,240.1 x 70.2,57.9,0.055,0.000,-0.077,not run,not run,,4,fourth-pass.rst
+33,ume_tile,grt (hold margin 17 ps; 1109 hold buffers),13551,24704,,3385.5,240.1 x 70.2,61.8,-0.019,-0.019,-0.033,0,not run,,4,fourth-pass.rst
+33,ume_tile,route (27 min; extracted),13551,24704,,3385.5,240.1 x 70.2,61.8,-0.049,-0.066,-0.033,0,0,,4,fourth-pass.rst
+33,ume_tile,eco (one round; 1429 cells; incremental route; signoff FAIL),13551,26098,,3516.8,240.1 x 70.2,62.5,-0.001,-0.001,-0.000,0,0,,6,fourth-pass.rst
+34,ume_sched,place (derived budgets; clean clone),51821,50209,1888,7252.4,93.4 x 145.3,56.0,0.043,0.000,0.022,not run,not run,214,8,fourth-pass.rst
+34,ume_sched,cts,51821,52223,1888,7612.3,93.4 x 145.3,58.7,0.016,0.000,0.005,not run,not run,,8,fourth-pass.rst
+34,ume_sched,grt,51821,52459,1888,7633.6,93.4 x 145.3,58.8,-0.002,-0.002,0.003,0,not run,,8,fourth-pass.rst
+34,ume_sched,route (143 min; extracted),51821,52459,1888,7633.6,93.4 x 145.3,58.8,-0.016,-0.120,-0.001,0,0,,8,fourth-pass.rst

@@ -32,6 +32,20 @@ port skew and slew, where the second pass missed hold by 227 ps, and flat timing
 across every partition boundary at SS and FF, failing only on the tile's own
 hold miss in func FF. Every miss is listed in signoff/pending and below.
 
+A fourth pass is under way (runs/fourth-pass.rst). The partitions' port
+budgets are now derived from flat timing of the third pass's layouts, class by
+class, and stand in their constraints and sign-off configurations
+(doc/floorplan.rst, Partition port budgets; runs/partition-budgets.rst; make
+budgets). The ECO runs in two rounds, repairs slew again after its hold cells,
+and retries an incremental route that the router stops on DRT-1231 around the
+pin it names. The partitions were rebuilt from synthesis by make in a clean
+clone with an empty build folder: the tile's first fourth-pass layout gave
+SIGNOFF FAIL (24 passed; setup -0.6 ps and hold -0.35 ps on one endpoint each,
+port skew on 9 of 783 port registers, 24 slew pins at SS), and its clock slew,
+open in the third pass, passed. The figures above remain the third pass's
+until the fourth pass's runs are on record; the top has not been rebuilt
+against the new partitions.
+
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
 test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
@@ -67,11 +81,11 @@ commit 95e6637.
 
 | item | state |
 |---|---|
-| tile clock slew | gate copies that drive 16 registers directly over a long wire break the 60 ps clock slew limit at TT on 77 pins |
-| tile and scheduler hold | a few endpoints miss by 3 to 8 ps after the ECO's full route; the ECO now repairs changed nets on their own route, which the top's layout has and the partitions' do not yet |
-| ECO route | on the second pass's tile the incremental detailed route stopped on DRT-1231 at two scan inputs beside new hold cells and fell back to a full route; on the top it routed 2,219 nets clean (runs/eco-route.rst) |
-| scheduler | not rebuilt with the third pass's flow; a closing `make signoff` from a clean checkout has not been run |
-| hand-off and release | views and their read-back check in place (make handoff, make check-handoff), integration notes written on the second pass's figures; final budgets, bus plan and release not done |
+| partitions of the fourth pass | rebuilt with the derived budgets; the tile's first layout missed setup and hold by under 1 ps, port skew on 9 east port registers and slew on 24 pins, and its ECO now runs in two rounds; the scheduler's ECO was still routing when this record was written (runs/fourth-pass.rst) |
+| top | not rebuilt against the fourth pass's partitions; its sign-off of record is the third pass's |
+| ECO route | the scheduler's incremental route stops on DRT-1231 at a pin whose nets did not change (g_bank[0].u_engine.slot_tag[37]/D); the ECO now clears the wires around it and routes again, which passed that pin; the cause in the router is not known |
+| closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route alone takes 143 minutes at 8 threads |
+| hand-off and release | views and their read-back check in place (make handoff, make check-handoff), budgets derived; integration notes and bus plan on the second and third pass's figures; release not done |
 | surviving mutants | two macro clock inversions that no legal input shows (runs/mutants.rst) |
 | tile insertion | 285 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 
