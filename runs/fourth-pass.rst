@@ -118,9 +118,16 @@ Tile, ECO at 4b933a4:
   (the first fourth-pass layout had -0.6 and -0.35), and slew or capacitance
   violations still counted, so round 2 repaired: 1 setup endpoint, 391 hold
   endpoints under the margin of 10 ps, 31 slew violations, 759 cells, 5,146
-  nets. Its incremental route had 638 violations after the router's first
-  pass and 7,689 after its second when this record was written; it had not
-  ended.
+  nets. Its incremental route stopped on DRT-1231 at the SI pin of
+  g_column[1].u_column.merged_q[6]; at 4b933a4 the retry could not read the
+  pin from the log, so every net was routed again from its guides, and that
+  route ended after 64 passes with 351 violations (71 shorts, 102 metal
+  spacing, 119 end-of-line keep-out and others, eco_drc.rpt), where the third
+  pass's full ECO route had ended clean. The stage took 2,381 s. On the flow's
+  final extraction that layout meets setup (+18.6 ps at SS) and hold (+7.0 ps
+  at FF), 26,850 cells, 62.9% utilization, but it is not routed clean, and it
+  was not put through sign-off. The ECO has changed since (the retry reads the
+  router's messages), so make runs the tile's ECO again.
 
 Scheduler, ECO at 1aad405 (run in a second clean clone at that commit on the
 same build folder): round 1 made the same 85 changes and its incremental route
