@@ -81,7 +81,7 @@ commit 95e6637.
 
 | item | state |
 |---|---|
-| partitions of the fourth pass | rebuilt with the derived budgets; the tile's first layout missed setup and hold by under 1 ps, port skew on 9 east port registers and slew on 24 pins, and its ECO now runs in two rounds; the scheduler's ECO was still routing when this record was written (runs/fourth-pass.rst) |
+| partitions of the fourth pass | rebuilt with the derived budgets; the tile's first layout missed setup and hold by under 1 ps, port skew on 9 east port registers and slew on 24 pins; with the ECO in two rounds its timing met on the flow's extraction, but the second round fell back to a full route on DRT-1231 that ended with 351 violations; the scheduler's ECO was still routing when this record was written (runs/fourth-pass.rst) |
 | top | not rebuilt against the fourth pass's partitions; its sign-off of record is the third pass's |
 | ECO route | the scheduler's incremental route stops on DRT-1231 at a pin whose nets did not change (g_bank[0].u_engine.slot_tag[37]/D); the ECO now clears the wires around it and routes again, which passed that pin; the cause in the router is not known |
 | closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route alone takes 143 minutes at 8 threads |
