@@ -147,28 +147,21 @@ build/$(1)/route.inputs: build/$(1)/grt.odb flow/route.tcl $(kit_files) flow/$(1
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$(call openroad,$(1),route)
 
-build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl flow/clock_groups.tcl \
-  $(route_files) flow/$(1).tcl constraints/$(1).func.sdc FORCE
+build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/eco_round.sh flow/extract.tcl flow/net_names.tcl \
+  flow/clock_groups.tcl $(route_files) flow/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 # Two ECO rounds: the first on the route stage's extraction, the second on the first's own
 # extraction, which it leaves as it is when that meets setup, hold, slew and capacitance.
 # The tile's first round alone left it 0.6 ps short of setup and 0.4 ps of hold, and 24
-# pins over the slew limit at SS. A round whose repairs cannot be routed is run again
-# without them; a round that stops anywhere else fails the stage.
+# pins over the slew limit at SS.
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
-	ECO_OUTPUT=eco1 ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
-	  $(call openroad,$(1),eco,$(eco_threads_$(1))) || { \
-	  grep -q 'ERROR DRT-' build/$(1)/eco.log || { echo "ECO round 1 of $(1) stopped, not in the router"; false; }; \
-	  cp build/$(1)/eco.log build/$(1)/eco_repair.log; \
-	  ECO_OUTPUT=eco1 ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad,$(1),eco); }
+	sh flow/eco_round.sh $(1) route eco1 eco $(or $(eco_threads_$(1)),$(threads_$(1))) \
+	  $(eco_repair_$(1)) $(eco_hold_repair_$(1))
 	@grep -E 'cells added|setup_|hold_' build/$(1)/eco.log
 	ECO_INPUT=eco1 $(call openroad_as,$(1),extract,extract2)
-	ECO_INPUT=eco1 ECO_OUTPUT=eco ECO_REPAIR=$(eco_repair_$(1)) ECO_HOLD_REPAIR=$(eco_hold_repair_$(1)) \
-	  $(call openroad_as,$(1),eco,eco2,$(eco_threads_$(1))) || { \
-	  grep -q 'ERROR DRT-' build/$(1)/eco2.log || { echo "ECO round 2 of $(1) stopped, not in the router"; false; }; \
-	  cp build/$(1)/eco2.log build/$(1)/eco2_repair.log; \
-	  ECO_INPUT=eco1 ECO_OUTPUT=eco ECO_REPAIR=0 ECO_HOLD_REPAIR=0 $(call openroad_as,$(1),eco,eco2); }
+	sh flow/eco_round.sh $(1) eco1 eco eco2 $(or $(eco_threads_$(1)),$(threads_$(1))) \
+	  $(eco_repair_$(1)) $(eco_hold_repair_$(1))
 	@grep -E 'cells added|setup_|hold_|kept as it is' build/$(1)/eco2.log
 
 build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl flow/net_names.tcl $(route_files) flow/$(1).tcl \

@@ -247,7 +247,10 @@ puts "clock leaves split: $leaf_splits"
 # Delay chains balanced on global route parasitics came out up to 70 ps early once routed,
 # because the estimate gives each short net of a chain about a routing cell of wire. The
 # tile's groups are balanced again here, each new chain judged on its own route.
-if {[info exists balance_gated_levels] && ![info exists partitions]} {
+# Only the first round balances. In the tile's second round the latest group stood 35 ps
+# later at SS than the first round's target, every other group took delay cells to follow
+# it (340 cells), and that round's route ended with 351 violations.
+if {[info exists balance_gated_levels] && ![info exists partitions] && $input eq "route"} {
   source flow/clock_groups.tcl
   balance_clock_groups eco_parasitics
   read_sdc constraints/$level.func.sdc
@@ -371,10 +374,11 @@ global_route -end_incremental
 # Only the changed nets lose their wires. The router can stop on a pin that it finds no
 # access point for (DRT-1231) among the wires that stay: the scheduler's first ECO of this
 # pass stopped on the D pin of g_bank[0].u_engine.slot_tag[37], none of whose nets had
-# changed and beside which no cell had moved. The pin that the router names then loses the wires
-# of its cell's nets and of every cell within 1 um, and the route runs again, three times
-# at most. If it still stops, every signal and clock net is routed again from its guides,
-# which the second pass had to do on every run.
+# changed and beside which no cell had moved. The round then names that pin's cell in
+# OUTPUT_blocked.txt and stops, and make runs the same round again in a new session, which
+# also clears the wires of the nets of every cell within 1 um of each named cell. A retry
+# in the same session routed every net again (its first pass reported as many violations
+# as a route from the guides) and took as long as the route stage.
 proc clear_wires {names} {
   set block [ord::get_db_block]
   foreach name $names {
@@ -420,33 +424,46 @@ proc nets_around {inst distance} {
 
 if {$edits} {
   clear_wires $touched
-  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  set routed 0
-  for {set try 0} {$try < 4} {incr try} {
-    utl::teeStringBegin
-    set stopped [catch {detailed_route -output_drc $out/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$stopped} {
-      set routed 1
-      break
-    }
-    puts "incremental detailed route stopped: $message"
-    set inst [expr {$try < 3 ? [stopped_cell $messages] : ""}]
-    if {$inst eq "" || $inst eq "NULL"} {
-      break
-    }
-    set around [nets_around $inst 1.0]
-    puts "incremental detailed route again without the wires of [llength $around] nets around [$inst getName]"
-    clear_wires $around
-  }
-  if {!$routed} {
-    puts "incremental detailed route given up: every net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  set blocked_file $out/${output}_blocked.txt
+  if {[file exists $blocked_file]} {
+    set stream [open $blocked_file]
+    set blocked [split [string trim [read $stream]] \n]
+    close $stream
+    foreach name $blocked {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "blocked cell $name not found"
       }
+      set around [nets_around $inst 1.0]
+      puts "wires of [llength $around] nets around $name cleared"
+      clear_wires $around
     }
-    detailed_route -output_drc $out/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  utl::teeStringBegin
+  set stopped [catch {detailed_route -output_drc $out/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {$stopped} {
+    set inst [stopped_cell $messages]
+    if {$inst eq "" || $inst eq "NULL"} {
+      error "incremental detailed route stopped: $message"
+    }
+    set stream [open $blocked_file a]
+    puts $stream [$inst getName]
+    close $stream
+    puts "eco route stopped at [$inst getName]"
+    exit 1
+  }
+
+  # A route that ends with violations fails the round, which make then runs again without
+  # its repairs.
+  set stream [open $out/${output}_drc.rpt]
+  set violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+  puts "eco route violations: $violations"
+  if {$violations} {
+    puts "eco route left $violations violations"
+    exit 1
   }
 }
 write_db $out/$output.odb
