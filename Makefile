@@ -148,7 +148,8 @@ build/$(1)/route.odb: build/$(1)/route.inputs
 	$(call openroad,$(1),route)
 
 build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/eco_round.sh flow/extract.tcl flow/net_names.tcl \
-  flow/clock_groups.tcl $(route_files) flow/$(1).tcl constraints/$(1).func.sdc FORCE
+  flow/merge_spef.py flow/clock_groups.tcl $(wildcard flow/$(1)_eco.tcl) $(route_files) flow/$(1).tcl \
+  constraints/$(1).func.sdc FORCE
 	$$(stamp)
 # Two ECO rounds: the first on the route stage's extraction, the second on the first's own
 # extraction, which it leaves as it is when that meets setup, hold, slew and capacitance.

@@ -61,6 +61,16 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
+
+# The incremental global route takes the layers and derating of the global route stage.
+# Without them the scheduler's first ECO changed the guides of most nets (809,812 guides
+# against the route stage's 620,676), its detailed route rerouted far more than the 632
+# changed nets (9,281 violations after the first pass, 24 minutes a pass), and a pin
+# that had lost its access point stopped it in its third pass.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
 global_route -start_incremental
 
 proc cell_changed {inst} {
@@ -353,6 +363,12 @@ if {$::env(ECO_HOLD_REPAIR)} {
   # left 24 pins over the slew limit at SS, the worst at a hold buffer's input (489 ps).
   eco_parasitics
   repair_design -slew_margin 20 -cap_margin 20
+}
+
+# a level's own repairs
+if {[file exists flow/${level}_eco.tcl]} {
+  eco_parasitics
+  source flow/${level}_eco.tcl
 }
 place_new_cells
 check_placement -verbose
