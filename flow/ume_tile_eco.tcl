@@ -1,0 +1,179 @@
+source flow/clock_groups.tcl
+
+# late port registers behind a split leaf
+# A leaf buffer that the ECO puts at the centre of far registers hangs off the leaf that
+# they left, behind that leaf's own delay cells, and adds its wire and its own delay. The
+# tile's east port registers (staged_parity and 8 more) came out 98 ps after the mean at
+# SS against a limit of 58.8. A split leaf later than the mean loses the delay cells in
+# front of it and then takes its clock from further up the chain, one cell at a time.
+proc split_leaf_excess {} {
+  set means [group_latencies]
+  set mean [sta::time_ui_sta [mean_clock_arrival clk slow]]
+  set late {}
+  dict for {key latency} $means {
+    lassign $key kind point
+    if {$kind eq "register" && [string match clkleaf_* $point]} {
+      lappend late $point [expr {[lindex $latency 1] - $mean}]
+    }
+  }
+  return $late
+}
+
+proc upstream_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+set block [ord::get_db_block]
+set stage_delay 30e-12
+set leaf_mends 0
+foreach {name excess} [split_leaf_excess] {
+  puts [format "split leaf %s: %.1f ps after the mean at SS" $name [expr {$excess * 1e12}]]
+  if {$excess < $stage_delay} {
+    continue
+  }
+  set term [[$block findInst $name] findITerm A]
+  set steps [expr {int(round($excess / $stage_delay))}]
+  set removed [undelay_clock_pin $term $steps]
+  for {set step $removed} {$step < $steps} {incr step} {
+    set up [upstream_net [$term getNet]]
+    if {$up eq ""} {
+      break
+    }
+    $term disconnect
+    $term connect $up
+  }
+  puts "split leaf $name: $removed delay cells taken off, [expr {$step - $removed}] stages up the chain"
+  incr leaf_mends
+}
+if {$leaf_mends} {
+  eco_parasitics
+  foreach {name excess} [split_leaf_excess] {
+    puts [format "split leaf %s: %.1f ps after the mean at SS" $name [expr {$excess * 1e12}]]
+  }
+}
+
+# slew on routed wire
+# repair_design judges a net on its own estimate of the wire, so it leaves nets whose
+# routed wire is much longer: a scan enable net of 41 clock gates on 220 um of M2 and M3
+# (358 ps at TT), and a 13 um net that the router took round 195 um (hold7013/A, 490 ps
+# at SS). Loads spread wider than 30 um get a buffer for each group of them, and on any
+# other net the driver is sized up.
+proc slew_violators {} {
+  set found {}
+  foreach corner {slow fast} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -scene $corner -verbose
+    set text [utl::redirectStringEnd]
+    foreach {match name slew} [regexp -all -inline {Pin (\S+) [\^v] \(corner \S+\)\s+max slew\s+\S+\s+slew\s+(\S+)} $text] {
+      if {![dict exists $found $name] || [dict get $found $name] < $slew} {
+        dict set found $name $slew
+      }
+    }
+  }
+  return $found
+}
+
+proc load_groups {entries span} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $entries] < 2} {
+    return [list $entries]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [load_groups [lrange $sorted $half end] $span]]
+}
+
+# the smallest master of the driver's family with at least the drive asked for, else the
+# strongest
+proc stronger_master {master factor} {
+  set pattern {^(.+)x([0-9]+)(p[0-9]+)?f?(_ASAP7_75t_[A-Z]+)$}
+  if {![regexp $pattern [$master getName] -> family drive fraction suffix]} {
+    return ""
+  }
+  set pins [lsort [lmap term [$master getMTerms] {$term getName}]]
+  set wanted [expr {$drive * $factor}]
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp $pattern [$other getName] -> other_family other_drive other_fraction other_suffix] ||
+          $other_family ne $family || $other_suffix ne $suffix || $other_drive <= $drive ||
+          [lsort [lmap term [$other getMTerms] {$term getName}]] ne $pins} {
+        continue
+      }
+      if {$best eq "" || ($best_drive < $wanted && $other_drive > $best_drive) ||
+          ($other_drive >= $wanted && $other_drive < $best_drive)} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+set slew_limit 320.0
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set slew_splits 0
+set slew_sizes 0
+set nets [dict create]
+dict for {name slew} [slew_violators] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [sta::find_pin $name]]]
+  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set worst [expr {[dict exists $nets [$net getName]] ? [lindex [dict get $nets [$net getName]] 1] : 0}]
+  dict set nets [$net getName] [list $net [expr {max($worst, $slew)}]]
+}
+dict for {name entry} $nets {
+  lassign $entry net slew
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend loads [list $term $x $y]
+    }
+  }
+  set groups [load_groups $loads [ord::microns_to_dbu 30.0]]
+  if {[llength $loads] >= 4 && [llength $groups] > 1} {
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+      set buffer_name slew_split_[incr slew_splits]
+      set buffer [odb::dbInst_create $block $split_master $buffer_name]
+      set group_net [odb::dbNet_create $block ${buffer_name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach entry $group {
+        set term [lindex $entry 0]
+        $term disconnect
+        $term connect $group_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    puts "slew: $name, [llength $loads] loads in [llength $groups] groups"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [stronger_master [$inst getMaster] [expr {max(2.0, 1.5 * $slew / $slew_limit)}]]
+  if {$master eq ""} {
+    puts "slew: $name left at [format %.1f $slew] ps, no stronger [[$inst getMaster] getName]"
+    continue
+  }
+  puts "slew: $name, [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+  $inst swapMaster $master
+  incr slew_sizes
+}
+puts "slew mend: [dict size $nets] nets, $slew_splits buffers for load groups, $slew_sizes drivers sized up"
