@@ -154,12 +154,14 @@ build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/eco_round.sh flow/
 # Two ECO rounds: the first on the route stage's extraction, the second on the first's own
 # extraction, which it leaves as it is when that meets setup, hold, slew and capacitance.
 # The tile's first round alone left it 0.6 ps short of setup and 0.4 ps of hold, and 24
-# pins over the slew limit at SS.
-build/$(1)/eco.odb: build/$(1)/eco.inputs
+# pins over the slew limit at SS. Each round is a checkpoint of its own.
+build/$(1)/eco1.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
 	sh flow/eco_round.sh $(1) route eco1 eco $(or $(eco_threads_$(1)),$(threads_$(1))) \
 	  $(eco_repair_$(1)) $(eco_hold_repair_$(1))
 	@grep -E 'cells added|setup_|hold_' build/$(1)/eco.log
+
+build/$(1)/eco.odb: build/$(1)/eco1.odb
 	ECO_INPUT=eco1 $(call openroad_as,$(1),extract,extract2)
 	sh flow/eco_round.sh $(1) eco1 eco eco2 $(or $(eco_threads_$(1)),$(threads_$(1))) \
 	  $(eco_repair_$(1)) $(eco_hold_repair_$(1))

@@ -139,5 +139,95 @@ written. At 4b933a4 the same retry had not found the pin, because the log file
 is not yet written when the router stops; the ECO now takes the router's
 messages as they go.
 
-Not done in this pass: the tile's and the scheduler's sign-off on their final
-ECO, the top against them, flat timing and the closing `make signoff`.
+ECO of commits 6807c9f to 0680cab
+---------------------------------
+
+The ECO was run again by `make signoff` in the clean clone, brought to each
+commit by git pull. Each change below stopped the run, and make redid the
+ECO stage, whose inputs had changed.
+
+Tile at 6807c9f (two rounds, in-session retry):
+
+- Round 1 repeated the run of 4b933a4 exactly: 1,431 cells, 8,161 nets,
+  incremental route clean (12,005 violations after the first pass, 0 after
+  the seventh).
+- Round 2 balanced the clock groups again and followed one late group: the
+  target rose from 453.3 ps to 488.7 ps at SS (295.7 to 302.1 ps at FF),
+  3 delay cells came off and 340 went in (1,804 to 2,144), after which hold
+  repair found 391 endpoints under its margin. Its route stopped on DRT-1231
+  at g_column[1].u_column.merged_q[6]/SI; the retry in the same session
+  cleared the wires of 96 nets around it and then stood at 351 violations
+  from the sixth pass to the 64th, the count that the full route of 4b933a4
+  had ended with. The violations lay all over the tile, 113 of them against
+  the supply nets' vias on M3 and M4::
+
+    Lef58EolKeepOut M2 75, Metal Spacing M3 70, Short M2 30, Lef58EolKeepOut M3 22,
+    Short M3 16, Metal Spacing M2 15, Recheck M2 15, Short M4 11, ...
+
+- That tile's sign-off was not run. The second round now leaves the clock
+  groups as the first round balanced them (0cfc5e3).
+
+Tile at 0cfc5e3 (round 2 without balance, retry in a new session):
+
+- Round 2 repaired 38 slew violations (10 buffers), 26 hold endpoints
+  (23 buffers) and no setup endpoint: 35 cells, 258 nets. Its route stopped on
+  DRT-1231 at g_column[0].u_column.merge_mask[18]/SE; the second session
+  cleared the wires of 85 nets around that register and routed clean (80
+  violations after the first pass, 0 after the fifth). Stage times: round 1
+  1,596 s, round 2 520 s and 1,113 s.
+- Flow extraction after the ECO: setup +5.6 ps at SS, hold +9.8 ps at SS and
+  +10.0 ps at FF, 26,134 cells, 62.6% utilization.
+- `signoff run` (-j 4, 959 s, its own --out): slack passes in both modes at
+  every corner, so the pending hold rows failed as stale. Port skew failed on
+  9 of 783 port registers (97.9 ps at SS after the mean, staged_parity), and
+  slew on 35 pins at SS, 24 at TT and 23 at FF; every other check passed,
+  DRC and LVS among them.
+
+Port skew. The capture clock of staged_parity at SS, from the final database
+and SPEF::
+
+  clkbuf_4_7_0_clk_entry_east_regs/Y  28.5  467.6   leaf, behind 7 delay cells
+  clkdelay_1419/Y                     58.9  526.5
+  clkdelay_1420/Y                     26.3  552.8
+  clkleaf_2/Y                         31.9  584.8   split leaf of 8 port registers
+  staged_parity$_SDFFE_PN0P_/CLK       0.7  585.5   (mean 453.2)
+
+The ECO's first round split the far port registers off their leaf
+(clkleaf_2), and the balance that followed judged the new buffer and its two
+delay cells on the nets' estimates and put them 132 ps after the mean once
+routed. The second round now takes such a split leaf's delay cells off and
+feeds it from further up its chain, one cell for each 30 ps that it stands
+after the mean at SS (flow/ume_tile_eco.tcl).
+
+Slew. repair_design finds the pins over the limit on the extracted
+parasitics but sizes and buffers each net on its own estimate of the wire,
+which puts these nets under the limit:
+
+==================================  ==========================================  ==========
+pin                                 net                                         slew
+==================================  ==========================================  ==========
+hold7013/A                          _03167_, 13 um apart, routed over 195 um    490 ps SS
+u_pipeline.u_s3_gate.u_icg/SE       net12547, 41 clock gates' SE over           358 ps TT
+                                    66 x 58 um, 220 um of wire, 153 on M2, M3
+==================================  ==========================================  ==========
+
+The tile's own ECO step (flow/ume_tile_eco.tcl) now gives a net whose loads
+spread wider than 30 um a buffer for each group of them and sizes up the
+driver of any other net that is over the limit on routed wire. On the
+layout above it would have split 2 scan enable nets (41 and 64 loads) and
+sized 8 drivers, and left 3 nets whose drivers have no stronger size
+(OA211x2 and OA21x2, 325 to 336 ps).
+
+Scheduler at 0cfc5e3: round 1 stopped on DRT-1231 at the same D pin as
+before; the second session cleared the wires of 80 nets around it, and its
+route stood at 9,281 violations after the first pass and 4,140 after the
+second (24 minutes a pass) and stopped on DRT-1231 in its third pass at
+g_bank[3].u_engine.g_staged[0].row[18]/SE. The ECO's incremental global
+route had run without the global route stage's layers and derating: its
+guides numbered 809,812 against the route stage's 620,676, and the
+detailed route rerouted far more than the 632 changed nets, as the global
+route stage's own record describes for M2 and M3 without their derating. The
+ECO now sets them before its incremental global route (a6d8bac).
+
+Not done in this pass: the top against the fourth pass's partitions, flat
+timing and the closing `make signoff`.
