@@ -4,9 +4,10 @@ threads_ume_tile := 4
 threads_ume_sched := 8
 threads_ume_top := 8
 
-# The ECO routes every net again, so the partitions take more threads there, 14 side by side.
+# The ECO routes again, so the partitions take more threads there. The scheduler's ECO routes
+# every net and runs well past the tile's.
 eco_threads_ume_tile := 6
-eco_threads_ume_sched := 8
+eco_threads_ume_sched := 12
 eco_threads_ume_top := 8
 
 RTL ?= rtl
