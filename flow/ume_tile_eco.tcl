@@ -60,8 +60,13 @@ if {$leaf_mends} {
 # repair_design judges a net on its own estimate of the wire, so it leaves nets whose
 # routed wire is much longer: a scan enable net of 41 clock gates on 220 um of M2 and M3
 # (358 ps at TT), and a 13 um net that the router took round 195 um (hold7013/A, 490 ps
-# at SS). Loads spread wider than 30 um get a buffer for each group of them, and on any
-# other net the driver is sized up.
+# at SS). Loads spread wider than 30 um get a buffer for each group of them, on any other
+# net the driver is sized up, and a driver without a stronger size gets a buffer beside
+# it. The pins are taken from the round's input extraction as well as from the
+# parasitics after the repairs, since a changed net's estimate can put it under the
+# limit: the tile's scan enable net of 41 clock gates read 324 ps at FF on the first
+# round's extraction, under the limit after the second round's repairs, and 349 ps once
+# routed again.
 proc slew_violators {} {
   set found {}
   foreach corner {slow fast} {
@@ -119,13 +124,41 @@ proc stronger_master {master factor} {
   return $best
 }
 
+# a cell name that no earlier round has used
+proc new_cell_name {prefix} {
+  if {![info exists ::cell_names($prefix)]} {
+    set ::cell_names($prefix) 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> index]} {
+        set ::cell_names($prefix) [expr {max($::cell_names($prefix), $index)}]
+      }
+    }
+  }
+  return ${prefix}_[incr ::cell_names($prefix)]
+}
+
 set slew_limit 320.0
 set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set slew_splits 0
 set slew_sizes 0
-set nets [dict create]
+set slew_drives 0
+set violators [slew_violators]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/$input.spef
+}
 dict for {name slew} [slew_violators] {
-  set net [sta::sta_to_db_net [get_nets -of_objects [sta::find_pin $name]]]
+  if {![dict exists $violators $name] || [dict get $violators $name] < $slew} {
+    dict set violators $name $slew
+  }
+}
+eco_parasitics
+set nets [dict create]
+dict for {name slew} $violators {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
     continue
   }
@@ -150,7 +183,8 @@ dict for {name entry} $nets {
     foreach group $groups {
       set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-      set buffer_name slew_split_[incr slew_splits]
+      set buffer_name [new_cell_name slew_split]
+      incr slew_splits
       set buffer [odb::dbInst_create $block $split_master $buffer_name]
       set group_net [odb::dbNet_create $block ${buffer_name}_net]
       [$buffer findITerm A] connect $net
@@ -169,11 +203,23 @@ dict for {name entry} $nets {
   set inst [$driver getInst]
   set master [stronger_master [$inst getMaster] [expr {max(2.0, 1.5 * $slew / $slew_limit)}]]
   if {$master eq ""} {
-    puts "slew: $name left at [format %.1f $slew] ps, no stronger [[$inst getMaster] getName]"
+    lassign [$driver getAvgXY] found x y
+    set buffer_name [new_cell_name slew_drive]
+    incr slew_drives
+    set buffer [odb::dbInst_create $block $split_master $buffer_name]
+    set drive_net [odb::dbNet_create $block ${buffer_name}_net]
+    $driver disconnect
+    $driver connect $drive_net
+    [$buffer findITerm A] connect $drive_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "slew: $name, buffer beside [$inst getName], no stronger [[$inst getMaster] getName]"
     continue
   }
   puts "slew: $name, [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
   $inst swapMaster $master
   incr slew_sizes
 }
-puts "slew mend: [dict size $nets] nets, $slew_splits buffers for load groups, $slew_sizes drivers sized up"
+puts "slew mend: [dict size $nets] nets, $slew_splits buffers for load groups, $slew_sizes drivers sized up,\
+  $slew_drives buffers beside drivers"

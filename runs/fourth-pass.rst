@@ -221,13 +221,25 @@ sized 8 drivers, and left 3 nets whose drivers have no stronger size
 Scheduler at 0cfc5e3: round 1 stopped on DRT-1231 at the same D pin as
 before; the second session cleared the wires of 80 nets around it, and its
 route stood at 9,281 violations after the first pass and 4,140 after the
-second (24 minutes a pass) and stopped on DRT-1231 in its third pass at
-g_bank[3].u_engine.g_staged[0].row[18]/SE. The ECO's incremental global
-route had run without the global route stage's layers and derating: its
-guides numbered 809,812 against the route stage's 620,676, and the
-detailed route rerouted far more than the 632 changed nets, as the global
-route stage's own record describes for M2 and M3 without their derating. The
-ECO now sets them before its incremental global route (a6d8bac).
+second (24 minutes a pass, as long as a pass of the route stage) and stopped
+on DRT-1231 in its third pass at g_bank[3].u_engine.g_staged[0].row[18]/SE,
+a register that the ECO had not touched. The first pass's violations lay over
+the whole block (1,712 of metal spacing on M1, where no signal is routed)::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  Metal Spacing     1712   1553      0    285      0     63      0     21
+  Short                0    686     46    904     10    437     21    303
+  eolKeepOut           0    696      0    557      0    523      0    135
+
+The ECO's incremental global route had run without the global route stage's
+layers and derating, which the ECO now sets (a6d8bac); the router's guides
+came out the same (809,812 against the route stage's 620,676 read from its
+guide file), so that was not the cause. Why a pin of an untouched register
+loses its access point in an incremental route was not found. The
+scheduler's ECO now routes every net again from the guides once a round has
+changed a cell, as its route stage did without a stop (flow/ume_sched_eco.tcl,
+4cf5f8e), in 12 threads. Each ECO round is now a make target of its own, so
+that a finished first round is kept when a later step stops.
 
 Not done in this pass: the top against the fourth pass's partitions, flat
 timing and the closing `make signoff`.
