@@ -218,6 +218,35 @@ layout above it would have split 2 scan enable nets (41 and 64 loads) and
 sized 8 drivers, and left 3 nets whose drivers have no stronger size
 (OA211x2 and OA21x2, 325 to 336 ps).
 
+Tile at 0680cab (with its own ECO step, flow/ume_tile_eco.tcl):
+
+- Round 1 (1,434 cells, 8,172 nets, routed clean in 7 passes, 1,723 s): the
+  split leaves read 69.7 ps and 115.8 ps after the mean at SS on the
+  estimate, lost 3 delay cells and moved 3 stages up their chains, and then
+  read 26.9 ps and 18.3 ps; 7 drivers were sized up (SDFHx1 to SDFHx3 on
+  hold7013's net among them).
+- Round 2 (45 cells, 370 nets, routed clean in 6 passes, 1,152 s): on the
+  first round's extraction the leaves read 37.9 ps and 14.0 ps, and the first
+  lost 1 delay cell (1.7 ps); 5 buffers split a net of 22 loads and a driver
+  was sized up; three OA21x2 and OA211x2 drivers had no stronger size and
+  were left at 327 to 341 ps.
+- Flow extraction: setup +37.5 ps at SS, hold +9.5 ps at SS and +2.2 ps at
+  FF, 26,138 cells, 62.6% utilization.
+- `signoff run` (-j 4, 942 s): clocks pass, port skew among them, and slack
+  passes in both modes; electrical is open on 18 slew pins at SS (worst
+  _16118_/A2 341 ps, behind one of those OA21x2 drivers), 13 at TT and 20 at
+  FF (worst u_pipeline.u_s3_gate.u_icg/SE 349 ps). The clock gates' scan
+  enable net of 41 loads read 324 ps at FF on the first round's extraction,
+  but under the limit after the second round's own repairs, on their
+  estimate, so the second round left it. The verdict was FAIL on the two
+  stale pending hold rows and the record check (cell area 3,522 um2 against
+  the 3,204.8 recorded for the third pass, which a run with --record
+  replaces).
+
+The tile's ECO step now also takes the pins over the limit from the round's
+input extraction and puts a buffer beside a driver that has no stronger size
+(92b48d5).
+
 Scheduler at 0cfc5e3: round 1 stopped on DRT-1231 at the same D pin as
 before; the second session cleared the wires of 80 nets around it, and its
 route stood at 9,281 violations after the first pass and 4,140 after the
