@@ -79,3 +79,7 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 34,ume_sched,cts,51821,52223,1888,7612.3,93.4 x 145.3,58.7,0.016,0.000,0.005,not run,not run,,8,fourth-pass.rst
 34,ume_sched,grt,51821,52459,1888,7633.6,93.4 x 145.3,58.8,-0.002,-0.002,0.003,0,not run,,8,fourth-pass.rst
 34,ume_sched,route (143 min; extracted),51821,52459,1888,7633.6,93.4 x 145.3,58.8,-0.016,-0.120,-0.001,0,0,,8,fourth-pass.rst
+35,ume_tile,eco at 6807c9f (round 2 rebalanced the clock groups; 351 violations; not signed off),13551,,,,240.1 x 70.2,,,,,not read,351,,6,fourth-pass.rst
+36,ume_tile,eco at 0cfc5e3 (round 2 without balance; retry in a new session; signoff FAIL on port skew and slew),13551,26134,,3522.0,240.1 x 70.2,62.6,0.006,0.000,0.010,not read,0,,6,fourth-pass.rst
+37,ume_tile,eco at 0680cab (own ECO step; signoff FAIL on stale rows; slew open),13551,26138,,3522.4,240.1 x 70.2,62.6,0.037,0.000,0.002,not read,0,,6,fourth-pass.rst
+38,ume_sched,eco at 0cfc5e3 (incremental route stopped on DRT-1231 twice; not finished),51821,,,,93.4 x 145.3,,,,,not read,not run,,8,fourth-pass.rst
