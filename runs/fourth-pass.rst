@@ -247,6 +247,43 @@ The tile's ECO step now also takes the pins over the limit from the round's
 input extraction and puts a buffer beside a driver that has no stronger size
 (92b48d5).
 
+Tile at 92b48d5, the layout of record of this pass:
+
+- Round 1 (1,441 cells, 8,212 nets, routed clean in 7 passes, 1,904 s): the
+  same leaf repairs as at 0680cab; the slew step took 18 nets from the route
+  stage's extraction and the repairs' parasitics, sized up 15 drivers and put
+  a buffer beside 3 OA21x2 and OA211x2 drivers.
+- Round 2 (45 cells): the first leaf lost 1 delay cell (38.0 to 0.6 ps after
+  the mean at SS), 2 drivers were sized up; the route stopped on DRT-1231 at
+  g_column[0].u_column.merge_mask[18]/SE, as at 0cfc5e3, and the second
+  session cleared 85 nets around it and routed clean (676 s and 1,308 s).
+- Flow extraction: setup +12.0 ps at SS, hold +10.0 ps at SS and +5.0 ps at
+  FF, 26,140 cells, 3,523.1 um2, 62.6% utilization.
+- Slew (`signoff run --only electrical`): 9 pins over the limit at SS, 11 at
+  TT and 17 at FF, every one the SE pin of a clock gate, worst
+  g_column[0].u_column.u_pending_gate.u_icg_copy8/SE at 345 ps at FF. The net
+  of 64 clock gates that feeds it was driven by load_slew11842 on the first
+  round's extraction, under the limit; the second round's repair_design
+  drove it from a new buffer (wire12555), judged on the estimate, and the
+  route put it over.
+- `signoff run --record` (-j 4): SIGNOFF OPEN, 26 passed, electrical open on
+  those slew pins and listed in signoff/pending. Setup +12.0 ps at SS, hold
+  +5.0 ps at FF and +10.3 ps at SS in both modes, port skew 35.4 ps (limit
+  58.8), clock slew 57.4 ps (limit 60), static drop 0.83%, power 74.9 mW;
+  DRC, LVS, equivalence, gate-level simulation and mutants pass.
+
+========================  ==========  ===============  ===============  ===============
+figure                    third pass  fourth, 0cfc5e3  fourth, 0680cab  fourth, 92b48d5
+========================  ==========  ===============  ===============  ===============
+setup, SS                 +0.6 ps     +5.6 ps          +37.5 ps         +12.0 ps
+hold, worst corner        -7.7 ps     +9.2 ps          +2.2 ps          +5.0 ps
+port skew, worst          passes      97.9 ps, 9 over  36.0 ps          35.4 ps
+clock slew pins over      77 at TT    0                0                0
+slew pins over, SS / FF   26 / 14     35 / 23          18 / 20          9 / 17
+========================  ==========  ===============  ===============  ===============
+
+Figures from each layout's own `signoff run`.
+
 Scheduler at 0cfc5e3: round 1 stopped on DRT-1231 at the same D pin as
 before; the second session cleared the wires of 80 nets around it, and its
 route stood at 9,281 violations after the first pass and 4,140 after the
@@ -269,6 +306,18 @@ scheduler's ECO now routes every net again from the guides once a round has
 changed a cell, as its route stage did without a stop (flow/ume_sched_eco.tcl,
 4cf5f8e), in 12 threads. Each ECO round is now a make target of its own, so
 that a finished first round is kept when a later step stops.
+
+At afb28d5 the scheduler's first round made the same 85 changes, cleared the
+wires of all 52,558 nets and routed them from the guides in 12 threads:
+22,561 violations after the first pass (the route stage had 22,490), 4,322
+after the second and 3,635 after the third, about 15 minutes a pass. It was
+still routing when this record was written, and its sign-off was not run.
+
+Noticed and left alone: eco.tcl names the buffer of a split clock leaf
+clkleaf_1 onwards in every round, so a second round that split a leaf would
+fail to create it under a name that the first round had used; no second round
+has split one so far. The tile's own ECO step takes names that no earlier
+round used.
 
 Not done in this pass: the top against the fourth pass's partitions, flat
 timing and the closing `make signoff`.

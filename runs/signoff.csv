@@ -27,18 +27,18 @@ ume_tile,bench_read_latency_bank3,10
 ume_tile,bench_step_cycles,40
 ume_tile,bench_workload_end_ns,19033.6
 ume_tile,bench_workload_start_ns,14658.8
-ume_tile,cell_area_um2,3204.79
+ume_tile,cell_area_um2,3523.07
 ume_tile,core_area_um2,16853.9
 ume_tile,die_area_um2,17190.2
 ume_tile,excepted_endpoints,0
 ume_tile,exceptions,2
-ume_tile,hold_slack_ns,-0.007715
+ume_tile,hold_slack_ns,0.004954
 ume_tile,period_ns,1.176
-ume_tile,power_mw,74.8913
-ume_tile,setup_slack_ns,0.000591
+ume_tile,power_mw,74.9205
+ume_tile,setup_slack_ns,0.012
 ume_tile,synth_cells,13538
-ume_tile,timed_endpoints,20704
-ume_tile,wire_length_um,246071
+ume_tile,timed_endpoints,20768
+ume_tile,wire_length_um,245682
 ume_top,bench_port_entries,160
 ume_top,bench_read_latency_bank0,10
 ume_top,bench_read_latency_bank1,10

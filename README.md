@@ -36,15 +36,23 @@ A fourth pass is under way (runs/fourth-pass.rst). The partitions' port
 budgets are now derived from flat timing of the third pass's layouts, class by
 class, and stand in their constraints and sign-off configurations
 (doc/floorplan.rst, Partition port budgets; runs/partition-budgets.rst; make
-budgets). The ECO runs in two rounds, repairs slew again after its hold cells,
-and retries an incremental route that the router stops on DRT-1231 around the
-pin it names. The partitions were rebuilt from synthesis by make in a clean
-clone with an empty build folder: the tile's first fourth-pass layout gave
-SIGNOFF FAIL (24 passed; setup -0.6 ps and hold -0.35 ps on one endpoint each,
-port skew on 9 of 783 port registers, 24 slew pins at SS), and its clock slew,
-open in the third pass, passed. The figures above remain the third pass's
-until the fourth pass's runs are on record; the top has not been rebuilt
-against the new partitions.
+budgets). The partitions were rebuilt from synthesis by make in a clean clone
+with an empty build folder, brought to later commits by git pull. The ECO runs
+in two rounds, each a make target of its own; a round that the router stops on
+a pin without an access point (DRT-1231) is run again in a new session with
+the wires around that pin cleared, and a round whose route ends with
+violations is run again without its repairs. Only the first round balances the
+tile's clock groups, and the tile's own ECO step (flow/ume_tile_eco.tcl) feeds a
+late split clock leaf from further up its chain and mends slew that
+repair_design leaves on routed wire. The tile's layout of commit 92b48d5 meets
+setup, hold, port skew and clock slew at every corner in both modes, routes
+clean and passes DRC and LVS; slew stays open on the clock gates' scan enable
+pins (9 pins at SS, 17 at FF, worst 345 ps at FF against 320). The scheduler's
+incremental ECO route stopped twice on DRT-1231 at registers that it had not
+touched, its passes as long as the route stage's, so its ECO now routes every
+net again from the guides; that run had not ended at this record. The figures
+of the table below remain the third pass's, except where a row names the
+fourth pass; the top has not been rebuilt against the new partitions.
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -59,9 +67,9 @@ commit 95e6637.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +0.6 ps; sched -0.14 ps on 1 endpoint; top +31.4 ps; flat: every boundary class meets setup, the whole +3 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
-| hold, SS and FF, extracted | no violation | tile -7.7 ps at FF on 3 scan inputs; sched -2.9 ps at FF on 5 inputs; top +8.1 ps at FF (was -227 ps at SS); flat: every boundary class meets hold (tile to spine +8 ps at FF, was -139), the whole -8 ps at FF (the tile's scan inputs) | runs/signoff.csv, runs/clock-distribution.rst |
-| port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile and top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +12.0 ps in the fourth pass (commit 92b48d5; +0.6 ps in the third); sched -0.14 ps on 1 endpoint; top +31.4 ps; flat: every boundary class meets setup, the whole +3 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
+| hold, SS and FF, extracted | no violation | tile +5.0 ps at FF in the fourth pass (-7.7 ps on 3 scan inputs in the third); sched -2.9 ps at FF on 5 inputs; top +8.1 ps at FF (was -227 ps at SS); flat: every boundary class meets hold (tile to spine +8 ps at FF, was -139), the whole -8 ps at FF (the tile's scan inputs) | runs/signoff.csv, runs/clock-distribution.rst |
+| port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile (fourth pass: 35.4 ps worst) and top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
 | clock latency | top registers about 450 ps at FF or less | tile 270.6-302.1 ps at FF (was 342-423); top registers 344.9-430.9 ps at FF, mean 393.6, on the extraction before its ECO (was 706-918) | runs/clock-distribution.rst |
 | read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all gate-level runs of the tile's and the top's third pass netlists | `signoff run` bench and gatesim, runs/signoff.csv |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00 | testbench run test=workload, runs/signoff.csv |
@@ -81,10 +89,10 @@ commit 95e6637.
 
 | item | state |
 |---|---|
-| partitions of the fourth pass | rebuilt with the derived budgets; the tile's first layout missed setup and hold by under 1 ps, port skew on 9 east port registers and slew on 24 pins; with the ECO in two rounds its timing met on the flow's extraction, but the second round fell back to a full route on DRT-1231 that ended with 351 violations; the scheduler's ECO was still routing when this record was written (runs/fourth-pass.rst) |
+| partitions of the fourth pass | the tile (commit 92b48d5) meets setup, hold, port skew and clock slew and is open only on slew at 9 scan enable pins of clock gates at SS and 17 at FF (345 ps against 320), which its ECO's second round rebuffered and judged on an estimate; the scheduler's ECO routes every net again and had not ended (runs/fourth-pass.rst) |
 | top | not rebuilt against the fourth pass's partitions; its sign-off of record is the third pass's |
-| ECO route | the scheduler's incremental route stops on DRT-1231 at a pin whose nets did not change (g_bank[0].u_engine.slot_tag[37]/D); the ECO now clears the wires around it and routes again, which passed that pin; the cause in the router is not known |
-| closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route alone takes 143 minutes at 8 threads |
+| ECO route | the incremental route stops on DRT-1231 at pins of registers that the ECO did not touch (scheduler: slot_tag[37]/D, then row[18]/SE in a later pass; tile: merge_mask[18]/SE); a new session with the wires around the pin cleared passes it, but the scheduler's passes take as long as its route stage's, and the cause in the router is not known |
+| closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route and its ECO's full route take about two hours each, and the top's build and sign-off about four more |
 | hand-off and release | views and their read-back check in place (make handoff, make check-handoff), budgets derived; integration notes and bus plan on the second and third pass's figures; release not done |
 | surviving mutants | two macro clock inversions that no legal input shows (runs/mutants.rst) |
 | tile insertion | 285 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
