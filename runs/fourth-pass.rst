@@ -309,9 +309,22 @@ that a finished first round is kept when a later step stops.
 
 At afb28d5 the scheduler's first round made the same 85 changes, cleared the
 wires of all 52,558 nets and routed them from the guides in 12 threads:
-22,561 violations after the first pass (the route stage had 22,490), 4,322
-after the second and 3,635 after the third, about 15 minutes a pass. It was
-still routing when this record was written, and its sign-off was not run.
+22,561 violations after the first pass (the route stage had 22,490), then
+4,322, 3,635, 185, 11, 2, 2 and 0 after the eighth, in 83 minutes; the round
+took 5,674 s and its database (eco1.odb) is kept. On its extraction the
+scheduler misses setup by 10.6 ps at SS (-15.6 ps before the ECO) and meets
+hold (+4.4 ps at FF, +23.0 ps at SS), so the second round repaired again and
+stopped in its first incremental global route, on a wire that the full route
+had drawn::
+
+  [ERROR GRT-0265] Segment 4 of net reset_tree_1_1_net is not a horizontal/vertical line or via.
+  Error: eco.tcl, 366 GRT-0265
+
+The global router reads the routed wires of every net at the start of an
+incremental route and cannot take that segment. Since the scheduler's rounds
+route every net again anyway, its wires can be dropped before the round's
+first global route; that change was not made in this pass. The scheduler's
+sign-off was not run, and make stopped before the top.
 
 Noticed and left alone: eco.tcl names the buffer of a split clock leaf
 clkleaf_1 onwards in every round, so a second round that split a leaf would

@@ -50,7 +50,10 @@ clean and passes DRC and LVS; slew stays open on the clock gates' scan enable
 pins (9 pins at SS, 17 at FF, worst 345 ps at FF against 320). The scheduler's
 incremental ECO route stopped twice on DRT-1231 at registers that it had not
 touched, its passes as long as the route stage's, so its ECO now routes every
-net again from the guides; that run had not ended at this record. The figures
+net again from the guides. Its first round then routed clean in 83 minutes,
+but left setup 10.6 ps short at SS, and its second round stopped in the
+global router on a segment of the full route's wires (GRT-0265); the
+scheduler is not yet signed off in this pass. The figures
 of the table below remain the third pass's, except where a row names the
 fourth pass; the top has not been rebuilt against the new partitions.
 
@@ -89,7 +92,7 @@ commit 95e6637.
 
 | item | state |
 |---|---|
-| partitions of the fourth pass | the tile (commit 92b48d5) meets setup, hold, port skew and clock slew and is open only on slew at 9 scan enable pins of clock gates at SS and 17 at FF (345 ps against 320), which its ECO's second round rebuffered and judged on an estimate; the scheduler's ECO routes every net again and had not ended (runs/fourth-pass.rst) |
+| partitions of the fourth pass | the tile (commit 92b48d5) meets setup, hold, port skew and clock slew and is open only on slew at 9 scan enable pins of clock gates at SS and 17 at FF (345 ps against 320), which its ECO's second round rebuffered and judged on an estimate; the scheduler's ECO routes every net again: its first round routed clean with setup -10.6 ps at SS, and its second round stopped on GRT-0265 in the incremental global route (runs/fourth-pass.rst) |
 | top | not rebuilt against the fourth pass's partitions; its sign-off of record is the third pass's |
 | ECO route | the incremental route stops on DRT-1231 at pins of registers that the ECO did not touch (scheduler: slot_tag[37]/D, then row[18]/SE in a later pass; tile: merge_mask[18]/SE); a new session with the wires around the pin cleared passes it, but the scheduler's passes take as long as its route stage's, and the cause in the router is not known |
 | closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route and its ECO's full route take about two hours each, and the top's build and sign-off about four more |
