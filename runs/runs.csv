@@ -84,4 +84,4 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 37,ume_tile,eco at 0680cab (own ECO step; signoff FAIL on stale rows; slew open),13551,26138,,3522.4,240.1 x 70.2,62.6,0.037,0.000,0.002,not read,0,,6,fourth-pass.rst
 38,ume_sched,eco at 0cfc5e3 (incremental route stopped on DRT-1231 twice; not finished),51821,,,,93.4 x 145.3,,,,,not read,not run,,8,fourth-pass.rst
 39,ume_tile,eco at 92b48d5 (own ECO step; slew open on 9 clock gate SE pins at SS),13551,26140,,3523.1,240.1 x 70.2,62.6,0.012,0.000,0.005,not read,0,,6,fourth-pass.rst
-40,ume_sched,eco round 1 at afb28d5 (full route from guides; 83 min; round 2 stopped on GRT-0265),51821,,,,93.4 x 145.3,,-0.011,,0.004,not read,0,,12,fourth-pass.rst
+40,ume_sched,eco round 1 at afb28d5 (full route from guides; 83 min; round 2 stopped on GRT-0265),51821,52531,,,93.4 x 145.3,,-0.011,,0.004,not read,0,,12,fourth-pass.rst
