@@ -62,11 +62,8 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# The incremental global route takes the layers and derating of the global route stage.
-# Without them the scheduler's first ECO changed the guides of most nets (809,812 guides
-# against the route stage's 620,676), its detailed route rerouted far more than the 632
-# changed nets (9,281 violations after the first pass, 24 minutes a pass), and a pin
-# that had lost its access point stopped it in its third pass.
+# The incremental global route takes the layers and derating of the global route stage,
+# with which the route stage's guides were made.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
 set_global_routing_layer_adjustment M2 0.50
