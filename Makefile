@@ -51,6 +51,14 @@ eco_repair_ume_tile := 1
 eco_repair_ume_sched := 1
 eco_repair_ume_top := 1
 
+# The scheduler's incremental detailed route stopped on pins that had lost their access
+# point to the wires that stay (DRT-1231 at g_bank[0].u_engine.slot_tag[37]/D, and once
+# that was cleared at g_bank[3].u_engine.g_staged[0].row[18]/SE in the third pass), and
+# each of its passes took 24 minutes, as long as a pass of the route stage. Its ECO
+# therefore routes every net again, globally and in detail, once a round has changed a
+# cell (flow/eco.tcl).
+eco_full_route_ume_sched := 1
+
 # clock gate copies, in the levels that set clone_gate_limit
 cts_files_ume_tile := flow/clone_gates.tcl flow/clock_entry.tcl
 cts_files_ume_top := flow/top_clock.tcl flow/clock_entry.tcl
@@ -159,13 +167,13 @@ build/$(1)/eco.inputs: build/$(1)/route.odb flow/eco.tcl flow/eco_round.sh flow/
 build/$(1)/eco1.odb: build/$(1)/eco.inputs
 	$(call openroad,$(1),extract)
 	sh flow/eco_round.sh $(1) route eco1 eco $(or $(eco_threads_$(1)),$(threads_$(1))) \
-	  $(eco_repair_$(1)) $(eco_hold_repair_$(1))
+	  $(eco_repair_$(1)) $(eco_hold_repair_$(1)) $(or $(eco_full_route_$(1)),0)
 	@grep -E 'cells added|setup_|hold_' build/$(1)/eco.log
 
 build/$(1)/eco.odb: build/$(1)/eco1.odb
 	ECO_INPUT=eco1 $(call openroad_as,$(1),extract,extract2)
 	sh flow/eco_round.sh $(1) eco1 eco eco2 $(or $(eco_threads_$(1)),$(threads_$(1))) \
-	  $(eco_repair_$(1)) $(eco_hold_repair_$(1))
+	  $(eco_repair_$(1)) $(eco_hold_repair_$(1)) $(or $(eco_full_route_$(1)),0)
 	@grep -E 'cells added|setup_|hold_|kept as it is' build/$(1)/eco2.log
 
 build/$(1)/final.inputs: build/$(1)/eco.odb flow/final.tcl flow/net_names.tcl $(route_files) flow/$(1).tcl \

@@ -68,6 +68,28 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
+
+# A level that routes every net again once a round has changed a cell (ECO_FULL_ROUTE)
+# drops its wires and guides here and is routed globally afresh, as in the global route
+# stage. The scheduler's second round, reading the guides that its first round had left,
+# stopped in the incremental global route with GRT-0265 (a segment of reset_tree_1_1_net
+# that was not a horizontal or vertical line or a via).
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+if {$full_route} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $net clearGuides
+  }
+  puts "wires and guides of all $cleared routed nets cleared for a full route"
+  global_route -congestion_iterations 100 -congestion_report_file $out/${output}_congestion.rpt -verbose
+}
 global_route -start_incremental
 
 proc cell_changed {inst} {
@@ -192,6 +214,19 @@ proc eco_parasitics {} {
   global_route -start_incremental
 }
 
+# a cell name that no earlier round has used
+proc new_cell_name {prefix} {
+  if {![info exists ::cell_names($prefix)]} {
+    set ::cell_names($prefix) 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> index]} {
+        set ::cell_names($prefix) [expr {max($::cell_names($prefix), $index)}]
+      }
+    }
+  }
+  return ${prefix}_[incr ::cell_names($prefix)]
+}
+
 # far registers on a clock leaf
 # The tree builder's clusters left two lane registers at the west edge on a leaf net whose
 # buffer stands 80 um away, and their clock slew broke the limit. Registers over 50 um
@@ -234,7 +269,8 @@ foreach net [$block getNets] {
   }
   set x [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / double([llength $far]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far]))}]
-  set name clkleaf_[incr leaf_splits]
+  set name [new_cell_name clkleaf]
+  incr leaf_splits
   set buffer [odb::dbInst_create $block $leaf_master $name]
   set leaf_net [odb::dbNet_create $block ${name}_net]
   $leaf_net setSigType CLOCK
@@ -435,6 +471,11 @@ proc nets_around {inst distance} {
   return [lsort -unique $names]
 }
 
+if {$full_route && !$edits} {
+  puts "eco round on $input: no cell changed, its routed database kept as it is"
+  file copy -force $out/$input.odb $out/$output.odb
+  exit
+}
 if {$edits} {
   clear_wires $touched
   set blocked_file $out/${output}_blocked.txt

@@ -1,5 +1,6 @@
 #!/bin/sh
-# ECO round: level, input database, output database, log name, threads, repair, hold repair
+# ECO round: level, input database, output database, log name, threads, repair, hold repair,
+# full route
 # A round that the router stops on a pin without an access point (DRT-1231) names the
 # pin's cell and is run again in a new session, four times in all. A round whose repairs
 # cannot be routed is then run once more without them, which keeps its input as it is.
@@ -9,10 +10,11 @@ input=$2
 output=$3
 name=$4
 threads=$5
+full_route=$8
 dir=build/$level
 
 round() {
-  ECO_INPUT=$input ECO_OUTPUT=$output ECO_REPAIR=$1 ECO_HOLD_REPAIR=$2 LEVEL=$level THREADS=$threads \
+  ECO_INPUT=$input ECO_OUTPUT=$output ECO_REPAIR=$1 ECO_HOLD_REPAIR=$2 ECO_FULL_ROUTE=$full_route LEVEL=$level THREADS=$threads \
     /usr/bin/time -a -o $dir/runtime.txt -f "$name %e s" \
     openroad -exit -no_init -threads $threads -log $dir/$name.log flow/eco.tcl > $dir/$name.out 2>&1
 }

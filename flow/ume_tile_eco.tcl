@@ -124,17 +124,39 @@ proc stronger_master {master factor} {
   return $best
 }
 
-# a cell name that no earlier round has used
-proc new_cell_name {prefix} {
-  if {![info exists ::cell_names($prefix)]} {
-    set ::cell_names($prefix) 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> index]} {
-        set ::cell_names($prefix) [expr {max($::cell_names($prefix), $index)}]
-      }
+# a buffer at the centre of each group of a net's loads, driven by the net
+proc buffer_groups {net groups prefix} {
+  global split_master
+  set block [ord::get_db_block]
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    set buffer_name [new_cell_name $prefix]
+    set buffer [odb::dbInst_create $block $split_master $buffer_name]
+    set group_net [odb::dbNet_create $block ${buffer_name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach entry $group {
+      set term [lindex $entry 0]
+      $term disconnect
+      $term connect $group_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  return [llength $groups]
+}
+
+# loads of a net with their places
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend loads [list $term $x $y]
     }
   }
-  return ${prefix}_[incr ::cell_names($prefix)]
+  return $loads
 }
 
 set slew_limit 320.0
@@ -171,32 +193,10 @@ dict for {name entry} $nets {
   if {$driver eq ""} {
     continue
   }
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lassign [$term getAvgXY] found x y
-      lappend loads [list $term $x $y]
-    }
-  }
+  set loads [net_loads $net]
   set groups [load_groups $loads [ord::microns_to_dbu 30.0]]
   if {[llength $loads] >= 4 && [llength $groups] > 1} {
-    foreach group $groups {
-      set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-      set buffer_name [new_cell_name slew_split]
-      incr slew_splits
-      set buffer [odb::dbInst_create $block $split_master $buffer_name]
-      set group_net [odb::dbNet_create $block ${buffer_name}_net]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $group_net
-      foreach entry $group {
-        set term [lindex $entry 0]
-        $term disconnect
-        $term connect $group_net
-      }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
+    incr slew_splits [buffer_groups $net $groups slew_split]
     puts "slew: $name, [llength $loads] loads in [llength $groups] groups"
     continue
   }
@@ -223,3 +223,47 @@ dict for {name entry} $nets {
 }
 puts "slew mend: [dict size $nets] nets, $slew_splits buffers for load groups, $slew_sizes drivers sized up,\
   $slew_drives buffers beside drivers"
+
+# the scan enable's nets by structure
+# The scan enable is held constant in both modes, so only the slew of its nets counts. The
+# repairs judge a net that they change on its own estimate, and the last round's route
+# comes after them: in the layout of commit 92b48d5 a BUFx24 that the second round's
+# repair_design had put in drove 64 clock gate and register SE pins spread over 41 by
+# 44 um, and the pins read up to 345 ps at FF against the limit of 320 once routed. Every
+# net of the scan enable's buffer tree whose loads spread wider than 30 um gets a buffer
+# for each group of them, whatever its slew on the estimate; 26 of that layout's 106 nets
+# of the tree were so spread.
+proc scan_enable_nets {net} {
+  set nets [list $net]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] ||
+        ![regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach out [[$term getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend nets {*}[scan_enable_nets [$out getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+set scan_enable_splits 0
+set scan_enable_nets_split 0
+set port [$block findBTerm scan_en]
+if {$port eq "NULL"} {
+  error "scan enable port scan_en not found"
+}
+foreach net [scan_enable_nets [$port getNet]] {
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set loads [net_loads $net]
+  set groups [load_groups $loads [ord::microns_to_dbu 30.0]]
+  if {[llength $loads] >= 4 && [llength $groups] > 1} {
+    incr scan_enable_splits [buffer_groups $net $groups scan_enable_split]
+    incr scan_enable_nets_split
+  }
+}
+puts "scan enable nets: $scan_enable_nets_split spread nets, $scan_enable_splits buffers for load groups"
