@@ -4,9 +4,10 @@ threads_ume_tile := 4
 threads_ume_sched := 8
 threads_ume_top := 8
 
-# The ECO routes again, so the partitions take more threads there. The scheduler's ECO routes
-# every net and runs well past the tile's.
-eco_threads_ume_tile := 6
+# The ECO routes again, so the scheduler takes more threads there. Its ECO routes every net
+# and is the longest step before the top, so the tile's ECO, which routes only the nets it
+# changed, runs beside it on the 3 cores that remain.
+eco_threads_ume_tile := 3
 eco_threads_ume_sched := 12
 eco_threads_ume_top := 8
 
