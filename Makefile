@@ -1,7 +1,8 @@
 # Runs repeat exactly only at a fixed thread count, so each level has its own. The two
-# partitions build side by side in 12 threads.
+# partitions build side by side in 15 threads; the scheduler's route is the longest step
+# before the top (143 minutes in 8 threads in the fourth pass), so it takes 11.
 threads_ume_tile := 4
-threads_ume_sched := 8
+threads_ume_sched := 11
 threads_ume_top := 8
 
 # The ECO routes again, so the scheduler takes more threads there. Its ECO routes every net

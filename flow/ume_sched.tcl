@@ -26,3 +26,10 @@ set bank_bits {
 
 # placement
 set place_density 0.62
+
+# setup margins of the repairs, from the degradation measured on the fourth pass's layouts
+# (runs/fourth-pass.rst): global route -2.2 ps at SS to -15.6 ps on the route's extraction
+# (13.4 ps); the ECO's first round, repaired to +5 ps on its estimate, gave -10.6 ps and, in
+# a later run, -25.3 ps once every net was routed again (15.6 to 30.3 ps).
+set grt_setup_margin 25
+set eco_setup_margin 35
