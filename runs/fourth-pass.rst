@@ -332,5 +332,69 @@ fail to create it under a name that the first round had used; no second round
 has split one so far. The tile's own ECO step takes names that no earlier
 round used.
 
+ECO of commits a956a7b to 17da419
+---------------------------------
+
+Changes (a956a7b, 65a0137):
+
+- GRT-0265. A scheduler round that routes every net again now drops every
+  wire and guide first and runs a fresh global route (100 congestion
+  iterations) before its repairs, instead of an incremental global route over
+  the full route's wires. A trial of the changed eco.tcl on the scheduler's
+  first round database passed the point where the second round had stopped,
+  and its detailed route read the new guides. The separate scheduler ECO
+  script went away; its comment is in the Makefile (eco_full_route_ume_sched).
+- Scan enable slew. The 9 to 17 pins of 92b48d5 that missed the slew limit
+  were all SE pins of clock gates, on nets that repair_design had judged on
+  its estimate: one BUFx24 (wire12555) drove 64 SE pins spread over
+  41 x 44 um, and its wire's resistance, not the driver, set the 345 ps at FF.
+  The tile's own ECO step now walks the scan enable port's fanout through its
+  buffers and inverters and gives every net with 4 or more loads spread wider
+  than 30 um a BUFx4 for each group of loads within 30 um (prefix
+  scan_enable_split); on the layout of 92b48d5 it found 26 such nets and put
+  127 buffers.
+- A split clock leaf's buffer takes a name that no earlier round used.
+- The tile's ECO runs in 3 threads beside the scheduler's 12.
+
+Tile at 65a0137 (make, the clean clone brought to that commit):
+
+- Round 1: 1,568 cells changed, 8,723 nets routed again. Its first session
+  stopped on DRT-1231 at the SI pin of u_intake.staged[14] after 2,673 s; the
+  second cleared the wires around it and routed clean. On its extraction:
+  setup -11.7 ps at SS, hold +0.8 ps at FF.
+- Round 2 (2,868 s): the slew step mended 3 nets (5 group buffers, 2 drivers
+  sized up), the scan enable step found 14 spread nets and put 54 buffers;
+  104 cells changed, routed to 0 violations.
+- `signoff run --only electrical,slack` on its final views: slack passes in
+  both modes, setup +36.4 ps at SS, hold +4.4 ps; electrical passes at every
+  corner in both modes except on the pending rows for slew, which were then
+  stale and were removed (17da419). A full sign-off run of that layout was
+  started but did not end: the machine was replaced, and with it the build
+  folder, its logs and databases, before it finished. These figures were read
+  from the logs and reports before then and cannot be read again.
+
+Scheduler at a956a7b: round 1 made 87 changes, routed afresh globally
+(506,895 um of wire) and in detail from 16,219 violations after the first pass
+to 0, in about 70 minutes. On its extraction setup missed by 25.3 ps at SS (an
+AND3x1 with 244 ps of slew on a path to a clock gate's enable in bank 3, and a
+path through a rank cursor) and hold by 2.8 ps at FF. Round 2 made 84 changes
+(503 nets) and its full route stood at 3,692 violations after its second pass
+when the machine was replaced; its result is not known.
+
+What the repairs lose to the route. On the fourth pass's scheduler the global
+route stage's repair, with 10 ps of margin, gave -2.2 ps at SS on its
+estimate and -15.6 ps on the route's extraction (13.4 ps lost); the ECO's
+first round, repaired to +5 ps on its estimate, gave -10.6 ps (afb28d5) and
+-25.3 ps (a956a7b) once every net was routed again (15.6 to 30.3 ps lost).
+The scheduler therefore repairs setup with margins of 25 ps at global route
+and 35 ps in its ECO (9d0f87c, flow/ume_sched.tcl); the tile keeps 10 and 5.
+
+Fifth build, commit 9d0f87c
+---------------------------
+
+Every level from synthesis by `make signoff SIGNOFF_ARGS=--record` in a clean
+clone, with an empty build folder on the replaced machine; the scheduler in
+11 threads, the tile in 4.
+
 Not done in this pass: the top against the fourth pass's partitions, flat
 timing and the closing `make signoff`.

@@ -85,3 +85,5 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 38,ume_sched,eco at 0cfc5e3 (incremental route stopped on DRT-1231 twice; not finished),51821,,,,93.4 x 145.3,,,,,not read,not run,,8,fourth-pass.rst
 39,ume_tile,eco at 92b48d5 (own ECO step; slew open on 9 clock gate SE pins at SS),13551,26140,,3523.1,240.1 x 70.2,62.6,0.012,0.000,0.005,not read,0,,6,fourth-pass.rst
 40,ume_sched,eco round 1 at afb28d5 (full route from guides; 83 min; round 2 stopped on GRT-0265),51821,52531,,,93.4 x 145.3,,-0.011,,0.004,not read,0,,12,fourth-pass.rst
+41,ume_tile,eco at 65a0137 (two rounds; scan enable split by structure; signoff electrical and slack only),13551,,,,240.1 x 70.2,,0.0364,,0.0044,not read,0,,3,fourth-pass.rst
+42,ume_sched,eco round 1 at a956a7b (fresh global route and full route; round 2 not finished),51821,,,,93.4 x 145.3,,-0.0253,,-0.0028,0,0,,12,fourth-pass.rst

@@ -36,26 +36,23 @@ A fourth pass is under way (runs/fourth-pass.rst). The partitions' port
 budgets are now derived from flat timing of the third pass's layouts, class by
 class, and stand in their constraints and sign-off configurations
 (doc/floorplan.rst, Partition port budgets; runs/partition-budgets.rst; make
-budgets). The partitions were rebuilt from synthesis by make in a clean clone
-with an empty build folder, brought to later commits by git pull. The ECO runs
-in two rounds, each a make target of its own; a round that the router stops on
-a pin without an access point (DRT-1231) is run again in a new session with
-the wires around that pin cleared, and a round whose route ends with
-violations is run again without its repairs. Only the first round balances the
-tile's clock groups, and the tile's own ECO step (flow/ume_tile_eco.tcl) feeds a
-late split clock leaf from further up its chain and mends slew that
-repair_design leaves on routed wire. The tile's layout of commit 92b48d5 meets
-setup, hold, port skew and clock slew at every corner in both modes, routes
-clean and passes DRC and LVS; slew stays open on the clock gates' scan enable
-pins (9 pins at SS, 17 at FF, worst 345 ps at FF against 320). The scheduler's
-incremental ECO route stopped twice on DRT-1231 at registers that it had not
-touched, its passes as long as the route stage's, so its ECO now routes every
-net again from the guides. Its first round then routed clean in 83 minutes,
-but left setup 10.6 ps short at SS, and its second round stopped in the
-global router on a segment of the full route's wires (GRT-0265); the
-scheduler is not yet signed off in this pass. The figures
-of the table below remain the third pass's, except where a row names the
-fourth pass; the top has not been rebuilt against the new partitions.
+budgets). The ECO runs in two rounds, each a make target of its own; a round
+that the router stops on a pin without an access point (DRT-1231) is run again
+in a new session with the wires around that pin cleared. The tile's own ECO
+step (flow/ume_tile_eco.tcl) feeds a late split clock leaf from further up its
+chain, mends slew that repair_design leaves on routed wire and splits the scan
+enable's spread nets by structure. Its layout of commit 65a0137 met setup
+(+36.4 ps at SS), hold (+4.4 ps) and slew at every corner in both modes in
+`signoff run --only electrical,slack`; its full sign-off run did not end before
+the machine, and the build folder with it, was replaced. The scheduler's ECO
+routes every net again from a fresh global route; its first round at commit
+a956a7b routed clean but missed setup by 25.3 ps at SS and hold by 2.8 ps at
+FF, and its second round had not ended. The scheduler now repairs setup with
+margins taken from that measured loss (commit 9d0f87c). A fifth build of every
+level from synthesis by `make signoff` on an empty build folder started at
+commit 9d0f87c; the figures of the table below remain the third pass's, except
+where a row names the fourth pass, and the top has not been rebuilt against
+the new partitions.
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -92,7 +89,7 @@ commit 95e6637.
 
 | item | state |
 |---|---|
-| partitions of the fourth pass | the tile (commit 92b48d5) meets setup, hold, port skew and clock slew and is open only on slew at 9 scan enable pins of clock gates at SS and 17 at FF (345 ps against 320), which its ECO's second round rebuffered and judged on an estimate; the scheduler's ECO routes every net again: its first round routed clean with setup -10.6 ps at SS, and its second round stopped on GRT-0265 in the incremental global route (runs/fourth-pass.rst) |
+| partitions of the fourth pass | the tile's layout of commit 65a0137 met setup, hold and slew in both modes, but its full sign-off run did not end and has no record; the scheduler's ECO routes every net again from a fresh global route, and its first round at commit a956a7b left setup -25.3 ps at SS and hold -2.8 ps at FF; a fifth build of every level from synthesis started at commit 9d0f87c (runs/fourth-pass.rst) |
 | top | not rebuilt against the fourth pass's partitions; its sign-off of record is the third pass's |
 | ECO route | the incremental route stops on DRT-1231 at pins of registers that the ECO did not touch (scheduler: slot_tag[37]/D, then row[18]/SE in a later pass; tile: merge_mask[18]/SE); a new session with the wires around the pin cleared passes it, but the scheduler's passes take as long as its route stage's, and the cause in the router is not known |
 | closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route and its ECO's full route take about two hours each, and the top's build and sign-off about four more |
