@@ -396,5 +396,38 @@ Every level from synthesis by `make signoff SIGNOFF_ARGS=--record` in a clean
 clone, with an empty build folder on the replaced machine; the scheduler in
 11 threads, the tile in 4.
 
+Both partitions came out of the tree stage exactly as in the fourth pass's
+builds, and the tile out of its global route and route too, so these stages
+repeat on a new machine at their pinned thread counts. The scheduler's global
+route stage with its margin of 25 ps repaired 221 setup endpoints (126
+buffers, 84 cells sized up) where it had left -2.2 ps before.
+
+==========  =================  =========  ========  =========  ========
+level       stage              setup SS   hold SS   setup FF   hold FF
+==========  =================  =========  ========  =========  ========
+ume_tile    cts                +54.6      -76.6     +137.0     -41.7
+ume_tile    grt                -19.3      -2.2      +123.2     -32.6
+ume_tile    route, extracted   -48.6      -3.8      +136.0     -33.5
+ume_sched   cts                +16.4      +10.6     +131.8     +4.6
+ume_sched   grt (margin 25)    -1.0       +13.6     +132.8     +2.5
+==========  =================  =========  ========  =========  ========
+
+Slack in ps from each stage's metrics. Stage times (s), with the machine full
+(a CI run and a mutant run beside the two builds for part of the time):
+
+=========  ======  ======  ========  ========  =====  =====  ======
+level      synth   place   cts       grt       route  ECO    final
+=========  ======  ======  ========  ========  =====  =====  ======
+ume_tile   35      82      361       3,873     4,135  ..     ..
+ume_sched  203     307     242       1,038     ..     ..     ..
+=========  ======  ======  ========  ========  =====  =====  ======
+
+The tile's global route took 3,873 s where it had taken 1,754 s in four
+threads on a quieter machine. The scheduler's detailed route had 22,534
+violations after its first pass and 3,955 after its second, 68 minutes a
+pass in 11 threads on the full machine, and had not ended when this record was
+written; the tile's ECO was in its first round. The figures of this build's
+ECO, sign-off and the top are not yet known.
+
 Not done in this pass: the top against the fourth pass's partitions, flat
 timing and the closing `make signoff`.

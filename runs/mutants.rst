@@ -77,3 +77,25 @@ Not checked: the result rests on zero-delay RTL with the project's own macro
 models, not on macro timing. A core reset during a run-set copy, whose
 outcome the interface document states, is not checked by any bench run,
 and the scratch sweep above only printed its outcome.
+
+Tile survivors without a test yet
+---------------------------------
+
+`signoff run signoff/ume_tile.toml --only mutants` (-j 3, 554 s, commit
+9d0f87c) meets the run set's bars but leaves five mutants alive. None has a
+better test or a written reason yet, so each stands here as an open miss:
+
+==========  ==================================  ==================================================
+mutant      line                                mutation
+==========  ==================================  ==================================================
+18 (all)    rtl/ume_tile_pipeline.sv:184        u_pipeline.s4_width[1] stuck at 0 in
+                                                '4 >= s4_width' (g_column[2].u_column.access_mask)
+24 (all)    rtl/ume_tile_pipeline.sv:258        u_align.rst_n stuck at 1 (u_pipeline.s3_valid)
+94, 109     rtl/ume_tile_intake.sv:203          '~|same_row' stuck at 0 in u_intake.intake_direct
+97          rtl/ume_tile_align.sv:90            u_align.rst_n stuck at 1 (u_align.aligned_valid)
+==========  ==================================  ==================================================
+
+Read from the mutated lines and not yet run, the two reset mutants would
+show only under a reset in the middle of traffic with a check of the first
+words after it, and the intake mutant only when a staged write and a direct
+write reach the same row in one cycle. Neither case is in the bench.

@@ -94,7 +94,7 @@ commit 95e6637.
 | ECO route | the incremental route stops on DRT-1231 at pins of registers that the ECO did not touch (scheduler: slot_tag[37]/D, then row[18]/SE in a later pass; tile: merge_mask[18]/SE); a new session with the wires around the pin cleared passes it, but the scheduler's passes take as long as its route stage's, and the cause in the router is not known |
 | closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route and its ECO's full route take about two hours each, and the top's build and sign-off about four more |
 | hand-off and release | views and their read-back check in place (make handoff, make check-handoff), budgets derived; integration notes and bus plan on the second and third pass's figures; release not done |
-| surviving mutants | two macro clock inversions that no legal input shows (runs/mutants.rst) |
+| surviving mutants | two macro clock inversions that no legal input shows; five tile mutants (a width bit, two reset mutants, the intake's same-row term) without a test yet (runs/mutants.rst) |
 | tile insertion | 285 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 
 ## Running it
