@@ -82,20 +82,34 @@ Tile survivors without a test yet
 ---------------------------------
 
 `signoff run signoff/ume_tile.toml --only mutants` (-j 3, 554 s, commit
-9d0f87c) meets the run set's bars but leaves five mutants alive. None has a
-better test or a written reason yet, so each stands here as an open miss:
+9d0f87c) meets the run set's bars (43 caught, 2 hung, 2 equivalent, 1 set
+aside) but leaves five mutants alive. None has a better test or a run that
+shows it unreachable, so each stands here as an open miss:
 
 ==========  ==================================  ==================================================
 mutant      line                                mutation
 ==========  ==================================  ==================================================
-18 (all)    rtl/ume_tile_pipeline.sv:184        u_pipeline.s4_width[1] stuck at 0 in
-                                                '4 >= s4_width' (g_column[2].u_column.access_mask)
-24 (all)    rtl/ume_tile_pipeline.sv:258        u_align.rst_n stuck at 1 (u_pipeline.s3_valid)
-94, 109     rtl/ume_tile_intake.sv:203          '~|same_row' stuck at 0 in u_intake.intake_direct
-97          rtl/ume_tile_align.sv:90            u_align.rst_n stuck at 1 (u_align.aligned_valid)
+18 (all)    rtl/ume_tile_pipeline.sv:184        s4_width[1] stuck at 0 in "4'(level) >= s4_width"
+24 (all)    rtl/ume_tile_pipeline.sv:258        the tile's reset stuck at 1 for u_pipeline.s3_valid
+94, 109     rtl/ume_tile_intake.sv:203          same_row term stuck at 0 in u_intake.intake_direct
+97          rtl/ume_tile_align.sv:90            u_align.rst_n stuck at 1 for u_align.aligned_valid
 ==========  ==================================  ==================================================
 
-Read from the mutated lines and not yet run, the two reset mutants would
-show only under a reset in the middle of traffic with a check of the first
-words after it, and the intake mutant only when a staged write and a direct
-write reach the same row in one cycle. Neither case is in the bench.
+What follows was read from the mutated netlist and the RTL and has not been
+run or proved:
+
+* 18: the mutated comparison is ANDed with bit 6 of the offset, so it changes
+  only a 128-bit field at an odd multiple of 64 bits. A write whose base is not
+  a multiple of its width is refused (Ergene-UME interface, Error codes), so
+  no legal access reaches it; the sweep run writes 128-bit fields at offsets 0
+  and 128 on every bank.
+* 24 and 97: a read already in the pipeline when reset is asserted goes on for
+  one or two cycles and has drained after three, within the reset of at least
+  four cycles that the interface requires; the top holds fab_out_valid in reset
+  over those cycles, so nothing changes at the block edge.
+* 109: whenever an older operand for a free row waits in a side register, a
+  side register of that row is ready, which already blocks the direct write.
+* 94: the mutant sends every operand through a side register, a cycle more
+  each. A step of 64 entries on one bank, fired in the reverse of the lane's
+  order, might then miss its step time; the workload run has 40 entries a bank
+  and does not show it. This case has not been tried.
