@@ -100,7 +100,7 @@ run or proved:
 
 * 18: the mutated comparison is ANDed with bit 6 of the offset, so it changes
   only a 128-bit field at an odd multiple of 64 bits. A write whose base is not
-  a multiple of its width is refused (Ergene-UME interface, Error codes), so
+  a multiple of its width is refused (response code 2, Ergene-UME interface, Register map), so
   no legal access reaches it; the sweep run writes 128-bit fields at offsets 0
   and 128 on every bank.
 * 24 and 97: a read already in the pipeline when reset is asserted goes on for
