@@ -72,9 +72,10 @@ route_files := $(kit_files) flow/corners.tcl
 platform := $(FLOW_HOME)/platforms/asap7
 klayout_tech := $(platform)/KLayout/asap7.lyt
 kit_lefs := $(platform)/lef/asap7_tech_1x_201209.lef $(platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(platform)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach m,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(platform)/lef/$(m).lef)
-kit_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_R_220121a.gds
+kit_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds
 openroad = LEVEL=$(1) THREADS=$(or $(3),$(threads_$(1))) /usr/bin/time -a -o build/$(1)/runtime.txt -f "$(2) %e s" \
   openroad -exit -no_init -threads $(or $(3),$(threads_$(1))) -log build/$(1)/$(2).log flow/$(2).tcl \
   > build/$(1)/$(2).out 2>&1 || { grep -E '^(Error|\[ERROR)' build/$(1)/$(2).out; false; }
@@ -204,7 +205,7 @@ build/$(1)/abstract/$(1).lef $(foreach view,slow typical fast,build/$(1)/abstrac
 	CORNER=FF $(call openroad,$(1),abstract)
 
 .PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1)
-.PHONY: final-$(1) gds-$(1) abstract-$(1) check-$(1) early-$(1) signoff-$(1) clean-$(1)
+.PHONY: final-$(1) gds-$(1) abstract-$(1) check-$(1) vt-final-$(1) early-$(1) signoff-$(1) clean-$(1)
 synth-$(1): build/$(1)/synth.v
 scan-$(1): build/$(1)/scan.odb
 floorplan-$(1): build/$(1)/floorplan.odb
@@ -223,6 +224,11 @@ check-$(1): build/$(1)/place.odb
 	$(call check,$(1),check_vt)
 	$(if $(filter $(1),$(PARTITIONS)),$(call check,$(1),check_utilization))
 	$(call check,$(1),check_floorplan)
+
+# the Vt mix of the finished layout, since setup repair may choose SLVT cells
+vt-final-$(1): build/$(1)/final.odb
+	@LEVEL=$(1) DESIGN=build/$(1)/final.odb openroad -exit -no_init scripts/check_vt.tcl > build/$(1)/check_vt_final.out 2>&1; \
+	  grep -E '^(PASS|FAIL|Error)' build/$(1)/check_vt_final.out && ! grep -qE '^(FAIL|Error)' build/$(1)/check_vt_final.out
 
 early-$(1): build/$(1)/place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/place.odb
@@ -252,7 +258,7 @@ pictures:
 	  openroad -python -exit scripts/layout_picture.py $$database doc/pictures/$$level.png > build/$$level/picture.log 2>&1 \
 	    || { tail -5 build/$$level/picture.log; exit 1; }; \
 	done
-checks: $(foreach level,$(LEVELS),check-$(level))
+checks: $(foreach level,$(LEVELS),check-$(level) vt-final-$(level))
 
 ci-flow: place-ume_tile check-ume_tile
 

@@ -3,7 +3,7 @@ proc read_corners {} {
   global level_vts lib_dir macro_masters
   define_corners slow fast
   foreach {corner kit_corner} {slow SS fast FF} {
-    foreach lib [kit_libs $kit_corner $level_vts] {
+    foreach lib [kit_libs $kit_corner [layout_vts]] {
       read_liberty -corner $corner $lib
     }
     if {"RVT" ni $level_vts} {
@@ -16,6 +16,7 @@ proc read_corners {} {
       read_liberty -corner $corner $lib
     }
   }
+  bar_repair_vts
 }
 
 proc read_constraints {} {

@@ -242,7 +242,7 @@ if {[info exists balance_gated_levels]} {
 }
 
 repair_design
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_setup -setup_margin 15 -repair_tns 100
 
 # Once globally routed, the tile's gated groups spread by up to 140 ps around the balance
 # that placement parasitics gave, so they are balanced again on global route parasitics,

@@ -383,11 +383,11 @@ set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
 eco_parasitics
 repair_design -slew_margin 20 -cap_margin 20
 eco_parasitics
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup -setup_margin $setup_margin -repair_tns 100
 if {$::env(ECO_HOLD_REPAIR)} {
   repair_hold [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
   eco_parasitics
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_setup -setup_margin $setup_margin -repair_tns 100
   repair_hold [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
   for {set round 0} {$round < 2} {incr round} {
     eco_parasitics

@@ -39,7 +39,7 @@ global_route -end_incremental -congestion_report_file $out/grt_congestion_repair
 read_on_estimate
 # A level may set grt_setup_margin: what its detailed route and extraction take from the
 # global route estimate.
-repair_timing -setup -setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 10}] \
+repair_setup -setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 10}] \
   -repair_tns 100
 if {$::env(ROUTE_HOLD_REPAIR)} {
   repair_hold 40

@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 proc read_physical {} {
   global tech_lef platform_dir level_vts macro_masters
   read_lef $tech_lef
-  foreach lef [kit_lefs $level_vts] {
+  foreach lef [kit_lefs [layout_vts]] {
     read_lef $lef
   }
   foreach master $macro_masters {
@@ -20,7 +20,7 @@ proc read_physical {} {
 # timing views at one corner, with the RVT buffer that drives the top's ports
 proc read_timing {corner} {
   global level_vts lib_dir macro_masters
-  foreach lib [kit_libs $corner $level_vts] {
+  foreach lib [kit_libs $corner [layout_vts]] {
     read_liberty $lib
   }
   if {"RVT" ni $level_vts} {
@@ -32,6 +32,7 @@ proc read_timing {corner} {
   foreach lib [partition_libs $corner] {
     read_liberty $lib
   }
+  bar_repair_vts
 }
 
 proc partition_lefs {} {

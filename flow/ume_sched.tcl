@@ -1,6 +1,10 @@
 set level ume_sched
 set level_vts {LVT}
 
+# Setup repair may choose SLVT cells. On LVT alone the global route stage's repair stopped
+# 26 ps short of its margin on the pick paths, and the route then lost another 15 ps.
+set repair_vts {SLVT}
+
 # floorplan
 set utilization 0.56
 set core_height 145.0

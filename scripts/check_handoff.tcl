@@ -108,7 +108,7 @@ if {$step eq "reference"} {
 if {$step eq "timing"} {
   define_corners slow fast
   foreach {corner kit_corner view} {slow SS slow fast FF fast} {
-    foreach lib [kit_libs $kit_corner $level_vts] {
+    foreach lib [kit_libs $kit_corner [layout_vts]] {
       read_liberty -corner $corner $lib
     }
     if {"RVT" ni $level_vts} {
@@ -302,7 +302,7 @@ proc routing_level {name} {
 if {$step eq "views"} {
   check_manifest
   read_lef $tech_lef
-  foreach lef [kit_lefs $level_vts] {
+  foreach lef [kit_lefs [layout_vts]] {
     read_lef $lef
   }
   read_lef [need $handoff/$level.lef]
@@ -435,7 +435,7 @@ if {$step eq "views"} {
 # DEF in OpenROAD and GDS in KLayout
 if {$step eq "layout"} {
   read_lef $tech_lef
-  foreach lef [kit_lefs $level_vts] {
+  foreach lef [kit_lefs [layout_vts]] {
     read_lef $lef
   }
   foreach master $macro_masters {
