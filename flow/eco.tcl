@@ -75,6 +75,63 @@ set_global_routing_layer_adjustment M3 0.35
 # stopped in the incremental global route with GRT-0265 (a segment of reset_tree_1_1_net
 # that was not a horizontal or vertical line or a via).
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+
+# Vt swaps first
+# A swap to the level's repair flavour keeps the cell's footprint and pins, so every wire
+# and the extraction stay valid. A level that routes every net again after any other
+# change tries the swaps alone first, and keeps its wires where they clear every miss: each
+# full route of the scheduler took about 90 minutes and lost 15 to 30 ps of the setup that
+# its repairs had made on their estimates.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+  return $base
+}
+if {$full_route && [info exists repair_vts] &&
+    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 &&
+    [corner_slack slow max] < 0} {
+  # repair_design, with nothing to repair here, readies the swap move
+  repair_design
+  repair_setup -sequence vt_swap -setup_margin [expr {[info exists eco_vt_margin] ? $eco_vt_margin : 2}] \
+    -repair_tns 100
+  set swaps 0
+  set others 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      incr others
+      continue
+    }
+    lassign [dict get $places $name] x y master
+    set now [[$inst getMaster] getName]
+    if {$now eq $master} {
+      continue
+    }
+    if {[vt_base $now] eq [vt_base $master] && [list {*}[$inst getLocation]] eq [list $x $y]} {
+      incr swaps
+    } else {
+      incr others
+    }
+  }
+  set clean [expr {$others == 0 &&
+    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0}]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set worst [corner_slack $corner $side]
+      puts "after $swaps Vt swaps: $corner $side [format %.2f $worst] ps"
+      if {$worst < 0} {
+        set clean 0
+      }
+    }
+  }
+  if {$clean} {
+    puts "cells added, removed, moved or resized: 0 ($swaps Vt swaps)"
+    puts "eco round on $input: $swaps Vt swaps and no other change, wires kept as it is"
+    write_db $out/$output.odb
+    exit
+  }
+  puts "Vt swaps: $swaps, other changes $others; the round goes on to its repairs and full route"
+}
+
 if {$full_route} {
   set cleared 0
   foreach net [$block getNets] {
