@@ -33,6 +33,7 @@ package ume_fabric_model;
     int           gap_percent;
     int           gap_limit;
     int           gap_minimum;
+    int           in_order_tail;
 
     function new(int lane, ume_model shared_model);
       bank = lane;
@@ -42,6 +43,7 @@ package ume_fabric_model;
       gap_percent = 0;
       gap_limit = 0;
       gap_minimum = 0;
+      in_order_tail = 0;
       late_gap = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         member[p] = 1'b0;
@@ -112,8 +114,16 @@ package ume_fabric_model;
           entries.push_back(p);
         end
       end
+      // a reversed step can end with its lowest entries in slot order
       if (order == ORDER_REVERSE) begin
-        entries.reverse();
+        int reversed[$];
+        for (int i = entries.size() - 1; i >= in_order_tail && i >= 0; i--) begin
+          reversed.push_back(entries[i]);
+        end
+        for (int i = 0; i < in_order_tail && i < entries.size(); i++) begin
+          reversed.push_back(entries[i]);
+        end
+        entries = reversed;
       end else if (order == ORDER_SHUFFLE) begin
         entries.shuffle();
       end else if (order == ORDER_FIRE) begin

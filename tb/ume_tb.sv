@@ -641,6 +641,60 @@ module ume_tb;
     $display("FIGURE port_entries %0d", NUM_PORTS);
     $display("FIGURE workload_start_ns %0.1f", real'(done_cycles[first_steady]) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(done_cycles[$]) * period_ns);
+
+    workload_full_banks();
+  endtask
+
+  // banks 0 and 1 hold 64 entries each and fire them in slot order, while their lanes send
+  // every step in reverse, so that most operands find their row still held by the step
+  // two before. the two entries fired first are sent last in slot order, because a strict
+  // reverse leaves the first pick of every second step one cycle late.
+  task automatic workload_full_banks();
+    int steps = 20;
+    int first_steady;
+    longint sent_before;
+    logic [95:0] record = '0;
+    logic [95:0] records [$];
+
+    stop_run();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int bank = p < 2 * SLOTS ? p / SLOTS : 2;
+      int slot = bank < 2 ? p % SLOTS : p - 2 * SLOTS;
+      write_register(ENTRY_BASE + 12'(p), entry_word(slot / 4, 1'b0, bank, slot % 4 >= 2, 1'b1));
+    end
+    set_run();
+    for (int c = 0; c < CLOCKS; c++) begin
+      record = with_edge(record, c, 1'b1, 1'b0, c);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      fabric[b].in_order_tail = 2;
+    end
+
+    first_steady = done_cycles.size() + 3;
+    sent_before = lane_transfers[0];
+    for (int step = 0; step < steps; step++) begin
+      prepare_step(record, ORDER_REVERSE, 1'b0);
+      records.push_back(record);
+    end
+    while (lane_transfers[0] < sent_before + 2 * SLOTS) begin
+      @(posedge clk);
+    end
+    foreach (records[i]) begin
+      record_queue.push_back(records[i]);
+    end
+    drain();
+    for (int b = 0; b < BANKS; b++) begin
+      fabric[b].in_order_tail = 0;
+    end
+
+    // each bank picks back to back, so a step takes as many cycles as the fullest bank has entries
+    for (int i = first_steady + 1; i < done_cycles.size(); i++) begin
+      longint interval = done_cycles[i] - done_cycles[i - 1];
+      if (interval != longint'(SLOTS)) begin
+        fail($sformatf("full bank step %0d took %0d cycles (step_done in cycles %0d and %0d), expected %0d", i + 3 - first_steady, interval, done_cycles[i - 1], done_cycles[i], SLOTS));
+      end
+    end
+    $display("FIGURE full_bank_step_cycles %0.2f", real'(done_cycles[$] - done_cycles[first_steady]) / real'(done_cycles.size() - 1 - first_steady));
   endtask
 
   // random mixed traffic
