@@ -78,38 +78,149 @@ models, not on macro timing. A core reset during a run-set copy, whose
 outcome the interface document states, is not checked by any bench run,
 and the scratch sweep above only printed its outcome.
 
-Tile survivors without a test yet
----------------------------------
+Tile mutants
+------------
 
-`signoff run signoff/ume_tile.toml --only mutants` (-j 3, 554 s, commit
-9d0f87c) meets the run set's bars (43 caught, 2 hung, 2 equivalent, 1 set
-aside) but leaves five mutants alive. None has a better test or a run that
-shows it unreachable, so each stands here as an open miss:
+The tile's mutant check was run before and after the testbench change of
+commit 0813208, with `signoff run signoff/ume_tile.toml --only mutants -j 2`
+and its own output folder each time. Both runs meet the run set's bars:
 
-==========  ==================================  ==================================================
+=======  ========================  ==================================  ===================  ============
+commit   all mutants caught        control mutants caught              survivors            wall time
+=======  ========================  ==================================  ===================  ============
+2855d25  28 of 30 (2 equivalent)   17 of 20 (98 by hanging; 1 set      18, 24, 94, 97, 109  6 min 28 s
+                                   aside)
+0813208  28 of 30 (2 equivalent)   18 of 20 (1 set aside)              18, 24, 97, 109      5 min 30 s
+=======  ========================  ==================================  ===================  ============
+
+`signoff run signoff/ume_tile.toml --only bench -j 2` at commit 0813208
+passed all 15 items in 1 min 56 s, with full_bank_step_cycles 64,
+step_cycles 40 and a read latency of 10 cycles on every bank.
+
+Mutant 94: full banks with a reversed lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 94 holds the '~|same_row' term of u_intake.intake_direct at 0, so no
+operand is written straight from the intake register and each one spends a
+cycle in a side register first. This costs nothing while the lane is ahead of
+the bank, which it was in every step of the 40-entry workload.
+
+The workload run now ends with 20 further steps. The table holds 64 entries
+on each of banks 0 and 1 and 32 on bank 2, all full-word reads and writes on
+rising edges, four slots to a clock and the two reads of each clock ahead of
+its two writes, so that every bank fires in slot order. The fabric starts two
+steps ahead and sends each step in reverse slot order, except that the two
+entries fired first go last, in slot order. Each operand of step s+2 then
+finds its row still held by step s, the lane waits on the side registers until
+late in step s, and the first operands of step s+2 are written just before
+their picks. The run asserts that every step after the first four takes 64
+cycles between step_done pulses, which the throughput requirement and the
+rule for back-to-back steps give (Ergene-UME interface, Timing of the pick).
+In the mutant check the workload run now fails on mutant 94::
+
+  BENCH FAIL [cycle 22974] full bank step 4 took 65 cycles (step_done in cycles 21896 and 21961), expected 64
+  BENCH FAIL [cycle 22974] full bank step 6 took 65 cycles (step_done in cycles 22025 and 22090), expected 64
+
+The lane order was chosen on the mutant check's own netlist bench, built with
+the check's command line into a scratch folder and run with the mutant
+selected by its plusarg. The length of the in-order tail was set by a plusarg
+that the commit does not keep. Figures are cycles a step over the last 16
+steps:
+
+============================================  =========  =========  ==========
+lane order on banks 0 and 1                   no mutant  mutant 94  mutant 109
+============================================  =========  =========  ==========
+slot order, the same as the fire order        64.00      64.00      not run
+strict reverse                                64.50      65.00      64.50
+reverse, the lowest entry last                64.50      65.00      64.50
+reverse, the lowest two last in slot order    64.00      64.50      64.00
+reverse, the lowest 3, 4, 6 or 8 last         64.00      64.00      not run
+============================================  =========  =========  ==========
+
+The chosen order gave 64.00 without a mutant and 64.50 with mutant 94 from
+four more random starts as well (seeds 2 to 5, with random initial values).
+
+The strict reverse shows a throughput miss of the design itself: without any
+mutant, the first pick of every second step comes one cycle late, 64.50
+cycles a step, or 1.008 against the limit of 1.0. The estimate in the
+implementation plan (Staging), that four side registers let the last operand
+of step s+2 be written by cycle 125 of the 128 available, does not hold for
+this order. The testbench keeps the two-entry tail because every run must pass
+on the RTL. The miss is open, and the frozen RTL was not changed. It was
+measured only on the mutant check's netlist with no mutant selected, not on
+the RTL bench or on a gate-level netlist.
+
+Mutants that stay
+~~~~~~~~~~~~~~~~~
+
+No legal input was found that shows the four other survivors at the block
+edge. Each stays as a listed miss for the reason given below, none of which is
+proved by a tool. The check's own proof did not finish on any of them.
+
+==========  ==================================  ===============================================
 mutant      line                                mutation
-==========  ==================================  ==================================================
-18 (all)    rtl/ume_tile_pipeline.sv:184        s4_width[1] stuck at 0 in "4'(level) >= s4_width"
-24 (all)    rtl/ume_tile_pipeline.sv:258        the tile's reset stuck at 1 for u_pipeline.s3_valid
-94, 109     rtl/ume_tile_intake.sv:203          same_row term stuck at 0 in u_intake.intake_direct
-97          rtl/ume_tile_align.sv:90            u_align.rst_n stuck at 1 for u_align.aligned_valid
-==========  ==================================  ==================================================
+==========  ==================================  ===============================================
+18 (all)    rtl/ume_tile_pipeline.sv:184        s4_width[1] stuck at 0 in one comparison
+                                                "4'(level) >= s4_width" of column 2's mask
+24 (all)    rtl/ume_tile_pipeline.sv:258        u_pipeline.s3_valid left out of the reset
+97          rtl/ume_tile_align.sv:90            u_align.aligned_valid left out of the reset
+109         rtl/ume_tile_intake.sv:203          the reduction inside '~|same_row' stuck at 0,
+                                                which drops the term from intake_direct
+==========  ==================================  ===============================================
 
-What follows was read from the mutated netlist and the RTL and has not been
-run or proved:
+Mutant 18 turns width code 7 into 5 in the comparison for level 6, so a
+128-bit write would also test bit 6 of the offset. For the bits of column 2
+that bit is 0, and the mask changes only for a 128-bit field at an odd
+multiple of 64 bits. The offset is the low byte of B + (A << 7), and B is a
+multiple of 128 because a base that is not a multiple of its width is refused
+with code 2 (Ergene-UME interface, Register map, and Effective address and
+data). Base words kept through a core reset must be written again after it
+(Ergene-UME interface, Register map), so every base that reaches a tile is
+aligned. Tried: the sweep run's narrow writes at every width, with 128-bit
+fields at offsets 0 and 128 on every bank, and a scratch case in the sweep run
+that wrote bases 64 and 192 with width code 7 to one entry of each bank (both
+refused with code 2, as the reference model expects) and then fired full
+writes, those 128-bit writes and full reads of the same words for 16 steps.
+Both pass with and without the mutant.
 
-* 18: the mutated comparison is ANDed with bit 6 of the offset, so it changes
-  only a 128-bit field at an odd multiple of 64 bits. A write whose base is not
-  a multiple of its width is refused (response code 2, Ergene-UME interface, Register map), so
-  no legal access reaches it; the sweep run writes 128-bit fields at offsets 0
-  and 128 on every bank.
-* 24 and 97: a read already in the pipeline when reset is asserted goes on for
-  one or two cycles and has drained after three, within the reset of at least
-  four cycles that the interface requires; the top holds fab_out_valid in reset
-  over those cycles, so nothing changes at the block edge.
-* 109: whenever an older operand for a free row waits in a side register, a
-  side register of that row is ready, which already blocks the direct write.
-* 94: the mutant sends every operand through a side register, a cycle more
-  each. A step of 64 entries on one bank, fired in the reverse of the lane's
-  order, might then miss its step time; the workload run has 40 entries a bank
-  and does not show it. This case has not been tried.
+Mutant 24 lets s3_valid take s2_valid in the first cycle of a tile reset. From
+the second cycle on s2_valid is clear, and in that first cycle the reset holds
+s4_valid clear, so a read caught at s2 goes no further. What changes is a
+load of the s4 data registers, which the next valid access overwrites. Only a
+tile reset of a single cycle would let the read through, and the tile's reset
+lasts as long as rst_n is held, at least 4 cycles (Ergene-UME interface,
+Resets). After the reset the table's valid bits and run are clear, so no pick
+reaches the tile before run is set again.
+
+Mutant 97 lets aligned_valid take result_valid in the first cycle of a tile
+reset. lane_out_valid is held clear throughout the reset, so the only change
+is one load of lane_out_tag and lane_out_data while lane_out_valid is 0. The
+spine loads fab_out<b>_tag and fab_out<b>_data only with lane_out_valid, and
+they are undefined while fab_out<b>_valid is 0 (Ergene-UME interface,
+Top-level ports), so nothing changes at the block edge.
+
+For 24 and 97 the reset_core run (resets of 4 cycles while every bank fires)
+and the reset_traffic run (a 6-cycle reset in mid-traffic and a register
+write in the first cycle after it) were run by the check. A scratch case in
+the reset_traffic run added 20 core resets of 4 and 5 cycles, started 0 to 9
+cycles after the third step_done of dense traffic (64 entries on 8 clocks,
+three reads to each write, mixed widths), each followed by a status read
+issued as the reset ended and checked to read 00000001. A monitor on tile 0's
+ports counted the reads fired in the 12 cycles before the tile entered reset:
+for every distance from 0 to 12 cycles, 10 to 20 of the resets had such a
+read, so every stage of the read pipeline held a read at some reset. The case
+passed with mutant 24, with mutant 97 and without a mutant.
+
+Mutant 109 would let an operand be written directly while an older operand
+for the same row waits in a side register. A side register's free_q is loaded
+with whether its row is free in the next cycle and then follows every release
+and write of that row, so it always equals the inverse of the row's staged
+bit. When the intake's row is free, every side register of that row is free
+as well, the oldest of them is ready, and ~|side_ready already blocks the
+direct write, which keeps the order of operands for one row (Ergene-UME
+interface, Staging). Tried: every bench run and the full-bank steps of the
+workload run, which fill the side registers on every step. All pass with the
+mutant, at 64.00 cycles a step.
+
+Not run: the scratch cases for 18, 24 and 97 were not added to the bench,
+since none of them shows a survivor and every run slot is in use.
