@@ -248,6 +248,18 @@ global route to extraction on 99% of its near-critical endpoints
 platform's hold cells first and a margin of 15 ps. The router runs to at most
 64 iterations. Filler and decap cells fill the rows after routing.
 
+Cell flavours
+-------------
+
+Every level is synthesized, placed and clocked in LVT cells. Setup repair in
+ume_sched may also choose SLVT cells, from the tree stage on, and nothing else
+in the flow may (flow/kit.tcl, repair_vts). On LVT alone the scheduler's
+global route repair stopped 26 ps short of its 25 ps margin on the pick
+paths. The swap keeps a cell's footprint and pins, so an ECO round of the
+scheduler first tries Vt swaps alone on its routed database and keeps every
+wire where they clear each miss. The SLVT share of each finished layout is
+checked against the limit of 32% (scripts/check_vt.tcl, make checks).
+
 Partition port budgets
 ----------------------
 
