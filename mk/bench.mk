@@ -1,5 +1,6 @@
 BENCH_DIR := build/bench
 BENCH_PERIOD_NS := 1.176
+BENCH_JOBS ?= 4
 
 BENCH_RTL := rtl/ume_pkg.sv $(filter-out rtl/ume_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS := $(sort $(wildcard models/*.sv))
@@ -29,7 +30,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) mk/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 --top-module ume_tb --timescale 1ns/1ps \
+	verilator --binary --timing -j $(BENCH_JOBS) --top-module ume_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Irtl -Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)

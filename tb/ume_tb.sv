@@ -648,9 +648,11 @@ module ume_tb;
   // banks 0 and 1 hold 64 entries each and fire them in slot order, while their lanes send
   // every step in reverse, so that most operands find their row still held by the step
   // two before. the two entries fired first are sent last in slot order, because a strict
-  // reverse leaves the first pick of every second step one cycle late.
+  // reverse leaves the first pick of every second step one cycle late. +lane_tail=N sends
+  // the first N last instead, and +lane_tail=0 gives the strict reverse.
   task automatic workload_full_banks();
     int steps = 20;
+    int lane_tail = 2;
     int first_steady;
     longint sent_before;
     logic [95:0] record = '0;
@@ -666,8 +668,9 @@ module ume_tb;
     for (int c = 0; c < CLOCKS; c++) begin
       record = with_edge(record, c, 1'b1, 1'b0, c);
     end
+    void'($value$plusargs("lane_tail=%d", lane_tail));
     for (int b = 0; b < BANKS; b++) begin
-      fabric[b].in_order_tail = 2;
+      fabric[b].in_order_tail = lane_tail;
     end
 
     first_steady = done_cycles.size() + 3;
