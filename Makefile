@@ -282,7 +282,7 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(PARTITIONS); do echo "== $$level"; grep -E '^SIGNOFF' build/$$level/signoff.out || tail -n 5 build/$$level/signoff.out; done; \
 	signoff run $(SIGNOFF_ARGS) signoff/ume_top.toml || status=1; \
-	$(MAKE) -k checks scan-sim xprop flat-timing bus-plan budgets || status=1; \
+	$(MAKE) -k checks scan-sim xprop throughput-reverse flat-timing bus-plan budgets || status=1; \
 	exit $$status
 
 FORCE:

@@ -30,6 +30,34 @@ xprop: $(XPROP_NETLISTS)
 scan-sim:
 	python3 scripts/scan_sim.py ume_tile ume_sched ume_top
 
+# full banks with a strictly reversed lane
+# The workload run with every lane sending each full-bank step in the exact reverse of its
+# fire order. THROUGHPUT_TAIL moves that many first-fired entries to the end of each step.
+THROUGHPUT_DIR := $(CHECKS_DIR)/throughput
+THROUGHPUT_TAIL ?= 0
+
+.PHONY: throughput-reverse
+throughput-reverse: $(BENCH_BINARY)
+	@mkdir -p $(THROUGHPUT_DIR)
+	@log=$(THROUGHPUT_DIR)/lane_tail_$(THROUGHPUT_TAIL).log; \
+	  timeout 600 $(BENCH_BINARY) +test=workload +ctl_period_ns=2.5 +lane_tail=$(THROUGHPUT_TAIL) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  figure=$$(sed -n 's/^FIGURE full_bank_step_cycles //p' $$log); \
+	  took=$$(sed -n 's/.*full bank step [0-9]* took \([0-9]*\) cycles.*/\1/p' $$log); \
+	  slow=$$(echo "$$took" | awk '$$1 > 64 { n++ } END { print n + 0 }'); \
+	  longest=$$(echo "$$took" | awk '$$1 > max { max = $$1 } END { print max + 0 }'); \
+	  other=$$(grep -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log | grep -c -v -e 'full bank step' -e '^BENCH FAIL [0-9]* failures$$'); \
+	  last=$$(grep -e '^BENCH PASS' -e '^BENCH FAIL' $$log | tail -1); \
+	  if [ -z "$$figure" ]; then \
+	    echo "THROUGHPUT FAIL: no full-bank figure, see $$log"; exit 1; \
+	  elif [ $$slow -gt 0 ]; then \
+	    echo "THROUGHPUT FAIL: $$slow full-bank steps took more than 64 cycles (longest $$longest), $$figure cycles a step with lane tail $(THROUGHPUT_TAIL), see $$log"; exit 1; \
+	  elif [ $$other -gt 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    echo "THROUGHPUT FAIL: the workload run failed, see $$log"; exit 1; \
+	  else \
+	    echo "THROUGHPUT PASS: every full-bank step after the first four took 64 cycles, $$figure a step with lane tail $(THROUGHPUT_TAIL)"; \
+	  fi
+
 # flat timing across both levels
 # FLAT_VIEWS=place times the placed netlists without parasitics while no routed views exist.
 FLAT_DIR := $(CHECKS_DIR)/flat

@@ -72,7 +72,7 @@ commit 95e6637.
 | port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile (fourth pass: 35.4 ps worst) and top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
 | clock latency | top registers about 450 ps at FF or less | tile 270.6-302.1 ps at FF (was 342-423); top registers 344.9-430.9 ps at FF, mean 393.6, on the extraction before its ECO (was 706-918) | runs/clock-distribution.rst |
 | read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all gate-level runs of the tile's and the top's third pass netlists | `signoff run` bench and gatesim, runs/signoff.csv |
-| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 | testbench run test=workload, runs/signoff.csv |
+| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; 64.50 (1.008) on RTL when each step is sent in the exact reverse of its fire order | testbench run test=workload, runs/signoff.csv; make throughput-reverse, which fails |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
@@ -95,7 +95,7 @@ commit 95e6637.
 | closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route and its ECO's full route take about two hours each, and the top's build and sign-off about four more |
 | hand-off and release | views and their read-back check in place (make handoff, make check-handoff), budgets derived; integration notes and bus plan on the second and third pass's figures; release not done |
 | surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
-| throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles (64.50 a step, 1.008), measured on the mutant check's netlist; the testbench's full-bank steps send the two first-fired entries last and take 64.00 (runs/mutants.rst) |
+| throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles on RTL (64.50 a step, 1.008), because the lane's operands for a step can be written only from cycle 64 of the step two before and the last of them, slot 0, is staged one cycle after its pick is due; `make throughput-reverse` checks it and fails, and the testbench's workload run sends the two first-fired entries last and takes 64.00 (run record Full banks with a reversed lane) |
 | tile insertion | 285 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 
 ## Running it
@@ -118,6 +118,7 @@ placed database. Other targets:
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make xprop` | four-state simulation (Icarus) of the synthesized netlists: no control output unknown after reset |
 | `make scan-sim` | shift simulation through every scan chain of every level |
+| `make throughput-reverse` | the workload run with every full-bank step sent in the exact reverse of its fire order (THROUGHPUT_TAIL=N sends the N first-fired entries last); fails when a step after the first four takes more than 64 cycles |
 | `make flat-timing` | flat timing of both levels with joined parasitics, at SS and FF in both modes; in shift mode the scan enable's constant is put on the scan registers' SE pins, since OpenSTA passes no edge through a clock gate whose SE is held at 1 |
 | `make budgets` | after `make flat-timing`: each class of partition ports, its window between the partition's own bound and the outside's, and its budget (doc/floorplan.rst) |
 | `make bus-plan` | the bus plan's measured figures from the top's database |
