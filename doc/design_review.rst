@@ -170,8 +170,11 @@ Second review
      - Four side registers per tile hold operands whose row is busy and let
        later ones pass.
      - test=workload (reverse-order steps, step_cycles 40.00 at 40 entries a
-       bank, and 64.00 at 64 before NUM_PORTS was set to 160)
-     - passes
+       bank; full-bank steps at 64 entries with the two first-fired entries
+       sent last, 64.00); make throughput-reverse (the exact reverse)
+     - misses with the exact reverse, 64.50 cycles a step (1.008), because
+       the last operand is staged one cycle after its pick is due; passes with
+       the two first-fired entries sent last
 
 Clock distribution review
 -------------------------

@@ -124,8 +124,8 @@ In the mutant check the workload run now fails on mutant 94::
 The lane order was chosen on the mutant check's own netlist bench, built with
 the check's command line into a scratch folder and run with the mutant
 selected by its plusarg. The length of the in-order tail was set by a plusarg
-that the commit does not keep. Figures are cycles a step over the last 16
-steps:
+that commit 0813208 did not keep, and which the testbench now has as
++lane_tail. Figures are cycles a step over the last 16 steps:
 
 ============================================  =========  =========  ==========
 lane order on banks 0 and 1                   no mutant  mutant 94  mutant 109
@@ -146,9 +146,9 @@ cycles a step, or 1.008 against the limit of 1.0. The estimate in the
 implementation plan (Staging), that four side registers let the last operand
 of step s+2 be written by cycle 125 of the 128 available, does not hold for
 this order. The testbench keeps the two-entry tail because every run must pass
-on the RTL. The miss is open, and the frozen RTL was not changed. It was
-measured only on the mutant check's netlist with no mutant selected, not on
-the RTL bench or on a gate-level netlist.
+on the RTL. The miss is open, and the frozen RTL was not changed. The RTL
+bench gives the same 64.50 with +lane_tail=0, and `make throughput-reverse`
+checks it (Full banks with a reversed lane). No gate-level netlist was run.
 
 Mutants that stay
 ~~~~~~~~~~~~~~~~~
