@@ -1,0 +1,67 @@
+Setup repair with SLVT cells
+============================
+
+On LVT cells alone the scheduler could not keep the setup margin that its
+detailed route takes away. In the fifth build (commit 9d0f87c) its global
+route stage repaired 221 endpoints with a margin of 25 ps and stopped at
+-1.0 ps at SS on its estimate, where the fourth pass's route had lost another
+13.4 ps on extraction (-15.6 ps). Each ECO round of the scheduler then
+repaired on its estimate, routed every net again in about 90 minutes, and
+lost 15 to 30 ps of what it had repaired. The worst paths are the pick
+engines' clock gate enables and the fresh and remaining registers, the
+single-cycle pick that the requirements name as a risk.
+
+Setup repair in the scheduler may now choose SLVT cells (commit 2855d25).
+The level lists the flavour in repair_vts; its LEF and Liberty are read at
+every stage from the floorplan on, so that the database holds the SLVT
+masters, and the cells stay barred (set_dont_use) except inside
+repair_setup, so placement, the clock tree, repair_design and hold repair
+keep to LVT. The tile and the top are unchanged. The SLVT share of each
+finished layout is checked by scripts/check_vt.tcl in make checks.
+
+Results
+-------
+
+Built by `make signoff` from an empty build folder, the scheduler in 11
+threads beside the tile's 4, on a machine that ran nothing else but short
+single-thread probes and a testbench helper of two threads.
+
+===================  ======================  ======================
+scheduler stage      LVT only                SLVT in setup repair
+===================  ======================  ======================
+cts                  +16.4 / +10.6 / +4.6    +16.4 / +10.6 / +4.6
+grt, repair          221 endpoints, 126      318 endpoints, 181
+                     buffers, 84 sized       buffers, 23 sized up,
+                                             157 Vt swaps
+grt                  -1.0 / +13.6 / +2.5     +15.4 / +10.7 / +2.0
+route, extracted     -15.6 / +4.4 / -1.2     +8.9 / -1.5 / +2.2
+===================  ======================  ======================
+
+Slack in ps: setup at SS / hold at SS / hold at FF, from each stage's
+metrics. LVT only: cts and grt from the fifth build (commit 9d0f87c), route
+from the fourth pass (commit f64d084, 8 threads). The clock tree stage's
+repair made 4 Vt swaps and left the same figures. The routed scheduler holds
+138 SLVT cells of 54,412 (0.3%; the limit is 32%)::
+
+  PASS ume_sched: SLVT 138 of 54412 cells, 0.3% (limit 32%)
+
+Its detailed route had 22,565 violations after the first pass, 4,061 after
+the second and none at the end, in 5,674 s (8,567 s in 8 threads in the
+fourth pass). The one hold miss at SS is a scan input that feeds the first
+register of a chain directly::
+
+  u_table.g_slot_bank[1].g_slot[63].edge_bit$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  384.82  383.33   -1.50 (VIOLATED)
+
+ECO rounds with Vt swaps
+------------------------
+
+A Vt swap keeps the cell's footprint and pins, so its wires and the
+extraction stay valid. An ECO round of a level that routes every net again
+(the scheduler) now first tries Vt swaps alone on its routed database when
+setup is its only miss, and keeps every wire where they clear each miss
+(commit c9aa2a0). Before that change was run on the scheduler, it was run on
+a copy of the tile's routed database with the repair flavour listed: the step
+ran through, and the swap move found no candidate, because that database had
+been floorplanned without the SLVT masters. The scheduler's first round did
+not take the step, since its miss is the hold miss above; it made 146 changes
+and routed every net again.
