@@ -4,8 +4,15 @@ read_db $out/eco.odb
 source flow/net_names.tcl
 
 # fill every gap in the rows, after routing so that no wire moves
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills beside a cell of each flavour with that flavour's cells (DPL-0050 where
+# a flavour has none), so every flavour in the layout gives its own.
+set fillers {}
+foreach vt [layout_vts] {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${base}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
