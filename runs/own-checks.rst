@@ -10,6 +10,8 @@ check                          bad input                                     res
 =============================  ============================================  ==================================
 scripts/check_vt.tcl           placed tile with 40% of its cells swapped     FAIL at 39.9% SLVT
                                to SLVT
+scripts/check_vt.tcl, without  the scheduler's final layout with two of      FAIL at 40.2% SLVT (21,160 of
+fill, decap and tap cells      every five LVT logic cells swapped to SLVT    52,597 cells)
 scripts/check_utilization.tcl  placed tile with every third cell removed     FAIL at 51.9%
 scripts/check_floorplan.tcl    placed tile with one SRAM flipped, one lane   6 failures
                                pin moved to the east edge and one plain

@@ -13,6 +13,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || ![string match *_ASAP7_75t_* [$master getName]]} {
     continue
   }
+  # fill, decap and tap cells carry no logic, so they count on neither side
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
