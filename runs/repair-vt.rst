@@ -63,5 +63,69 @@ setup is its only miss, and keeps every wire where they clear each miss
 a copy of the tile's routed database with the repair flavour listed: the step
 ran through, and the swap move found no candidate, because that database had
 been floorplanned without the SLVT masters. The scheduler's first round did
-not take the step, since its miss is the hold miss above; it made 146 changes
-and routed every net again.
+not take the step, since its miss is the hold miss above. It made 146 changes,
+routed every net again (22,338 violations after the first pass, none after
+the ninth) and took 5,411 s. On its own extraction every miss was cleared, so
+the second round kept it as it was in 57 s::
+
+  eco round on eco1: no violation, kept as it is
+
+=================  =========  ========  =========  ========  ======
+scheduler          setup SS   hold SS   setup FF   hold FF   cells
+=================  =========  ========  =========  ========  ======
+route, extracted   +8.9       -1.5      +143.2     +2.2      52,524
+ECO round 1        +10.5      +20.7     +144.9     +1.3      52,597
+=================  =========  ========  =========  ========  ======
+
+The final stage first stopped in filler placement, because the placer fills
+beside an SLVT cell with SLVT cells only::
+
+  [ERROR DPL-0050] No fillers found for SLVTN.
+
+It now takes the filler and decap cells of every flavour in the layout
+(commit 70f634c), and placed 58,883 fillers, 211 of them SLVT. The finished
+scheduler has 201 SLVT cells of 52,597 logic cells (0.4%).
+
+Stage times
+-----------
+
+Wall times in seconds, from each level's runtime record. The tile's rounds
+each stopped once on DRT-1231 (round 1 at u_intake.staged[14]/SI, round 2 at
+g_column[0].u_column.merge_mask[18]/SE, as in the fourth pass) and were run
+again with the wires around that cell cleared; both attempts are counted.
+
+=========  =====  =====  ===  =====  =====  =============  ===========  =====
+level      synth  place  cts  grt    route  ECO round 1    ECO round 2  final
+=========  =====  =====  ===  =====  =====  =============  ===========  =====
+ume_tile   25     50     212  1,738  1,756  2,455 + 2,999  786 + 3,003  41
+ume_sched  136    184    120  538    5,674  5,411          57           86
+=========  =====  =====  ===  =====  =====  =============  ===========  =====
+
+The tile repeats the fifth build's figures at every stage through its route
+(grt -19.3 ps, route extraction -48.6 ps at SS), and its final layout meets
+setup (+36.4 ps at SS) and hold (+4.4 ps at FF) on the flow's own
+extraction, as its layout of commit 65a0137 did.
+
+Sign-off
+--------
+
+`make signoff` stopped at the scheduler's final stage (the DPL-0050 above).
+With the fix, each partition was finished by its own make target (gds and
+abstract) and run by `signoff run -j 5 --record`, side by side, from the
+repository at commit 70f634c with its testbench (the workload run with
+the full-bank steps)::
+
+  SIGNOFF PASS ume_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ume_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========  ========  ========  =======  ===========  ========
+level      setup SS  hold FF   power    cell area    run time
+=========  ========  ========  =======  ===========  ========
+ume_tile   +36.4 ps  +4.4 ps   74.6 mW  3,540.6 um2  770 s
+ume_sched  +10.5 ps  +1.3 ps   6.5 mW   7,648.8 um2  1,224 s
+=========  ========  ========  =======  ===========  ========
+
+Both runs' DRC covered sampled windows (the tile's 40 of 200, the scheduler's 36 of 150). The top
+was then started against these partitions' views and had not been signed off
+when this record was written, so the top's levels check and flat timing are
+still open.

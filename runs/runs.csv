@@ -87,3 +87,7 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 40,ume_sched,eco round 1 at afb28d5 (full route from guides; 83 min; round 2 stopped on GRT-0265),51821,52531,,,93.4 x 145.3,,-0.011,,0.004,not read,0,,12,fourth-pass.rst
 41,ume_tile,eco at 65a0137 (two rounds; scan enable split by structure; signoff electrical and slack only),13551,,,,240.1 x 70.2,,0.0364,,0.0044,not read,0,,3,fourth-pass.rst
 42,ume_sched,eco round 1 at a956a7b (fresh global route and full route; round 2 not finished),51821,,,,93.4 x 145.3,,-0.0253,,-0.0028,0,0,,12,fourth-pass.rst
+43,ume_tile,final (build of commit 70f634c; two ECO rounds; signoff PASS),13551,26325,,3540.6,240.1 x 70.2,62.7,0.0364,0.000,0.0044,0,0,,4,repair-vt.rst
+44,ume_sched,grt (SLVT in setup repair; margin 25; 157 Vt swaps),51821,52524,,7639.2,93.4 x 145.3,58.9,0.0154,0.000,0.0020,0,not run,,11,repair-vt.rst
+44,ume_sched,route (95 min; extracted; hold -1.5 ps at SS on one scan input),51821,52524,,7639.2,93.4 x 145.3,58.9,0.0089,0.000,-0.0015,0,0,,11,repair-vt.rst
+44,ume_sched,final (ECO round 1 full route; round 2 kept it; signoff PASS),51821,52597,,7648.8,93.4 x 145.3,59.0,0.0105,0.000,0.0013,0,0,,12,repair-vt.rst

@@ -1,4 +1,5 @@
 name,figure,value
+ume_sched,bench_full_bank_step_cycles,64
 ume_sched,bench_port_entries,160
 ume_sched,bench_read_latency_bank0,10
 ume_sched,bench_read_latency_bank1,10
@@ -7,18 +8,19 @@ ume_sched,bench_read_latency_bank3,10
 ume_sched,bench_step_cycles,40
 ume_sched,bench_workload_end_ns,19033.6
 ume_sched,bench_workload_start_ns,14658.8
-ume_sched,cell_area_um2,7638.67
+ume_sched,cell_area_um2,7648.76
 ume_sched,core_area_um2,13570.2
 ume_sched,die_area_um2,13829.1
 ume_sched,excepted_endpoints,0
 ume_sched,exceptions,2
-ume_sched,hold_slack_ns,-0.002898
+ume_sched,hold_slack_ns,0.001315
 ume_sched,period_ns,1.176
-ume_sched,power_mw,6.68512
-ume_sched,setup_slack_ns,-0.000141
+ume_sched,power_mw,6.48197
+ume_sched,setup_slack_ns,0.010548
 ume_sched,synth_cells,51820
 ume_sched,timed_endpoints,32046
-ume_sched,wire_length_um,399390
+ume_sched,wire_length_um,399586
+ume_tile,bench_full_bank_step_cycles,64
 ume_tile,bench_port_entries,160
 ume_tile,bench_read_latency_bank0,10
 ume_tile,bench_read_latency_bank1,10
@@ -27,18 +29,18 @@ ume_tile,bench_read_latency_bank3,10
 ume_tile,bench_step_cycles,40
 ume_tile,bench_workload_end_ns,19033.6
 ume_tile,bench_workload_start_ns,14658.8
-ume_tile,cell_area_um2,3523.07
+ume_tile,cell_area_um2,3540.56
 ume_tile,core_area_um2,16853.9
 ume_tile,die_area_um2,17190.2
 ume_tile,excepted_endpoints,0
 ume_tile,exceptions,2
-ume_tile,hold_slack_ns,0.004954
+ume_tile,hold_slack_ns,0.004438
 ume_tile,period_ns,1.176
-ume_tile,power_mw,74.9205
-ume_tile,setup_slack_ns,0.012
+ume_tile,power_mw,74.594
+ume_tile,setup_slack_ns,0.036396
 ume_tile,synth_cells,13538
 ume_tile,timed_endpoints,20768
-ume_tile,wire_length_um,245682
+ume_tile,wire_length_um,248018
 ume_top,bench_port_entries,160
 ume_top,bench_read_latency_bank0,10
 ume_top,bench_read_latency_bank1,10

@@ -16,43 +16,36 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** The third pass rebuilt the clock distribution of
-the tile and the top (runs/clock-distribution.rst) and took both through
-every stage to GDS: the tile by make in a scratch checkout with the flow of
-commit f7a3711, the top by make against the tile's new views and the scheduler's second
-pass views (named with -o) with the flow of commit 1af0cf1 and then through its ECO, run by its script as
-make now runs it (commit ad0605c). The scheduler keeps its second pass
-layout. The tile gives SIGNOFF OPEN (24 checks passed): setup passes, hold
-misses by 7.7 ps at FF on 3 scan inputs, and clock slew (77 pins at TT) and
-slew (26 pins at SS) are open. The scheduler gives SIGNOFF OPEN (26 passed;
-setup -0.14 ps on one endpoint, hold -2.9 ps at FF on five). The top gives
-SIGNOFF OPEN with 27 checks passed, DRC and LVS among them, and only the
-levels check open, because its partitions are not PASS; it meets setup, hold,
-port skew and slew, where the second pass missed hold by 227 ps, and flat timing of the three levels meets setup and hold
-across every partition boundary at SS and FF, failing only on the tile's own
-hold miss in func FF. Every miss is listed in signoff/pending and below.
+**Status: not signed off.** Both partitions give SIGNOFF PASS on layouts
+built by `make signoff` from synthesis on an empty build folder with the flow
+of commit 70f634c (runs/repair-vt.rst): ume_tile with 28 checks passed (setup
++36.4 ps at SS, hold +4.4 ps at FF, 74.6 mW) and ume_sched with 28 passed
+(setup +10.5 ps, hold +1.3 ps, 6.5 mW). The top has not yet been built and
+run against these partitions, so ume_top and flat timing stand at their third
+pass figures, and the top's levels check and flat timing are open. A
+throughput miss is also open: with every lane sending a full bank's 64
+operands in the exact reverse of their fire order, every second step takes
+65 cycles instead of 64 (make throughput-reverse, runs/throughput-reverse.rst).
+Every miss is listed in signoff/pending and below.
 
-A fourth pass is under way (runs/fourth-pass.rst). The partitions' port
-budgets are now derived from flat timing of the third pass's layouts, class by
-class, and stand in their constraints and sign-off configurations
-(doc/floorplan.rst, Partition port budgets; runs/partition-budgets.rst; make
-budgets). The ECO runs in two rounds, each a make target of its own; a round
-that the router stops on a pin without an access point (DRT-1231) is run again
-in a new session with the wires around that pin cleared. The tile's own ECO
-step (flow/ume_tile_eco.tcl) feeds a late split clock leaf from further up its
-chain, mends slew that repair_design leaves on routed wire and splits the scan
-enable's spread nets by structure. Its layout of commit 65a0137 met setup
-(+36.4 ps at SS), hold (+4.4 ps) and slew at every corner in both modes in
-`signoff run --only electrical,slack`; its full sign-off run did not end before
-the machine, and the build folder with it, was replaced. The scheduler's ECO
-routes every net again from a fresh global route; its first round at commit
-a956a7b routed clean but missed setup by 25.3 ps at SS and hold by 2.8 ps at
-FF, and its second round had not ended. The scheduler now repairs setup with
-margins taken from that measured loss (commit 9d0f87c). A fifth build of every
-level from synthesis by `make signoff` on an empty build folder started at
-commit 9d0f87c; the figures of the table below remain the third pass's, except
-where a row names the fourth pass, and the top has not been rebuilt against
-the new partitions.
+The scheduler now closes because setup repair may choose SLVT cells there
+(0.4% of its cells), and an ECO round of the scheduler first tries Vt swaps
+alone, which keep every wire. Its global route stage came out at +15.4 ps
+(-1.0 ps on LVT alone) and its route at +8.9 ps (-15.6 ps). The tile is
+unchanged and repeats its earlier figures stage by stage. Its ECO's incremental
+route stops once a round on DRT-1231 at a register that the round did not
+touch, and each round is run again with the wires around that register
+cleared, as make runs it.
+
+The third pass, whose top is still the one of record, rebuilt the clock
+distribution of the tile and the top (runs/clock-distribution.rst). Its top
+gives SIGNOFF OPEN with 27 checks passed, DRC and LVS among them, and only the
+levels check open. It meets setup, hold, port skew and slew, and flat timing
+of the three levels meets setup and hold across every partition boundary at
+SS and FF, failing only on that pass's tile hold miss in func FF. The
+partitions' port budgets are derived from flat timing of the third pass's
+layouts, class by class (doc/floorplan.rst, Partition port budgets;
+runs/partition-budgets.rst).
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -60,27 +53,28 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
-Figures of the third pass come from the tile built with the flow of commit
-f7a3711 and the top built with that of commit 1af0cf1 and its ECO of commit
-ad0605c; the scheduler's are the second pass's, built with the flow of
-commit 95e6637.
+The partitions' figures come from their layouts built with the flow of
+commit 70f634c and their `signoff run` (runs/signoff.csv, runs/repair-vt.rst).
+The top's and flat timing's are the third pass's, with the top built with the
+flow of commit 1af0cf1 and its ECO of commit ad0605c against the third pass's
+tile and the second pass's scheduler.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +12.0 ps in the fourth pass (commit 92b48d5; +0.6 ps in the third); sched -0.14 ps on 1 endpoint; top +31.4 ps; flat: every boundary class meets setup, the whole +3 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
-| hold, SS and FF, extracted | no violation | tile +5.0 ps at FF in the fourth pass (-7.7 ps on 3 scan inputs in the third); sched -2.9 ps at FF on 5 inputs; top +8.1 ps at FF (was -227 ps at SS); flat: every boundary class meets hold (tile to spine +8 ps at FF, was -139), the whole -8 ps at FF (the tile's scan inputs) | runs/signoff.csv, runs/clock-distribution.rst |
-| port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile (fourth pass: 35.4 ps worst) and top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +36.4 ps; sched +10.5 ps; top +31.4 ps (third pass); flat: every boundary class meets setup, the whole +3 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
+| hold, SS and FF, extracted | no violation | tile +4.4 ps at FF; sched +1.3 ps at FF; top +8.1 ps at FF (third pass; was -227 ps at SS); flat: every boundary class meets hold (tile to spine +8 ps at FF, was -139), the whole -8 ps at FF (the tile's scan inputs) | runs/signoff.csv, runs/clock-distribution.rst |
+| port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile, sched and the third pass's top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
 | clock latency | top registers about 450 ps at FF or less | tile 270.6-302.1 ps at FF (was 342-423); top registers 344.9-430.9 ps at FF, mean 393.6, on the extraction before its ECO (was 706-918) | runs/clock-distribution.rst |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all gate-level runs of the tile's and the top's third pass netlists | `signoff run` bench and gatesim, runs/signoff.csv |
+| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in every gate-level run of the tile's and the scheduler's netlists of commit 70f634c and the top's third pass netlist | `signoff run` bench and gatesim, runs/signoff.csv |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; 64.50 (1.008) on RTL when each step is sent in the exact reverse of its fire order | testbench run test=workload, runs/signoff.csv; make throughput-reverse, which fails |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
 | outline | aspect ratio at most 1.2:1; die areas within the locked goals | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
-| SLVT share | at most 32% per level | 0% (LVT only) | scripts/check_vt.tcl |
+| SLVT share | at most 32% per level | tile 0%, sched 0.4% (201 of 52,597 logic cells, from setup repair), top 0% | scripts/check_vt.tcl, make checks |
 | static IR drop | 1% per level, 2% in all | every level passes | `signoff run`; runs/top-ir.rst |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
-| DRC, LVS | clean | pass at every level: the tile and the top of the third pass (the top's DRC on 224 sampled windows), the scheduler of the second | `signoff run` |
+| DRC, LVS | clean | pass at every level: the tile and the scheduler of commit 70f634c, the top of the third pass (its DRC on 224 sampled windows) | `signoff run` |
 | scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the third pass's tile and top (after its ECO) netlists with the scheduler's second pass netlist | make scan-sim |
 | four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
 | coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
@@ -89,10 +83,10 @@ commit 95e6637.
 
 | item | state |
 |---|---|
-| partitions of the fourth pass | the tile's layout of commit 65a0137 met setup, hold and slew in both modes, but its full sign-off run did not end and has no record; the scheduler's ECO routes every net again from a fresh global route, and its first round at commit a956a7b left setup -25.3 ps at SS and hold -2.8 ps at FF; a fifth build of every level from synthesis started at commit 9d0f87c (runs/fourth-pass.rst) |
-| top | not rebuilt against the fourth pass's partitions; its sign-off of record is the third pass's |
-| ECO route | the incremental route stops on DRT-1231 at pins of registers that the ECO did not touch (scheduler: slot_tag[37]/D, then row[18]/SE in a later pass; tile: merge_mask[18]/SE); a new session with the wires around the pin cleared passes it, but the scheduler's passes take as long as its route stage's, and the cause in the router is not known |
-| closing run | the closing `make signoff` from a clean checkout, with stage wall times, has not been completed; the scheduler's route and its ECO's full route take about two hours each, and the top's build and sign-off about four more |
+| partitions | both SIGNOFF PASS on layouts of commit 70f634c; `make signoff` stopped at the scheduler's final stage (DPL-0050, fixed in that commit), after which each partition was finished by its own make target and run by `signoff run --record` (runs/repair-vt.rst) |
+| top | not yet built and signed off against the partitions of commit 70f634c; its sign-off of record is the third pass's |
+| ECO route | the tile's incremental route stops once a round on DRT-1231 at a register that the round did not touch (u_intake.staged[14]/SI, then g_column[0].u_column.merge_mask[18]/SE), and each round is run again with the wires around it cleared, which takes as long again (about 50 minutes); the cause in the router is not known. The scheduler routes every net again instead, 90 minutes a round |
+| closing run | the closing `make signoff` from a clean checkout has not been completed in one run; the partitions took 3.4 (scheduler) and 3.6 hours (tile) of stage time to their final stage in this build, and the top's build and sign-off come on top |
 | hand-off and release | views and their read-back check in place (make handoff, make check-handoff), budgets derived; integration notes and bus plan on the second and third pass's figures; release not done |
 | surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
 | throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles on RTL (64.50 a step, 1.008), because the lane's operands for a step can be written only from cycle 64 of the step two before and the last of them, slot 0, is staged one cycle after its pick is due; `make throughput-reverse` checks it and fails, and the testbench's workload run sends the two first-fired entries last and takes 64.00 (run record Full banks with a reversed lane) |
