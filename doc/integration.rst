@@ -566,26 +566,23 @@ scan_out   +5626.0     -82.9 at SS on 5 ports (u_tile0/scan_out[1]
 Open items
 ----------
 
-The engine is not signed off. The misses that stand in signoff/pending and
-bear on the chip are the following.
+The engine is not signed off. Both partitions give SIGNOFF PASS on their
+layouts of commit 70f634c (runs/repair-vt.rst), but the top has not been
+built and signed off against them. The items that stand in signoff/pending
+and bear on the chip are the following.
 
 ========================  ======================================================================
 item                      state
 ========================  ======================================================================
-top hold                  -227 ps at SS on the tiles' return lanes into the spine and -154 ps at
-                          FF at the fabric inputs, because the top's registers sit at about
-                          900 ps at FF behind the partitions' insertion (runs/top-second.rst)
-top output hold           -83 ps at SS on 5 scan_out ports, -66 ps at FF on 182 outputs
-top port skew             931 of 3,509 port registers over 58.8 ps from the mean at SS
-top clock slew            87 ps at TT against 60 on 16 clock pins
-top slew                  31 pins over 320 ps at FF, the worst on a 134-pin spine net
-top port buffers          scan_out[22] and scan_out[23] are driven straight from the last flop
-                          of their chain
-tile                      setup -16.7 ps inside and -63.2 ps on lane_out_valid at SS, hold
-                          -15.8 ps at FF, port skew 111 ps at SS, 23 slew misses
-scheduler                 setup -0.14 ps at SS on 1 endpoint, hold -2.9 ps at FF on 5 inputs
-flat timing               FLAT FAIL in the func and shift runs at SS and FF of the second pass
-                          (runs/flat-timing.rst)
+top                       its run of record is the third pass's, SIGNOFF OPEN on the levels
+                          check only, against partitions that were then open
+flat timing               not run on the partitions of commit 70f634c; the third pass's run
+                          met every boundary class and failed only on that tile's hold miss
+throughput                with every lane sending a full bank's operands in the exact reverse
+                          of their fire order, every second step takes 65 cycles instead of 64
+                          (runs/throughput-reverse.rst); in the testbench, sending the two
+                          first-fired entries of each step last gave 64 cycles a step, which
+                          is measured for that stimulus only
 ========================  ======================================================================
 
 Three more items are open for integration but are not in that list.
