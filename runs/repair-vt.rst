@@ -129,3 +129,35 @@ Both runs' DRC covered sampled windows (the tile's 40 of 200, the scheduler's 36
 was then started against these partitions' views and had not been signed off
 when this record was written, so the top's levels check and flat timing are
 still open.
+
+Top and flat timing
+-------------------
+
+The top was built by `make gds-ume_top` against the views of these
+partitions, with its flow unchanged (8 threads), and signed off with
+`signoff run -j 8 --record`. Flat timing ran on the three final layouts.
+
+================  =========  ========  =========  ========  ======
+ume_top stage     setup SS   hold SS   setup FF   hold FF   cells
+================  =========  ========  =========  ========  ======
+cts               +38.4      +39.6     +267.3     +12.7     16,263
+grt               -25.6      +28.5     +114.3     +7.6      16,272
+route, extracted  -14.4      +33.2     +231.1     +6.9      16,272
+ECO round 1       +52.6      +24.4     +271.0     +11.9     16,572
+================  =========  ========  =========  ========  ======
+
+The ECO's first round changed 300 cells and routed 1,732 nets again
+incrementally to no violation (1,030 s); the second round kept it. Stage
+times (s): place 97, cts 148, grt 157, route 998, ECO 1,030 and 16, final 26.
+
+`make flat-timing` passed in all four runs::
+
+  FLAT func_SS whole setup 0.014 hold 0.009
+  FLAT func_FF whole setup 0.261 hold 0.003
+  FLAT shift_SS whole setup 5.386 hold 0.009
+  FLAT shift_FF whole setup 5.573 hold 0.003
+
+The closest boundary class is tile 1 to the spine, hold +9 ps at SS and +6 ps
+at FF in both modes. The worst hold of the whole, +3 ps at FF, is on a path of
+no listed boundary class, and was not read further. Every class meets setup and hold at SS and FF in both
+modes (build/checks/flat/*.log).
