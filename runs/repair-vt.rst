@@ -160,4 +160,23 @@ times (s): place 97, cts 148, grt 157, route 998, ECO 1,030 and 16, final 26.
 The closest boundary class is tile 1 to the spine, hold +9 ps at SS and +6 ps
 at FF in both modes. The worst hold of the whole, +3 ps at FF, is on a path of
 no listed boundary class, and was not read further. Every class meets setup and hold at SS and FF in both
-modes (build/checks/flat/*.log).
+modes (``build/checks/flat/*.log``).
+
+The top's `signoff run -j 8 --record` (1,704 s, most of it DRC on 224 of the
+die's 1,116 windows) passed 28 checks and failed one, on its pending row::
+
+  fail pending/*: nothing fails under the pending row ume_top:levels: remove the row
+  SIGNOFF FAIL ume_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +51.1 ps at SS, hold +11.9 ps at FF, 313.9 mW, 20,040
+timed endpoints. The row was removed, and `signoff run --only levels` then
+passed (SIGNOFF PARTIAL, levels 2 of 2). The full run was not repeated, so
+no run of record gives the top SIGNOFF PASS.
+
+Own checks on these layouts (`make -k checks scan-sim xprop bus-plan
+budgets`): scan shift passes on every chain (tile 4, scheduler 4, top 24),
+four-state simulation passes (1,520 samples of 11 outputs), the bus plan and
+budgets were written, and the Vt, utilization and floorplan checks pass
+except the top's floorplan check::
+
+  FAIL ume_top: 15509 cells inside the 1.0 um keep-out of a macro

@@ -91,3 +91,4 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 44,ume_sched,grt (SLVT in setup repair; margin 25; 157 Vt swaps),51821,52524,,7639.2,93.4 x 145.3,58.9,0.0154,0.000,0.0020,0,not run,,11,repair-vt.rst
 44,ume_sched,route (95 min; extracted; hold -1.5 ps at SS on one scan input),51821,52524,,7639.2,93.4 x 145.3,58.9,0.0089,0.000,-0.0015,0,0,,11,repair-vt.rst
 44,ume_sched,final (ECO round 1 full route; round 2 kept it; signoff PASS),51821,52597,,7648.8,93.4 x 145.3,59.0,0.0105,0.000,0.0013,0,0,,12,repair-vt.rst
+45,ume_top,final (against the partitions of commit 70f634c; ECO 300 cells; signoff FAIL only on a stale pending row),8969,16572,,2539.5,354.7 x 304.3,78.9,0.0511,0.000,0.0119,0,0,,8,repair-vt.rst

@@ -41,6 +41,7 @@ ume_tile,setup_slack_ns,0.036396
 ume_tile,synth_cells,13538
 ume_tile,timed_endpoints,20768
 ume_tile,wire_length_um,248018
+ume_top,bench_full_bank_step_cycles,64
 ume_top,bench_port_entries,160
 ume_top,bench_read_latency_bank0,10
 ume_top,bench_read_latency_bank1,10
@@ -49,20 +50,20 @@ ume_top,bench_read_latency_bank3,10
 ume_top,bench_step_cycles,40
 ume_top,bench_workload_end_ns,19033.6
 ume_top,bench_workload_start_ns,14658.8
-ume_top,cell_area_um2,2623.86
+ume_top,cell_area_um2,2539.53
 ume_top,core_area_um2,107923
 ume_top,die_area_um2,108636
 ume_top,excepted_endpoints,324
 ume_top,exceptions,18
-ume_top,hold_slack_ns,0.008121
+ume_top,hold_slack_ns,0.011941
 ume_top,max_delays_ns,11.176
 ume_top,period_ns,1.176
-ume_top,power_mw,9.15109
+ume_top,power_mw,313.925
 ume_top,read_latency_bank1_minus_bank0,0
 ume_top,read_latency_bank2_minus_bank0,0
 ume_top,read_latency_bank3_minus_bank0,0
-ume_top,setup_slack_ns,0.031384
+ume_top,setup_slack_ns,0.051059
 ume_top,step_cycles_over_quarter_entries,1
 ume_top,synth_cells,8964
 ume_top,timed_endpoints,20040
-ume_top,wire_length_um,125780
+ume_top,wire_length_um,124615

@@ -16,17 +16,23 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** Both partitions give SIGNOFF PASS on layouts
-built by `make signoff` from synthesis on an empty build folder with the flow
-of commit 70f634c (runs/repair-vt.rst): ume_tile with 28 checks passed (setup
+**Status: not signed off.** All three levels were built from synthesis on
+an empty build folder with the flow of commit 70f634c (runs/repair-vt.rst).
+Both partitions give SIGNOFF PASS: ume_tile with 28 checks passed (setup
 +36.4 ps at SS, hold +4.4 ps at FF, 74.6 mW) and ume_sched with 28 passed
-(setup +10.5 ps, hold +1.3 ps, 6.5 mW). The top has not yet been built and
-run against these partitions, so ume_top and flat timing stand at their third
-pass figures, and the top's levels check and flat timing are open. A
-throughput miss is also open: with every lane sending a full bank's 64
-operands in the exact reverse of their fire order, every second step takes
-65 cycles instead of 64 (make throughput-reverse, runs/throughput-reverse.rst).
-Every miss is listed in signoff/pending and below.
+(setup +10.5 ps, hold +1.3 ps, 6.5 mW). The top, built against them, gives
+SIGNOFF FAIL with 28 checks passed (setup +51.1 ps at SS, hold +11.9 ps at FF,
+313.9 mW, DRC and LVS among them). Its one failure is the pending row of its
+levels check, which no longer had a miss under it. The row was removed and the levels check passed alone
+(`--only levels`); the full run was not repeated. Flat timing of the three levels passes in all four runs (func and
+shift, SS and FF; +14 ps setup and +3 ps hold for the whole). The closing
+`make signoff` did not run as one piece: it stopped at the scheduler's final
+stage (DPL-0050, fixed in commit 70f634c), and the remaining stages and runs
+were made by their own make targets and `signoff run`. A throughput miss is
+open: with every lane sending a full bank's 64 operands in the exact reverse
+of their fire order, every second step takes 65 cycles instead of 64 (make
+throughput-reverse, runs/throughput-reverse.rst). Every miss is listed in
+signoff/pending and below.
 
 The scheduler now closes because setup repair may choose SLVT cells there
 (0.4% of its cells), and an ECO round of the scheduler first tries Vt swaps
@@ -37,15 +43,11 @@ route stops once a round on DRT-1231 at a register that the round did not
 touch, and each round is run again with the wires around that register
 cleared, as make runs it.
 
-The third pass, whose top is still the one of record, rebuilt the clock
-distribution of the tile and the top (runs/clock-distribution.rst). Its top
-gives SIGNOFF OPEN with 27 checks passed, DRC and LVS among them, and only the
-levels check open. It meets setup, hold, port skew and slew, and flat timing
-of the three levels meets setup and hold across every partition boundary at
-SS and FF, failing only on that pass's tile hold miss in func FF. The
-partitions' port budgets are derived from flat timing of the third pass's
-layouts, class by class (doc/floorplan.rst, Partition port budgets;
-runs/partition-budgets.rst).
+The partitions' port budgets are derived from flat timing of the third
+pass's layouts, class by class (doc/floorplan.rst, Partition port budgets;
+runs/partition-budgets.rst). On the layouts of commit 70f634c, `make budgets`
+finds two classes whose minimum budget in force lies outside the derived
+window (tile lane out and scheduler edge out); the budgets were not changed.
 
 RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
 After it, an RTL change needs a reason from a report, a review or a failing
@@ -53,16 +55,15 @@ test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
-The partitions' figures come from their layouts built with the flow of
-commit 70f634c and their `signoff run` (runs/signoff.csv, runs/repair-vt.rst).
-The top's and flat timing's are the third pass's, with the top built with the
-flow of commit 1af0cf1 and its ECO of commit ad0605c against the third pass's
-tile and the second pass's scheduler.
+Figures come from the layouts of every level built with the flow of commit
+70f634c, their `signoff run` and the project's own checks on them
+(runs/signoff.csv, runs/repair-vt.rst), except where a row names another
+pass.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +36.4 ps; sched +10.5 ps; top +31.4 ps (third pass); flat: every boundary class meets setup, the whole +3 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
-| hold, SS and FF, extracted | no violation | tile +4.4 ps at FF; sched +1.3 ps at FF; top +8.1 ps at FF (third pass; was -227 ps at SS); flat: every boundary class meets hold (tile to spine +8 ps at FF, was -139), the whole -8 ps at FF (the tile's scan inputs) | runs/signoff.csv, runs/clock-distribution.rst |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +36.4 ps; sched +10.5 ps; top +51.1 ps; flat: every boundary class meets setup, the whole +14 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
+| hold, SS and FF, extracted | no violation | tile +4.4 ps at FF; sched +1.3 ps at FF; top +11.9 ps at FF; flat: every boundary class meets hold (tile 1 to spine +6 ps at FF, the closest), the whole +3 ps at FF | runs/signoff.csv, runs/clock-distribution.rst |
 | port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile, sched and the third pass's top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
 | clock latency | top registers about 450 ps at FF or less | tile 270.6-302.1 ps at FF (was 342-423); top registers 344.9-430.9 ps at FF, mean 393.6, on the extraction before its ECO (was 706-918) | runs/clock-distribution.rst |
 | read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in every gate-level run of the tile's and the scheduler's netlists of commit 70f634c and the top's third pass netlist | `signoff run` bench and gatesim, runs/signoff.csv |
@@ -74,8 +75,8 @@ tile and the second pass's scheduler.
 | SLVT share | at most 32% per level | tile 0%, sched 0.4% (201 of 52,597 logic cells, from setup repair), top 0% | scripts/check_vt.tcl, make checks |
 | static IR drop | 1% per level, 2% in all | every level passes | `signoff run`; runs/top-ir.rst |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
-| DRC, LVS | clean | pass at every level: the tile and the scheduler of commit 70f634c, the top of the third pass (its DRC on 224 sampled windows) | `signoff run` |
-| scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the third pass's tile and top (after its ECO) netlists with the scheduler's second pass netlist | make scan-sim |
+| DRC, LVS | clean | pass at every level (DRC on sampled windows: tile 40 of 200, scheduler 36 of 150, top 224 of 1,116) | `signoff run` |
+| scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the final netlists | make scan-sim |
 | four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
 | coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
 
@@ -84,10 +85,10 @@ tile and the second pass's scheduler.
 | item | state |
 |---|---|
 | partitions | both SIGNOFF PASS on layouts of commit 70f634c; `make signoff` stopped at the scheduler's final stage (DPL-0050, fixed in that commit), after which each partition was finished by its own make target and run by `signoff run --record` (runs/repair-vt.rst) |
-| top | not yet built and signed off against the partitions of commit 70f634c; its sign-off of record is the third pass's |
+| top | built against the partitions of commit 70f634c and run by `signoff run`: SIGNOFF FAIL with 28 passed, failed only on its stale levels row, which was removed (the full run was not repeated); its own placement check fails on the 1 um keep-out around the partitions (signoff/pending, check-floorplan) |
 | ECO route | the tile's incremental route stops once a round on DRT-1231 at a register that the round did not touch (u_intake.staged[14]/SI, then g_column[0].u_column.merge_mask[18]/SE), and each round is run again with the wires around it cleared, which takes as long again (about 50 minutes); the cause in the router is not known. The scheduler routes every net again instead, 90 minutes a round |
 | closing run | the closing `make signoff` from a clean checkout has not been completed in one run; the partitions took 3.4 (scheduler) and 3.6 hours (tile) of stage time to their final stage in this build, and the top's build and sign-off come on top |
-| hand-off and release | views and their read-back check in place (make handoff, make check-handoff), budgets derived; integration notes and bus plan on the second and third pass's figures; release not done |
+| hand-off and release | views and their read-back check in place (make handoff, make check-handoff) but not yet run on the layouts of commit 70f634c; integration notes and bus plan still on earlier figures; budgets not refreshed; release not done |
 | surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
 | throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles on RTL (64.50 a step, 1.008), because the lane's operands for a step can be written only from cycle 64 of the step two before and the last of them, slot 0, is staged one cycle after its pick is due; `make throughput-reverse` checks it and fails, and the testbench's workload run sends the two first-fired entries last and takes 64.00 (run record Full banks with a reversed lane) |
 | tile insertion | 285 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
