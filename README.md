@@ -87,7 +87,7 @@ pass.
 | partitions | both SIGNOFF PASS on layouts of commit 70f634c; `make signoff` stopped at the scheduler's final stage (DPL-0050, fixed in that commit), after which each partition was finished by its own make target and run by `signoff run --record` (runs/repair-vt.rst) |
 | top | built against the partitions of commit 70f634c and run by `signoff run`: SIGNOFF FAIL with 28 passed, failed only on its stale levels row, which was removed (the full run was not repeated); its own placement check fails on the 1 um keep-out around the partitions (signoff/pending, check-floorplan) |
 | ECO route | the tile's incremental route stops once a round on DRT-1231 at a register that the round did not touch (u_intake.staged[14]/SI, then g_column[0].u_column.merge_mask[18]/SE), and each round is run again with the wires around it cleared, which takes as long again (about 50 minutes); the cause in the router is not known. The scheduler routes every net again instead, 90 minutes a round |
-| closing run | the closing `make signoff` from a clean checkout has not been completed in one run; the partitions took 3.4 (scheduler) and 3.6 hours (tile) of stage time to their final stage in this build, and the top's build and sign-off come on top |
+| closing run | the closing `make signoff` from a clean checkout has not run as one piece; in this build the partitions took 3.4 (scheduler) and 3.6 hours (tile) of stage time to their final stage, the top 42 minutes, and the sign-off runs 13 to 28 minutes each |
 | hand-off and release | views and their read-back check in place (make handoff, make check-handoff) but not yet run on the layouts of commit 70f634c; integration notes and bus plan still on earlier figures; budgets not refreshed; release not done |
 | surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
 | throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles on RTL (64.50 a step, 1.008), because the lane's operands for a step can be written only from cycle 64 of the step two before and the last of them, slot 0, is staged one cycle after its pick is due; `make throughput-reverse` checks it and fails, and the testbench's workload run sends the two first-fired entries last and takes 64.00 (run record Full banks with a reversed lane) |
