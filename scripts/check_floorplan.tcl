@@ -18,8 +18,16 @@ proc um {dbu} {
   return [expr {double($dbu) / $::units}]
 }
 
+# Rectangles are kept as coordinate lists, since an odb::Rect made in Tcl is freed when
+# the next one takes its command name.
+proc rect {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 proc overlaps {a b} {
-  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+  lassign $a a_x0 a_y0 a_x1 a_y1
+  lassign $b b_x0 b_y0 b_x1 b_y1
+  return [expr {$a_x0 < $b_x1 && $b_x0 < $a_x1 && $a_y0 < $b_y1 && $b_y0 < $a_y1}]
 }
 
 # targets, independent of the flow settings
@@ -109,7 +117,7 @@ foreach inst $macros {
     fail "$name lies outside the core"
   }
   foreach other $macros {
-    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
+    if {$other ne $inst && [overlaps [rect $box] [rect [$other getBBox]]]} {
       fail "$name overlaps [$other getName]"
     }
   }
@@ -142,15 +150,15 @@ foreach inst $macros {
   set side [expr {$orient eq "R0" ? "west" : "east"}]
   set depth [expr {round(6.0 * $units)}]
   if {$side eq "west"} {
-    set channel [odb::Rect x [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+    set channel [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
   } else {
-    set channel [odb::Rect x [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+    set channel [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
   }
-  if {[$channel xMin] < [$core xMin] || [$channel xMax] > [$core xMax]} {
+  if {[lindex $channel 0] < [$core xMin] || [lindex $channel 2] > [$core xMax]} {
     fail "$name faces the core edge with its pins"
   }
   foreach other $macros {
-    if {$other ne $inst && [overlaps $channel [$other getBBox]]} {
+    if {$other ne $inst && [overlaps $channel [rect [$other getBBox]]]} {
       fail "$name faces [$other getName] with its pins"
     }
   }
@@ -161,7 +169,7 @@ set keepouts {}
 set halo [expr {round($macro_halo * $units)}]
 foreach inst $macros {
   set box [$inst getBBox]
-  lappend keepouts [odb::Rect x [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] \
+  lappend keepouts [list [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] \
     [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}]]
 }
 set intruders 0
@@ -173,7 +181,7 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is not placed"
     continue
   }
-  set box [$inst getBBox]
+  set box [rect [$inst getBBox]]
   foreach keepout $keepouts {
     if {[overlaps $box $keepout]} {
       incr intruders
