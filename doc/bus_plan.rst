@@ -12,7 +12,11 @@ buses.
 
 Every bus is registered on both sides of each partition crossing, so a segment
 is one register-to-register path of one cycle. No bus has a register at the
-top between two partitions, and no bus is planned through a third partition.
+top between two partitions, and no bus passes through a third partition.
+
+The measured figures below are those of the layouts of commit 70f634c
+(runs/repair-vt.rst). Positions are in um from the lower left corner of
+ume_top.
 
 Buses
 -----
@@ -91,14 +95,17 @@ and it takes one of the two cycles.
 Routes and lengths
 ------------------
 
-The positions follow from the floorplan manual (Top). Tile b spans
-y = 2 + 76.3b to 73.3 + 76.3b, and the tiles span x = 14 to 255.2, behind the
-14 um spine strip. The channel beside them runs from x = 255.2 to 260.2, and
-u_sched, 146.3 high and centred on the channel between tiles 1 and 2 at
-y = 152.1, spans y = 79.0 to 225.3. Its west edge therefore faces tiles 1 and
-2, and its ends lie 5.7 um beyond tile 0's north edge (73.3) and tile 3's
-south edge (230.9). The corner boxes above and below u_sched are the top's own
-area.
+In the final top the tiles span x = 14.5 to 255.7, and tile b has its south
+edge at y = 2.5, 78.9, 155.1 and 231.4 for b = 0 to 3, each 71.3 high behind
+the 14 um spine strip. The channel beside them runs from x = 255.7 to 260.7.
+u_sched spans x = 260.7 to 355.2 and y = 79.5 to 225.8, centred on the
+channel between tiles 1 and 2 at y = 152.7. Its west edge therefore faces
+tiles 1 and 2, and its ends lie 5.7 um beyond tile 0's north edge (73.8) and
+5.5 um short of tile 3's south edge (231.4). The corner boxes above and below
+u_sched are the top's own area. These positions are the partitions' origins
+in the top's final DEF and the sizes of their abstracts.
+
+The plan routes each group of segments as follows.
 
 =================  =================================================  ===============  ==============================
 segments           route                                              length (um)      layers
@@ -126,12 +133,12 @@ places per um.
 
 For tiles 1 and 2 the bus crosses the 5 um channel, and the vertical offset
 between the bank's pins on u_sched and on the tile is at most the tile height
-of 71.3. For tiles 0 and 3 the bus also runs 5.7 um from u_sched's end to the
-tile, so 11 to 82 um. These figures hold only when the scheduler's pins of bank
-b sit on the part of its west edge nearest tile b. With the pins anywhere on
-the 146.3 um edge, a bus to tile 0 or 3 can reach 228 um, which exceeds the
-150 um of top wiring in the port budgets (floorplan manual, Partition port
-budgets).
+of 71.3. For tiles 0 and 3 the bus also runs 5.5 to 5.7 um between u_sched's
+end and the tile, so 11 to 82 um. These figures hold only when the
+scheduler's pins of bank b sit on the part of its west edge nearest tile b
+(see Scheduler pins below). With the pins anywhere on the 146.3 um edge, a
+bus to tile 0 or 3 can reach 228 um, which exceeds the 150 um of top wiring in
+the port budgets (floorplan manual, Partition port budgets).
 
 The partitions route on M1 to M6, so over a tile the top has M7 only, and M7
 is vertical. Vertical runs therefore use M5 and M7 in the channel or M7 over a
@@ -152,84 +159,119 @@ Segments
 
 Bits count the nets of a segment at its partition pins or ports. Stations
 count the top's register stages at which a segment starts or ends, or which it
-passes, so 0 means that the segment runs from a register in one partition to a
-register in the other. A repeater is a buffer or inverter at the top, other
-than the inverter behind each scan flop, which has only a QN output. The
-measured column is the longest bit through its repeaters, the main layers
-are the two with the largest share of the segment's routed wire, and both
-come from bus_plan.tcl on the routed top (make bus-plan). The flat slack is
-the setup slack at SS and the hold slack at FF, in functional mode, of the
-boundary group that holds the segment in the flat timing run (make
-flat-timing). Segments that cross no partition pin are timed only in the
-whole design, whose worst slacks are -16 ps of setup at SS, inside the tile
-(config_valid into a staging register file), and -234 ps of hold at FF, at the
-top's lane input fab_in3_data[193]. The figures are those of the second pass's
-routed levels (runs/flat-timing.rst, runs/top-second.rst).
+passes, so 0 means that the segment runs from a register in one partition to
+a register in the other. A repeater is a buffer or inverter at the top, other
+than the inverter behind each scan flop, which has only a QN output. Every
+repeater on these segments is a buffer. The length is that of the longest bit
+through its repeaters, on its routed wire, and the main layers are those with
+the largest shares of the segment's routed wire (two, or three where the
+rounded shares tie). A broadcast bit counts its whole net, so each cfg
+segment gives the length of the shared configuration net and cfg_spine the
+whole of the larger tree. Feedthrough names any partition that a segment's
+wire enters below M7 or that a bit reaches instead of its far end. These
+columns come from make bus-plan on the final top of commit 70f634c
+(build/checks/bus_plan/bus_plan.txt), which routed every net and found no
+wire over or through another partition.
 
-The top's repeaters on the fabric lanes are mostly hold buffers from the
-top's clock tree stage (7,152 in all), not repeaters for distance. The lane
-return segments miss hold by 107 to 139 ps at FF, because the top's return
-registers are clocked after the tiles' output registers (on bank 2, 424 ps
-later at SS), and the top's ECO, which balances them against the partitions,
-is held back. The staged reports of tiles 0 to 2 miss hold into the scheduler
-by 33 to 79 ps at FF, for a cause not yet analysed. The tightest setup across
-a boundary is cfg_clear into the tile intake, +14 ps at SS on tile 0.
+The slack is the worst flat setup and hold slack of the segment's bits in
+functional mode, in ps, at SS and at FF, from make flat-timing on the final
+layouts of commit 70f634c (FLAT PASS in func and shift at SS and FF). For a
+segment that crosses a partition pin it is the worst of its pins in the run's
+crossing table (build/checks/flat/func_SS.crossings.tsv and
+func_FF.crossings.tsv), which gives each pin the worst slack over the paths
+through the leaf pins on its far side. make flat-timing does not report the
+segments between the top's ports and the spine (fab_in<b>, fab_out<b>) or
+the spine end of cfg_spine on their own. Those were measured in a session of
+scripts/flat_timing.tcl on the same layouts, in func mode at SS and at FF,
+which then read the slack of every top port with budget_port_rows
+(scripts/budget_pins.tcl) and listed the paths through u_sched's cfg_clear
+and cfg_lane_enable that end outside the tiles. Its group and crossing
+figures were identical to those of make flat-timing. The port segments are
+timed against the lane budget of 470 ps maximum and 0 minimum delay.
 
 Fabric lanes:
 
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-fab_in0    282   1         up to 14     M4, M6            49.0      1290       M3 39%, M4 27%    none         whole design
-lane_in0   282   1         up to 14     M4, M6            67.6      0          M3 40%, M4 29%    none         +312 / +137
-lane_out0  265   1         up to 14     M4, M6            42.5      264        M4 47%, M2 28%    none         +744 / -107
-fab_out0   265   1         up to 14     M4, M6            78.8      265        M4 43%, M3 31%    none         whole design
-fab_in1    282   1         up to 14     M4, M6            72.8      1962       M3 37%, M4 30%    none         whole design
-lane_in1   282   1         up to 14     M4, M6            67.6      0          M3 42%, M4 28%    none         +341 / +143
-lane_out1  265   1         up to 14     M4, M6            40.8      264        M4 46%, M2 30%    none         +754 / -109
-fab_out1   265   1         up to 14     M4, M6            42.1      265        M4 39%, M3 29%    none         whole design
-fab_in2    282   1         up to 14     M4, M6            70.6      1962       M3 35%, M4 30%    none         whole design
-lane_in2   282   1         up to 14     M4, M6            66.3      1          M3 37%, M4 28%    none         +344 / +67
-lane_out2  265   1         up to 14     M4, M6            40.9      264        M4 45%, M2 30%    none         +676 / -139
-fab_out2   265   1         up to 14     M4, M6            50.6      265        M4 33%, M3 31%    none         whole design
-fab_in3    282   1         up to 14     M4, M6            37.4      1002       M3 43%, M4 23%    none         whole design
-lane_in3   282   1         up to 14     M4, M6            53.1      0          M3 40%, M4 27%    none         +350 / +64
-lane_out3  265   1         up to 14     M4, M6            40.5      264        M4 43%, M2 31%    none         +718 / -124
-fab_out3   265   1         up to 14     M4, M6            75.6      265        M4 41%, M3 33%    none         whole design
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+=========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
+segment    bits  stations  repeaters  length (um)  main layers             feedthrough  setup SS  hold SS  setup FF  hold FF
+=========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
+fab_in0    282   1         845        22.7         M3 38%, M2 29%          none         +112      +67      +369      +36
+lane_in0   282   1         0          66.2         M3 38%, M4 29%          none         +530      +69      +783      +29
+lane_out0  265   1         0          42.5         M4 70%, M6 9%           none         +595      +32      +847      +13
+fab_out0   265   1         265        78.6         M4 46%, M3 28%          none         +463      +96      +578      +41
+fab_in1    282   1         845        31.1         M3 38%, M4 29%          none         +109      +59      +370      +29
+lane_in1   282   1         0          52.3         M3 38%, M4 27%          none         +550      +75      +801      +32
+lane_out1  265   1         8          41.3         M4 67%, M2 11%, M3 11%  none         +615      +9       +857      +6
+fab_out1   265   1         265        32.0         M4 45%, M3 28%          none         +480      +124     +579      +58
+fab_in2    282   1         845        23.2         M3 38%, M2 28%          none         +118      +56      +375      +26
+lane_in2   282   1         2          56.6         M3 38%, M2 27%, M4 27%  none         +539      +67      +791      +32
+lane_out2  265   1         0          40.4         M4 65%, M3 11%, M6 11%  none         +586      +38      +840      +16
+fab_out2   265   1         265        34.6         M4 43%, M3 31%          none         +495      +103     +579      +45
+fab_in3    282   1         846        48.0         M3 40%, M4 28%          none         +80       +57      +355      +25
+lane_in3   282   1         0          51.7         M3 37%, M4 28%          none         +529      +74      +781      +35
+lane_out3  265   1         0          41.4         M4 71%, M3 11%          none         +579      +31      +838      +10
+fab_out3   265   1         265        75.7         M4 43%, M3 30%          none         +489      +106     +585      +48
+=========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
 
 Scheduler buses:
 
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-fire0      18    0         11 to 82     M5, M7, M4, M6    104.5     0          M5 73%, M7 22%    none         +14 / +169
-staged0    8     0         11 to 82     M5, M7, M4, M6    99.6      0          M5 71%, M7 24%    none         +469 / -33
-cfg0       31    0         11 to 82     M5, M7, M4, M6    250.7     2          M5 71%, M7 22%    none         +14 / +169
-fire1      18    0         5 to 76      M4, M6, M5        44.3      0          M5 54%, M7 31%    none         +52 / +158
-staged1    8     0         5 to 76      M4, M6, M5        27.3      0          M7 81%, M6 19%    none         +584 / -79
-cfg1       31    0         5 to 76      M4, M6, M5        250.7     2          M5 71%, M7 22%    none         +52 / +158
-fire2      18    0         5 to 76      M4, M6, M5        31.8      0          M5 52%, M7 29%    none         +217 / +108
-staged2    8     0         5 to 76      M4, M6, M5        24.5      0          M7 78%, M6 22%    none         +537 / -36
-cfg2       31    0         5 to 76      M4, M6, M5        250.7     1          M5 71%, M7 23%    none         +217 / +108
-fire3      18    0         11 to 82     M5, M7, M4, M6    71.7      0          M5 55%, M7 38%    none         +251 / +75
-staged3    8     0         11 to 82     M5, M7, M4, M6    63.2      0          M7 92%, M6 8%     none         +473 / +49
-cfg3       31    0         11 to 82     M5, M7, M4, M6    245.9     0          M5 70%, M7 24%    none         +251 / +75
-cfg_spine  2     1         about 370    M4, M6, M5, M7    678.0     8          M2 43%, M5 42%    none         whole design
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+=========  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
+segment    bits  stations  repeaters  length (um)  main layers     feedthrough  setup SS  hold SS  setup FF  hold FF
+=========  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
+fire0      18    0         0          104.5        M5 85%, M7 9%   none         +576      +172     +837      +79
+staged0    8     0         0          99.0         M5 47%, M7 44%  none         +413      +242     +756      +130
+cfg0       31    0         2          243.5        M5 72%, M7 22%  none         +206      +228     +587      +106
+fire1      18    0         0          44.3         M5 54%, M7 31%  none         +702      +134     +905      +53
+staged1    8     0         0          27.3         M7 81%, M6 19%  none         +527      +225     +811      +117
+cfg1       31    0         2          243.5        M5 72%, M7 22%  none         +240      +148     +620      +56
+fire2      18    0         0          31.8         M5 52%, M7 29%  none         +675      +150     +901      +60
+staged2    8     0         0          24.5         M7 78%, M6 22%  none         +536      +153     +818      +57
+cfg2       31    0         1          243.5        M5 72%, M7 23%  none         +363      +151     +692      +55
+fire3      18    0         0          71.7         M5 55%, M7 38%  none         +635      +165     +870      +71
+staged3    8     0         0          63.2         M7 92%, M6 8%   none         +524      +203     +814      +109
+cfg3       31    0         0          243.5        M5 71%, M7 24%  none         +332      +240     +662      +98
+cfg_spine  2     1         8          691.4        M2 42%, M5 38%  none         +382      +329     +684      +176
+=========  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
 
 Top logic to the scheduler:
 
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-segment    bits  stations  length (um)  layers (planned)  measured  repeaters  main layers       feedthrough  flat slack (ps)
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
-tbl        79    1         up to 80     M2 to M7          80.5      7          M3 51%, M5 21%    none         +165 / -19
-edge       100   1         up to 80     M2 to M7          105.4     97         M3 93%, M2 3%     none         +165 / -19
-=========  ====  ========  ===========  ================  ========  =========  ================  ===========  ===================
+=======  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
+segment  bits  stations  repeaters  length (um)  main layers     feedthrough  setup SS  hold SS  setup FF  hold FF
+=======  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
+tbl      79    1         0          11.2         M3 45%, M5 30%  none         +722      +63      +911      +15
+edge     100   1         97         112.8        M3 87%, M5 9%   none         +285      +112     +670      +50
+=======  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
 
-The flat slack of a segment is the setup slack of its group at func_SS and the
-hold slack at func_FF. The flat timing run names its groups by boundary as
-follows.
+Every segment meets setup and hold at both corners. The closest hold is on
+the return lane of bank 1, +9 ps at SS and +6 ps at FF, from the tile's
+output register into the spine's return register (lane_out_data[237] at SS,
+lane_out_data[158] at FF). The closest setup is at the lane inputs, +80 ps
+at SS on fab_in3_valid. Across a partition pin the closest setup is cfg_clear
+into the intake of tile 0, +206 ps at SS.
+
+The repeaters are few except at the lane ports. Each operand lane has a
+BUFx2 behind each of its 282 ports and 563 hold cells (HB4xp67, 564 on bank
+3), mostly one on each side of an input's port buffer, and each return lane a
+BUFx2 before each of its 265 ports. The other repeaters are 8 hold cells on
+lane_out1, two buffers on lane_in2, one or two on cfg0 to cfg2, 8 on the
+cfg_spine trees and 97 BUFx2 on the edge bus toward u_sched. These kinds
+were read from the top's final DEF.
+
+The slack of cfg<b> covers all 31 pins of the tile, including cfg_clear and
+cfg_lane_enable, and that of cfg_spine only the registers in the spines that
+these two bits reach (lane_in_valid, the operand buffer's tail_valid and the
+fab_in<b>_ready register of each lane). The slack of tbl is taken over 68 of
+its 79 bits, because 11 bits of tbl_wdata (31 to 28 and 23 to 17) have no load
+in u_sched and so no timed path.
+
+In shift mode the segments that cross a partition pin have the same hold
+slack as in functional mode at each corner and at least 9,030 ps of setup
+(cfg0 at SS). The port segments and cfg_spine were not measured in shift
+mode, where the whole design has +5,386 ps of setup at SS and the same worst
+hold as in functional mode. The whole design's worst slacks, +14 ps of setup
+at SS and +3 ps of hold at FF, are both on paths inside u_sched.
+
+make flat-timing also names its boundary groups, whose worst slack
+(build/checks/flat/func_SS.txt, func_FF.txt) is the worst of their segments.
 
 =====================================  ====================
 segments                               flat timing group
@@ -244,40 +286,37 @@ tbl, edge and step_done from u_sched   sched_to_top
 
 fab_in<b> and fab_out<b> cross no partition pin, and no group selects
 u_sched's cfg_clear and cfg_lane_enable toward the spines, so these segments
-are timed only in the run's whole design group.
+fall only in the run's whole design group.
 
-Placed top
-----------
+Scheduler pins
+--------------
 
-bus_plan.tcl was run on the placed top of an earlier run, which has no clock
-tree and no route, so its lengths are half perimeters. The longest bit of each
-segment, in um:
+The scheduler's pin placer first ordered its pins without knowing where the
+tiles are. It put bank 0's fire and staged pins on the north half of u_sched's
+west edge, although tile 0 lies south of u_sched, so those buses were 195 um
+long against the 150 um of the port budgets (runs/pin-access.rst). Each
+bank's slice of the fire, staged and cfg_valid ports is now held to the
+quarter of the west edge that faces its tile (floorplan manual, Scheduler),
+and the pin placer chooses the places within it. The tile's fire, staged and
+cfg_valid pins lie 12.2 to 25.9 um above its south edge.
 
-=========  ======  ======  ======  ======
-segment    bank 0  bank 1  bank 2  bank 3
-=========  ======  ======  ======  ======
-fab_in     11.6    11.0    11.2    13.3
-lane_in    16.3    13.3    12.5    13.9
-lane_out   15.8    12.2    12.5    12.1
-fab_out    18.4    20.7    18.9    18.4
-fire       195.2   49.7    77.3    101.3
-staged     198.4   28.8    88.0    79.5
-=========  ======  ======  ======  ======
+====  ==============  ===============  ==============  ===========
+bank  u_sched pins y  tile pins y      fire (um)       staged (um)
+====  ==============  ===============  ==============  ===========
+0     112.8 to 115.3  14.7 to 28.4     104.5           99.0
+1     117.5 to 151.6  91.2 to 104.8    44.3            27.3
+2     153.7 to 157.0  167.4 to 181.0   31.8            24.5
+3     190.2 to 194.5  243.6 to 257.2   71.7            63.2
+====  ==============  ===============  ==============  ===========
 
-The lanes are within the plan. The scheduler buses were not, because in that
-run the scheduler's pin placer ordered its pins without knowing where the
-tiles are. It put bank 0's fire, staged and cfg_valid pins on the north half
-of u_sched's west edge (y = 154 to 220), although tile 0 lies south of
-u_sched, and bank 2's on the south half (y = 105 to 155), although tile 2
-faces the north half. Bank 0's buses were therefore 195 to 198 um long, over
-the 150 um of the port budgets. Each bank's slice of those ports is now held
-to the quarter of the west edge that faces its tile (floorplan manual,
-Scheduler), which gives the lengths planned above. In that database the top
-has 282 port buffers on each fab_in lane, 265 on each fab_out lane, 96 buffers
-on the edge bus, and 1 to 9 on the configuration and lane control nets. The
-larger of the cfg_clear and cfg_lane_enable trees measures 814 um in half
-perimeters of its buffered nets. No net entered a third partition, judged by
-the pins alone, since the database has no route.
+The pin positions are the centres in the partitions' abstracts
+(build/ume_sched/abstract/ume_sched.lef, build/ume_tile/abstract/ume_tile.lef)
+placed at their origins in the top, and the lengths are those of make
+bus-plan. Bank 0's pins sit at the north end of its quarter, which reaches
+down to y = 79.5, and its tile's pins lie in the south part of the tile, so
+the buses of bank 0 are up to 22.5 um longer than the 82 um planned. They
+stay within the 150 um of the port budgets, and fire0 keeps +576 ps of setup
+at SS. The other three banks are within the plan.
 
 Check
 -----
@@ -290,5 +329,5 @@ from half perimeters with no layers, and the table says which. A feedthrough
 is a bit that reaches another partition instead of its far end, or a wire
 below M7 inside a partition that the net does not connect to. Wire on M7 over
 such a partition is listed as over. The check fails with BUS PLAN FAIL when
-the database is missing, a bus pattern matches no pin, or a net has neither a
-route nor placed pins.
+the database is missing, a partition is not placed, a bus pattern matches no
+pin, or a net has neither a route nor placed pins.

@@ -219,8 +219,9 @@ distribution.
        of the platform pad the rest.
      - hold at the top's lane and edge inputs and outputs at SS and FF, and
        the spine's utilization after repair
-     - top tree stage on the second pass's partition views: 3,634 hold cells,
-       78.8% utilization, hold +3.5 ps at FF; not routed
+     - final top of commit 70f634c: 4,465 hold cells (2,243 behind the lane
+       inputs, 264 behind the edge record, 1,869 on scan inputs), 78.9%
+       utilization, routed clean, hold +11.9 ps at FF in its sign-off run
    * - CR3
      - Every aim and balance of the second pass was set at FF only, and both
        stood 90 to 95 ps from the mean at SS.
@@ -228,8 +229,11 @@ distribution.
      - Aims and balances at SS and FF together; the spine's delay chains are
        made of stages that drive a wire, like the tiles' tree stages.
      - port skew and return lane hold at SS, TT and FF on the top's tree stage
-     - port registers within 29.9, 33.5 and 40.1 ps of the mean at FF, TT and
-       SS; return lane hold not yet measured on routed views
+     - final top's sign-off run: port registers within 54.3, 43.4 and
+       36.9 ps of the mean at SS, TT and FF, and its worst hold at each
+       corner (+24.4, +22.3 ps at SS, TT) is on the return lane from
+       u_tile1; in flat timing of the final layouts tile 1 to the spine
+       holds +9 ps at SS and +6 ps at FF (flat timing runs no TT)
    * - CR4
      - u_sched's scan pins lie about 1 um inside the die's east edge, so its
        scan ports 16 to 19 miss hold by about 10 ps in both modes.
@@ -237,8 +241,9 @@ distribution.
      - A delay cell (HB2xp67) at each of those top ports, made in the stitch
        stage.
      - hold on scan_in and scan_out 16 to 19 in func and shift
-     - cells placed at the top's tree stage trial; hold not yet measured on a
-       routed top
+     - final top, extracted: scan_in 16 to 19 hold +39.6 ps at FF and
+       +104.2 ps at SS in func (+44.3 and +108.4 in shift), scan_out 16 to 19
+       at least +104.0 ps in both modes
 
 Protocol models
 ---------------
