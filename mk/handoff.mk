@@ -104,6 +104,9 @@ handoff_check_level = status=0; \
   $(call handoff_check_run,$(1),timing_func,timing,func,$(sta_check)); \
   $(call handoff_check_run,$(1),reference_shift,reference,shift,$(openroad_check)); \
   $(call handoff_check_run,$(1),timing_shift,timing,shift,$(sta_check)); \
+  $(call handoff_check_run,$(1),clock_SS,clock,func,env CORNER=SS $(openroad_check)); \
+  $(call handoff_check_run,$(1),clock_TT,clock,func,env CORNER=TT $(openroad_check)); \
+  $(call handoff_check_run,$(1),clock_FF,clock,func,env CORNER=FF $(openroad_check)); \
   $(call handoff_check_run,$(1),views,views,,$(openroad_check)); \
   $(call handoff_check_run,$(1),layout,layout,,$(openroad_check)); \
   exit $$status

@@ -54,6 +54,33 @@ flow's, reads the flow's own SPEF, while sign-off extracts its own parasitics
 for each corner. The 1.5 ps between the setup figures was not traced
 further.
 
+Clock tree arcs
+---------------
+
+The top's Liberty views first gave a rising clk edge a min clock tree arc of
+367.8 ps and a max of 229.2 ps at FF, so the max lay below the min and below
+most of the top's own registers. OpenSTA's clock latency report on the same
+session shows where the figure comes from::
+
+  367.80542         network latency lane_in_data[844]$_DFF_P_/CLK
+          229.20024 network latency u_sched/clk
+  0.00000 208.48517 internal clock latency
+  367.80542 437.68542 latency
+
+write_timing_model took the network latency to u_sched's clock pin as the
+latest insertion and left out the 208.5 ps of u_sched's own clock tree arc,
+which the latency report adds. The partitions' models have no partition
+below them and were not affected. flow/handoff.tcl now sets the clock tree
+arcs of every clock pin from the latency report of its session (one corner,
+no derate, no driving cell), and make check-handoff compares them with a
+latency report of the database at SS, TT and FF, within 1 ps. Run on the
+earlier top model at FF, the check failed::
+
+  FAIL ume_top fast: clock tree arcs of clk rise: min 367.805 ps, database 367.805 ps, max 229.200 ps, database 437.685 ps (tolerance 1.0 ps)
+
+The tile's FF model written again with the change was byte for byte the same
+as before.
+
 Broken views
 ------------
 

@@ -104,6 +104,98 @@ if {$step eq "reference"} {
   finish
 }
 
+# clock tree arcs of a timing model
+# A model's min and max clock tree arcs must give the insertion of every register of the
+# level, a partition's own included, under the model's conditions: one corner, the
+# constraints without driving cells and no derates.
+if {$step eq "clock"} {
+  source flow/load.tcl
+  set corner $::env(CORNER)
+  set view [dict get {SS slow TT typical FF fast} $corner]
+  set model [need $handoff/${level}_$view.lib]
+  read_db [need build/$level/final.odb]
+  read_timing $corner
+  set text [join [read_lines constraints/$level.func.sdc] \n]
+  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  set sdc $work/$level.clock.$view.sdc
+  set stream [open $sdc w]
+  puts $stream $text
+  close $stream
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  foreach kind {cell net} {
+    set_timing_derate -early -${kind}_delay 1.0
+    set_timing_derate -late -${kind}_delay 1.0
+  }
+  read_spef [need build/$level/final.spef]
+  set_propagated_clock [all_clocks]
+
+  # arcs of the model, by pin, arc and edge
+  set arcs {}
+  set pin ""
+  set tree ""
+  foreach line [read_lines $model] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set tree ""
+    }
+    regexp {timing_type : (min|max)_clock_tree_path;} $line -> tree
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set tree ""
+    }
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set arc_edge $edge
+    }
+    if {$tree ne "" && [info exists arc_edge] && [regexp {^\s*values\("([^"]*)"\);$} $line -> value]} {
+      dict set arcs $pin $tree $arc_edge $value
+      unset arc_edge
+    }
+  }
+
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -include_internal_latency -digits 5
+    set report [sta::redirect_string_end]
+    set latency {}
+    foreach line [split $report \n] {
+      regexp {^(rise|fall) -> } $line -> edge
+      if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+        dict set latency $edge min $early
+        dict set latency $edge max $late
+      }
+    }
+    if {[dict size $latency] != 2} {
+      stop "$view: no clock latency of $name in the report: $report"
+    }
+    foreach source [get_property $clock sources] {
+      set pin [get_full_name $source]
+      if {![dict exists $arcs $pin]} {
+        verdict 0 "$view: $model has no clock tree arc on $pin"
+        continue
+      }
+      foreach edge {rise fall} {
+        set found {}
+        set passed 1
+        foreach tree {min max} {
+          if {![dict exists $arcs $pin $tree $edge]} {
+            set passed 0
+            lappend found "no $tree arc"
+            continue
+          }
+          set value [dict get $arcs $pin $tree $edge]
+          set expected [dict get $latency $edge $tree]
+          if {abs($value - $expected) > $tolerance_ps} {
+            set passed 0
+          }
+          lappend found [format "%s %.3f ps, database %.3f ps" $tree $value $expected]
+        }
+        verdict $passed "$view: clock tree arcs of $pin $edge: [join $found {, }] (tolerance $tolerance_ps ps)"
+      }
+    }
+  }
+  finish
+}
+
 # netlist, parasitics and constraints in sta
 if {$step eq "timing"} {
   define_corners slow fast
