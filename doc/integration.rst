@@ -9,13 +9,11 @@ intake and control port. The fabric lanes leave on the west edge, the edge
 record, step done, control port, clocks and resets on the north edge, and the
 scan ports on the east edge.
 
-The figures in these notes are those of the second pass's layouts, which are
-not signed off (Open items). The third pass rebuilt the tile and the top with
-a new clock distribution and moved the clk pin to the north edge above the
-spine (Ergene-UME floorplan, Clock tree); its figures are in the run records
-and replace these at the release. Every figure names the file or run that it comes
-from, so that it can be refreshed when the layouts are rebuilt. Positions are
-in um from the lower left corner of the level named, and delays are in ps.
+The figures in these notes are those of the final layouts of every level,
+built with the flow of commit 70f634c, and paths under build/ are those of
+that build. Every figure names the run or script that it comes from, so that
+it can be refreshed when the layouts are rebuilt. Positions are in um from the
+lower left corner of the level named, and delays are in ps.
 
 Outline and placement
 ---------------------
@@ -25,7 +23,7 @@ item                              value                     source
 ================================  ========================  ==========================================
 die                               355.752 x 305.370         build/ume_top/final.def, DIEAREA
 aspect ratio                      1.165                     from the die
-core (rows)                       354.672 x 304.290,        sign-off run of ume_top, 2026-12-21
+core (rows)                       354.672 x 304.290,        sign-off run of ume_top
                                   0.54 inside the die edge  (core_width_um, core_height_um)
 u_tile0 to u_tile3                x 14.544, y 2.496,        build/ume_top/final.def, COMPONENTS
                                   78.912, 155.136,
@@ -60,7 +58,16 @@ build/handoff/<level>/: GDS, DEF, LEF abstract, Liberty at SS, TT and FF,
 the netlist with and without fill, decap and tap cells, SPEF and one SDC for
 each mode, with a manifest of sizes, checksums and the commit. `make
 check-handoff` reads each view back with the tool that consumes it and
-times ume_top from its netlist, SPEF and SDC against the layout's database.
+times each level from its netlist, SPEF and SDC against the layout's database.
+For the layouts of commit 70f634c the views of all three levels exist, and
+`make check-handoff` passed every check on them (build/handoff/check/). The
+top's LEF is a BLOCK of 355.752 x 305.370 with 2,419 signal pins, its VDD and
+VSS pins on M7 and obstructions on M1 to M7. Timed from its hand-off netlist,
+SPEF and SDC, ume_top gives the slacks of its database in the check's session
+of SS and FF together (setup +52.6 ps at SS and hold +11.9 ps at FF in the
+func mode). The constraints choose their reference register over all corners
+of a session, so a session of SS alone gives +51.1 ps, as the sign-off run
+does.
 
 Pins
 ----
@@ -68,9 +75,9 @@ Pins
 Signal pins sit on the die edge, on M4 and M6 on the west and east edges and
 on M5 on the north edge, at least two tracks apart. The south edge has no pin.
 The tables below come from scripts/pin_map.tcl on each level's final database
-of 2026-12-21::
+of commit 70f634c::
 
-  LEVEL=ume_top openroad -no_init -threads 2 -exit scripts/pin_map.tcl
+  LEVEL=ume_top openroad -no_init -threads 1 -exit scripts/pin_map.tcl
 
 The script prints one row per bus and edge with its layers and its span along
 the edge, and the supply shapes. A bus named in PIN_MAP_BITS (for example
@@ -130,7 +137,7 @@ step_done          out  291.420             one-cycle pulse per step
 edge_valid         in   294.876             edge record offered
 edge_ready         out  295.740             edge record taken
 reg_wdata[31:0]    in   334.620 to 354.204  control write data
-clk                in   9.948               core clock (third pass; 335.580 before)
+clk                in   9.948               core clock
 reg_we             in   337.116             control write
 reg_addr[11:0]     in   338.460 to 351.132  control word address
 reg_req            in   338.940             control request
@@ -226,8 +233,8 @@ VSS    258.512                                 0.544  as VDD
 =====  ======================================  =====  ===========================
 
 The figures are those of scripts/pin_map.tcl on build/ume_top/final.odb of
-2026-12-21. The pitch, width and offset are set in flow/pdn.tcl, which places
-one VSS and VDD pair 0.32 um either side of the tiles' centre line
+commit 70f634c. The pitch, width and offset are set in flow/pdn.tcl, which
+places one VSS and VDD pair 0.32 um either side of the tiles' centre line
 (x = 135.126), where the drop check loads each tile (runs/top-ir.rst). The
 partitions' own supply pins are M6 straps at a 5.4 um pitch across their full
 width (13 a net in the tile and 27 in u_sched), joined to the top's M7 by V6
@@ -242,46 +249,50 @@ and a partition add. The percentages are of the 0.70 V that the check takes
 as the supply.
 
 =========  ================  ================  =====  ===================================
-level      VDD               VSS               share  source
+level      VDD               VSS               share  worst point (level's own frame)
 =========  ================  ================  =====  ===================================
-ume_tile   0.91% (6.35 mV)   0.94% (6.57 mV)   1.0%   sign-off run of ume_tile,
-                                                      2026-12-21, ir check (VDD.log,
-                                                      VSS.log)
-ume_sched  0.23% (1.59 mV)   0.23% (1.59 mV)   1.0%   sign-off run of ume_sched,
-                                                      2026-12-21, ir check
-ume_top    0.40% (2.77 mV)   0.38% (2.64 mV)   1.0%   sign-off run of ume_top,
-                                                      2026-12-21, ir check, and
-                                                      runs/top-second.rst
+ume_tile   0.74% (5.17 mV)   0.83% (5.79 mV)   1.0%   macro clock buffers beside the
+                                                      first staging stack (21.114,
+                                                      32.67 and 69.12)
+ume_sched  0.23% (1.59 mV)   0.23% (1.59 mV)   1.0%   u_table.u_base_sram (89.764,
+                                                      124.944 and 124.56)
+ume_top    0.40% (2.80 mV)   0.42% (2.97 mV)   1.0%   spine (9.882, 122.85 and 9.369,
+                                                      279.72)
 =========  ================  ================  =====  ===================================
 
-The top's check draws 311.8 mW (sign-off run of ume_top, 2026-12-21, power
-check), which is about 445 mA at 0.70 V. It loads each partition evenly at the
-midpoints of its M6 pin straps, because the partitions' abstracts carry no
-current map. Macro power rests on the macros' typical views and the
-specified figures (2.0 mW per 256x64, 1.5 mW per 128x64 and 1.0 mW per
-256x32), so every drop figure is an estimate.
+The figures are those of each level's sign-off run on the layouts of commit
+70f634c, ir check (drop/VDD and drop/VSS). The top's check draws 313.9 mW
+(the same run, power check, and the total power of its ir logs), which is
+about 448 mA at 0.70 V. It loads each partition evenly at the midpoints of its M6 pin
+straps, because the partitions' abstracts carry no current map. Macro power
+rests on the macros' typical views and the specified figures (2.0 mW per
+256x64, 1.5 mW per 128x64 and 1.0 mW per 256x32), so every drop figure is an
+estimate.
 
 The requirements allow 2% per rail in all. The implementation plan (Power)
-gives 1% to each partition and 1% to the top, which spends the whole 2% on
-the engine's two levels and leaves the chip grid no share. On the measured
-figures the tile and the top together take at most 1.31% on VDD and 1.32% on
-VSS. That sum adds two worst points that need not lie in one place, so it is
-an upper bound. The chip's grid may therefore add up to 0.69% on VDD and
-0.68% on VSS (about 4.8 mV) between its supply and the M7 straps. What M8
-pitch keeps the chip within that figure was not measured. A trial that fed
-the top only where an assumed M8 grid of 21.6 um pitch would cross the M7
-straps gave 2.97% on VDD and 3.25% on VSS in the top alone (runs/top-ir.rst,
-Notes). The feed points of the chip's grid therefore decide the top's drop as
-much as the chip grid's own drop does.
+gives 1% to each partition and 1% to the top, which spends the whole 2% on the
+engine's two levels and leaves the chip grid no share. On the measured figures
+the tile and the top together take at most 1.14% on VDD and 1.25% on VSS. That
+sum adds two worst points that do not lie in one place (the top's lie in the
+spine, the tile's beside its first staging stack), so it is an upper bound.
+The chip's grid may therefore add up to 0.86% on VDD and 0.75% on VSS (6.0 and
+5.2 mV) between its supply and the M7 straps. What M8 pitch keeps the chip
+within that figure was not measured. A trial on the grid stage of an earlier
+build of the top, with the M7 straps as they are now, fed the top only where
+an assumed M8 grid of 21.6 um pitch would cross them and gave 2.97% on VDD and
+3.25% on VSS in the top alone (runs/top-ir.rst, Notes). The feed points of the
+chip's grid therefore decide the top's drop as much as the chip grid's own
+drop does.
 
 Clock
 -----
 
-clk enters at x = 9.948 on the north edge (M5), above the spine, in the third
-pass (x = 335.580 in the second). The constraints drive every
-input, clk included, from a BUFx2_ASAP7_75t_R. The top's tree feeds the clock
-pins of the five partitions and the top's own registers. Each partition has
-its own tree from its clk pin.
+clk enters at x = 9.948 on the north edge (M5), above the spine. The
+constraints drive every input, clk included, from a BUFx2_ASAP7_75t_R. The
+top's tree runs a trunk down the spine to the four tiles' clock pins and a
+branch to u_sched's pin, and feeds the top's own registers from groups beside
+those pins (Ergene-UME floorplan, Clock tree). Each partition has its own
+tree from its clk pin.
 
 Insertion, from the clk pin (or the ctl_clk pin) to the registers' clock
 pins, midway between early and late arrival as the port budgets count it:
@@ -289,58 +300,81 @@ pins, midway between early and late arrival as the port budgets count it:
 ==========================  =====================  =====================  =====================
 registers                   SS                     TT                     FF
 ==========================  =====================  =====================  =====================
-ume_top on clk (3,599)      1308.6                 1002.5                 827.4
-                            (1236.3 to 1398.7)     (941.1 to 1090.9)      (771.8 to 913.0)
-ume_top on ctl_clk (86)     1439.5                 1058.5                 831.3
-                            (1420.4 to 1465.6)     (1045.1 to 1076.7)     (821.2 to 844.8)
-clock pins of u_tile0 to 3  504.8, 517.1,          402.7, 403.6,          343.5, 338.6,
-                            556.1, 597.6           451.1, 498.2           390.4, 439.8
-clock pin of u_sched        900.6                  711.2                  602.8
-ume_tile (4,371)            590.9                  439.3                  352.4
-                            (535.6 to 701.5)       (413.7 to 525.7)       (342.0 to 423.2)
-ume_sched (7,697)           348.3                  256.1                  204.7
-                            (312.0 to 375.1)       (228.7 to 277.3)       (182.3 to 223.0)
+ume_top on clk (3,599)      633.4                  483.3                  397.8
+                            (594.4 to 687.7)       (458.8 to 526.7)       (379.8 to 434.7)
+ume_top on ctl_clk (86)     137.3                  100.9                  80.3
+                            (127.1 to 145.9)       (93.6 to 107.9)        (74.7 to 86.5)
+clock pins of u_tile0 to 3  185.2, 188.0,          145.5, 148.1,          122.9, 125.3,
+                            191.8, 189.9           151.4, 149.8           128.3, 126.9
+clock pin of u_sched        360.0                  278.1                  232.2
+ume_tile (4,371)            454.2                  346.6                  283.8
+                            (423.7 to 490.0)       (333.8 to 361.9)       (267.2 to 304.3)
+ume_sched (7,697)           346.9                  255.1                  204.0
+                            (312.5 to 375.9)       (228.5 to 279.7)       (181.9 to 225.5)
 ==========================  =====================  =====================  =====================
 
-Each cell gives the mean and, in parentheses, the range. The first four
-rows count from the top's pins and come from STA on build/ume_top/final.odb
-and final.spef with constraints/ume_top.func.sdc, one session per corner.
-They agree with the sign-off run of ume_top of 2026-12-21 (clock_arrival
-figures). The rows ume_tile and ume_sched count from each partition's own clk
-pin and come from its own sign-off run of that day. The mean of a tile's
-registers therefore lies about 1,096 ps (u_tile0) to 1,189 ps (u_tile3) after
-the top's clk pin at SS, which is the sum of two figures above and not a flat
-measurement. The mean insertion of the top at SS is longer than one clk
-period.
+Each cell gives the mean and, in parentheses, the range. The first four rows
+count from the top's pins and come from STA on build/ume_top/final.odb and
+final.spef with constraints/ume_top.func.sdc, one session per corner, with
+the partitions timed from their Liberty views as sign-off times them. Their
+means agree with the sign-off run of ume_top (clock_arrival figures) and with
+scripts/clock_report.tcl on the same database. The rows ume_tile and
+ume_sched count from each partition's own clk pin and come from
+scripts/clock_report.tcl on its final database and SPEF, one corner a
+session. Their means agree with the partition's own sign-off run. The mean
+of a tile's registers therefore lies 639.4 ps (u_tile0) to 646.0 ps
+(u_tile2) after the top's clk pin at SS, within 13 ps of the top's own mean,
+and that of u_sched's registers 706.9 ps after it. These are sums of two
+figures above, not flat measurements.
+
+The Liberty views of each level give the insertion of all its registers, a
+partition's own included, as the min and max clock tree arcs of its clock
+pins, taken without derates and without a driving cell. For a rising edge:
+
+================  ==============  ==============  ==============
+view and pin      SS              TT              FF
+================  ==============  ==============  ==============
+ume_top, clk      572.1 to 680.6  442.8 to 525.7  367.8 to 437.7
+ume_top, ctl_clk  109.4 to 132.6  82.1 to 99.4    66.2 to 80.7
+ume_tile, clk     404.7 to 484.6  320.2 to 358.0  257.5 to 302.4
+ume_sched, clk    232.4 to 327.2  183.7 to 252.5  154.8 to 208.5
+================  ==============  ==============  ==============
+
+These are the figures of make check-handoff on the views of commit 0227fe3,
+which compares each with the database's clock latency. The top's latest
+registers are those of u_sched, 208.5 ps behind its clock pin at FF.
 
 Port registers
 ~~~~~~~~~~~~~~
 
-The registers behind each port group, from the same STA sessions:
+The registers behind each port group, from the same STA sessions (an input
+group includes the ready register that its valid bit reaches):
 
 ============================  ===================  ===================  =================
 group                         SS                   TT                   FF
 ============================  ===================  ===================  =================
-fab_in0 (valid, data)         1236.3 to 1262.9     941.1 to 962.1       772.7 to 790.3
-fab_in1                       1243.1 to 1274.2     943.9 to 968.1       774.1 to 793.8
-fab_in2                       1251.6 to 1358.7     950.1 to 1046.7      778.8 to 868.0
-fab_in3                       1250.0 to 1392.3     948.5 to 1083.6      777.3 to 905.3
-fab_out0                      1240.7 to 1263.4     941.5 to 962.5       771.8 to 790.7
-fab_out1                      1253.8 to 1272.2     954.0 to 964.0       783.8 to 788.4
-fab_out2                      1246.6 to 1357.7     945.2 to 1045.8      774.1 to 867.3
-fab_out3                      1255.9 to 1378.5     954.1 to 1075.2      782.7 to 900.2
-edge_valid, edge_record       1242.9 to 1398.7     944.7 to 1090.9      775.5 to 913.0
-edge_ready, step_done         1242.8 to 1251.6     944.6 to 954.1       775.3 to 785.1
-control inputs (ctl_clk)      1420.4 to 1434.3     1045.1 to 1055.6     821.2 to 829.8
-control outputs (ctl_clk)     1434.4 to 1465.6     1055.6 to 1076.7     829.8 to 844.8
+fab_in0 (valid, data)         610.1 to 665.2       463.5 to 507.9       379.8 to 418.3
+fab_in1                       618.3 to 682.0       470.8 to 521.2       386.8 to 429.4
+fab_in2                       621.1 to 684.5       473.4 to 523.6       389.1 to 431.8
+fab_in3                       620.1 to 681.9       473.2 to 522.1       389.4 to 430.9
+fab_out0                      645.1 to 664.8       491.6 to 507.6       404.2 to 418.1
+fab_out1                      671.2 to 681.6       511.3 to 520.9       420.3 to 429.1
+fab_out2                      647.2 to 687.7       493.3 to 526.7       405.6 to 434.7
+fab_out3                      648.1 to 659.8       497.6 to 504.7       410.1 to 416.6
+edge_valid, edge_record       594.4 to 667.9       458.8 to 513.6       381.9 to 426.6
+edge_ready, step_done         667.9 to 668.1       513.6 to 513.7       426.6 to 426.7
+control inputs (ctl_clk)      127.5 to 145.9       93.9 to 107.9        75.0 to 86.5
+control outputs (ctl_clk)     127.5 to 132.1       93.9 to 96.3         75.0 to 76.2
 ============================  ===================  ===================  =================
 
 Sign-off holds every port register within 58.8 ps (5% of the clk period) of
-the mean arrival. The worst register lies 90.1 ps from the mean at SS,
-88.4 ps at TT and 85.6 ps at FF (931, 713 and 640 of 3,509 port registers
-over the limit), in the sign-off run of ume_top of 2026-12-21. In the tile the
-worst is 110.6, 86.4 and 70.8 ps (10, 10 and 2 of 782 over), and in u_sched
-35.0, 26.0 and 20.9 ps (none over), in their own runs of that day.
+the mean arrival. In the sign-off run of ume_top on the layouts of commit
+70f634c the worst of its 3,509 port registers on clk lies 54.3 ps from the
+mean at SS, 43.4 ps at TT and 36.9 ps at FF (fab_out2_valid at each corner),
+and none is over the limit. On ctl_clk the worst of 79 lies 9.8 ps from the
+mean at SS. In the tile the worst is 33.7, 14.5 and 20.2 ps (none of 783
+over), and in u_sched 32.0, 24.5 and 21.5 ps (none of 3,275 over), in their
+own sign-off runs.
 
 Chip clock
 ~~~~~~~~~~
@@ -349,16 +383,16 @@ Every port budget counts from the mean arrival at the engine's registers,
 because constraints/ume_top.func.sdc sets each port delay against the
 register nearest that mean (at_mean_arrival). The budgets therefore hold as
 stated only when the chip clocks the registers on the other side of each port
-later than the engine's clk pin by that mean, which is 1308.6 ps at SS,
-1002.5 ps at TT and 827.4 ps at FF. The offset must follow these figures at every corner,
-because the engine's insertion at SS is 1.58 times that at FF. Where the
-chip's offset differs from them, the difference moves the setup and hold
-slacks of the inputs by the same amount in opposite directions, and those of
-the outputs the other way round.
+later than the engine's clk pin by that mean, which is 633.4 ps at SS,
+483.3 ps at TT and 397.8 ps at FF. The offset must follow these figures at
+every corner, because the engine's insertion at SS is 1.59 times that at FF.
+Where the chip's offset differs from them, the difference moves the setup and
+hold slacks of the inputs by the same amount in opposite directions, and
+those of the outputs the other way round.
 
 ctl_clk is asynchronous to clk and needs no relation to it. The control port
-budgets count from the mean ctl_clk arrival of 1439.5 ps at SS, 1058.5 ps at
-TT and 831.3 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
+budgets count from the mean ctl_clk arrival of 137.3 ps at SS, 100.9 ps at
+TT and 80.3 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
 uncertainty on both clocks, which the chip's jitter and skew must stay
 within.
 
@@ -372,42 +406,43 @@ requirements, given as the maximum input and output delay, with a minimum of
 (constraints/ume_top.func.sdc, signoff/ume_top.limits.toml).
 
 The table gives the worst slack of each group in the func mode, from STA on
-build/ume_top/final.odb and final.spef (2026-12-21) with
-constraints/ume_top.func.sdc. Setup is given at SS, where it is least. The
-worst figure of every group agrees with the sign-off run of ume_top of that
-day.
+build/ume_top/final.odb and final.spef of commit 70f634c with
+constraints/ume_top.func.sdc, one session per corner (the same sessions as
+under Clock). Setup is given at SS, where it is least. The worst input setup
+and the worst output hold agree with the sign-off run of ume_top on the same
+layouts: +51.1 ps at SS on edge_record[5], and +74.4, +48.1 and +32.2 ps at
+SS, TT and FF on reg_rdata.
 
 =================================  ======  ========  =======  =======  =======
 group                              budget  setup SS  hold SS  hold TT  hold FF
 =================================  ======  ========  =======  =======  =======
-fab_in0_valid, fab_in0_data        470     +190.5    -59.2    -43.7    -34.4
-fab_in1_valid, fab_in1_data        470     +182.2    -27.1    -15.8    -10.7
-fab_in2_valid, fab_in2_data        470     +179.6    -76.3    -77.6    -75.2
-fab_in3_valid, fab_in3_data        470     +279.3    -189.1   -168.5   -153.7
-fab_in0_ready                      470     +559.8    +84.9    +40.9    +15.2
-fab_in1_ready                      470     +525.6    +117.5   +61.2    +28.2
-fab_in2_ready                      470     +583.5    +59.1    +25.1    +4.6
-fab_in3_ready                      470     +563.7    +73.7    +35.5    +11.9
-fab_out0_*                         470     +567.9    +32.5    +9.5     -5.2
-fab_out1_*                         470     +562.7    +39.0    +9.9     -8.1
-fab_out2_*                         470     +465.0    +41.7    +10.1    -8.5
-fab_out3_*                         470     +440.5    +87.7    +42.3    +15.5
-edge_valid, edge_record            640     +150.0    -172.9   -160.5   -151.0
-edge_ready, step_done              640     +400.2    +39.5    +10.8    -6.6
-reg_req, reg_we, reg_addr, wdata   5000    +4646.6   -127.0   -92.9    -76.3
-reg_ack, reg_rdata                 5000    +4776.5   +111.9   +74.5    +51.8
-rst_n (set_max_delay 1176)                 +1134.8
-ctl_rst_n (set_max_delay 10000)            +9949.8
+fab_in0_valid, fab_in0_data        470     +118.1    +59.5    +37.5    +27.5
+fab_in1_valid, fab_in1_data        470     +114.6    +51.7    +30.8    +21.5
+fab_in2_valid, fab_in2_data        470     +123.6    +49.2    +27.6    +17.9
+fab_in3_valid, fab_in3_data        470     +85.4     +49.5    +27.7    +17.6
+fab_in0_ready                      470     +492.6    +145.3   +102.0   +74.7
+fab_in1_ready                      470     +466.6    +166.7   +119.0   +88.3
+fab_in2_ready                      470     +469.1    +165.3   +118.2   +88.7
+fab_in3_ready                      470     +461.7    +170.2   +122.4   +91.8
+fab_out0_*                         470     +456.6    +104.0   +70.4    +48.9
+fab_out1_*                         470     +473.8    +132.5   +91.8    +66.1
+fab_out2_*                         470     +488.7    +111.2   +75.7    +53.0
+fab_out3_*                         470     +482.8    +114.0   +78.8    +56.7
+edge_valid, edge_record            640     +51.1     +55.7    +26.8    +12.6
+edge_ready, step_done              640     +265.5    +161.6   +116.3   +88.7
+reg_req, reg_we, reg_addr, wdata   5000    +4766.8   +64.6    +42.1    +26.0
+reg_ack, reg_rdata                 5000    +4798.5   +74.4    +48.1    +32.2
+rst_n (set_max_delay 1176)                 +1129.7
+ctl_rst_n (set_max_delay 10000)            +9951.9
 =================================  ======  ========  =======  =======  =======
 
-Every group meets its setup budget. The inputs of the fabric lanes, the edge
-record and the control port miss hold at the minimum delay of 0, and three
-return lanes and step_done miss it at FF by less than 9 ps. The cause is the
-top's register latency behind the partitions' insertion (runs/top-second.rst,
-Cause), and it stands in signoff/pending. Until it is closed, a negative hold
-slack is the minimum delay that the chip's path to that input (or from that
-output to the chip's register) must have, for example 189.1 ps on fab_in3 at
-SS.
+Every group meets its setup budget, and every group meets hold at the minimum
+delay of 0 at SS, TT and FF. The setup of the lane inputs is least on the
+valid bit, whose path runs to the lane's ready register. The hold slacks are
+smallest at FF, on the edge record (+12.6 ps) and on the lane inputs (+17.6 to
++27.5 ps). An input misses hold once the chip clocks the register that
+drives it earlier than the offset given under Chip clock by more than its
+hold slack.
 
 The resets are asynchronous and enter synchronizers, so each is bounded to
 one period of its own clock from the clock edge and has no hold check.
@@ -474,34 +509,45 @@ read latency L, pick to fab_out<b>_valid   10 cycles       Ergene-UME interface,
 record accepted to first pick, D           4 cycles        Ergene-UME interface, Parameters
 first read, record accepted in cycle a     cycle a + 14    Ergene-UME interface, Timing of the
                                                            pick
-measured L, banks 0 to 3                   10, 10, 10, 10  runs/signoff.csv,
+measured L on RTL, banks 0 to 3            10, 10, 10, 10  runs/signoff.csv,
                                                            bench_read_latency_bank0 to 3 in the
-                                                           rows of every level, 2026-12-21
+                                                           rows of every level
+measured L on the final netlist of         10, 10, 10, 10  sign-off run of ume_top, gatesim
+ume_top, banks 0 to 3                                      check, every one of its 48 runs on
+                                                           the final netlist
 port-table entries (NUM_PORTS), tags       160, 0 to 159   rtl/ume_pkg.sv and runs/signoff.csv
                                                            (bench_port_entries)
 entries per bank, at most                  64              Ergene-UME interface, Parameters
 cycles of a step that fires every entry    40              runs/signoff.csv, bench_step_cycles
+cycles of a step with 64 entries on a      64              runs/signoff.csv,
+bank, back to back                                         bench_full_bank_step_cycles
 =========================================  ==============  ======================================
 
-L is the same on all four banks. The return lanes have no ready, so the
-fabric takes every read returned. The compiler numbers each operand by its
-entry's slot (its position among the valid entries of its bank, in entry
-order), sends exactly one operand for every entry that fires and none for an
-entry that does not, and keeps the step parity (Ergene-UME interface, Port
-table and Staging).
+L is the same on all four banks. The return lanes have no ready, so the fabric
+takes every read returned. The compiler numbers each operand by its entry's
+slot (its position among the valid entries of its bank, in entry order), sends
+exactly one operand for every entry that fires and none for an entry that does
+not, and keeps the step parity (Ergene-UME interface, Port table and Staging).
+
+The rows of runs/signoff.csv are those of each level's sign-off run on the
+layouts of commit 70f634c, whose testbench runs are on RTL. The 64-cycle step
+was measured with each lane sending a step's operands in reverse fire order
+but the two first-fired entries last. The exact reverse order takes longer
+(Open items).
 
 Scan
 ----
 
 The engine has 24 chains, each from scan_in[n] to scan_out[n] of ume_top.
-Every flop is an SDFHx1_ASAP7_75t_L, a rising-edge scan flop whose only output
-is QN, and each stage's QN drives the next stage's SI. Every stage therefore
-inverts the shifted bit, and a chain of odd length delivers its input
-inverted. scan_en is 1 while shifting and drives the SE pin of every flop and
-the test enable of every clock gate. In the shift mode both clocks run at
-10 ns, and a chain never mixes clocks. Only shift is constrained for test. A
-capture cycle with scan_en at 0 is a functional cycle, which the func mode
-times at 1.176 ns.
+Every flop is an SDFH scan flop of the ASAP7 library, a rising-edge scan flop
+whose only output is QN, and each stage's QN drives the next stage's SI. All
+are SDFHx1_ASAP7_75t_L except three SDFHx2 and one SDFHx3 in each tile, which
+repair sized up (build/<level>/final.v). Every stage therefore inverts the
+shifted bit, and a chain of odd length delivers its input inverted. scan_en is
+1 while shifting and drives the SE pin of every flop and the test enable of
+every clock gate. In the shift mode both clocks run at 10 ns, and a chain
+never mixes clocks. Only shift is constrained for test. A capture cycle with
+scan_en at 0 is a functional cycle, which the func mode times at 1.176 ns.
 
 =====  ============  =============  =======  ======  =======  ================
 chain  scan in       scan out       clock    length  inverts  cells from
@@ -539,7 +585,8 @@ and 7,697 in u_sched).
 
 The order files are build/ume_tile/chains.txt, build/ume_sched/chains.txt and
 build/ume_top/chains.txt, written by the stitch stage (flow/stitch.tcl) of
-each level's current build. Each chain starts with a line of the form::
+each level's build. The top's file holds its own chains 20 to 23 only. Each
+chain starts with a line of the form::
 
   chain 0 clock clk in scan_in[0] out scan_out[0] length 1093
 
@@ -547,42 +594,52 @@ followed by its cells, one instance name a line, from scan_in to scan_out.
 Brackets in instance names are escaped with a backslash
 (``fab_out0_data\[13\]$_DFF_P_``). For the assembled engine a partition's
 cells take the instance path of their copy (u_tile2 or u_sched, for
-example). The lengths above are those of the files, and the scan
-shift simulation passed all 24 chains of the top's final netlist with these
-lengths and inversions on 2026-12-21 (make scan-sim,
-build/checks/scan/ume_top/run.log).
+example). The lengths above are those of the files of commit 70f634c. The
+scan shift simulation (make scan-sim) passed all 24 chains of the top's final
+netlist with these lengths and inversions (build/checks/scan/ume_top/run.log,
+SCAN PASS 24 chains, 2181 cycles), as it did the four chains of each
+partition's own netlist.
 
-Shift timing, from the sign-off run of ume_top of 2026-12-21 (shift mode, 40%
-of the 10 ns period on each side of every port):
+The shift timing below comes from STA on build/ume_top/final.odb and
+final.spef with constraints/ume_top.shift.sdc, one session per corner. The
+shift mode puts 40% of the 10 ns period on each side of every port, and times
+bits 0 to 22 on clk and bit 23 on ctl_clk. As in make flat-timing, the
+constant of scan_en was put on the scan registers' SE pins, because OpenSTA
+passes no clock edge through a clock gate whose SE is held at 1.
 
-=========  ==========  ==========================================
-port       setup SS    hold (worst corner)
-=========  ==========  ==========================================
-scan_in    +5304.9     +4.9 at FF
-scan_out   +5626.0     -82.9 at SS on 5 ports (u_tile0/scan_out[1]
-                       to scan_out[1])
-=========  ==========  ==========================================
+=========  =============================  ===========================
+port       setup SS                       hold (worst corner)
+=========  =============================  ===========================
+scan_in    +5483.0 (scan_in[22])          +32.1 at FF (scan_in[3])
+scan_out   +5400.1 (scan_out[21])         +75.5 at FF (scan_out[22])
+=========  =============================  ===========================
+
+The sign-off run of ume_top gives the same scan_out setup and the same
+scan_in setup at FF (+5611.6 ps on scan_in[22]). Its shift hold figures are
+those of other paths, so the scan port hold was read from STA alone.
 
 Open items
 ----------
 
 The engine is not signed off. Both partitions give SIGNOFF PASS on their
-layouts of commit 70f634c (runs/repair-vt.rst), but the top has not been
-built and signed off against them. The items that stand in signoff/pending
-and bear on the chip are the following.
+layouts of commit 70f634c (runs/repair-vt.rst). The sign-off run of ume_top on
+the same layouts passed 28 checks and failed only on a pending row (levels)
+under which nothing failed any more. The row was removed and the levels check
+then passed alone (`signoff run --only levels`), but the full run was not
+repeated, so no run of record gives the top SIGNOFF PASS. Flat timing of the
+three levels passes in the func and shift modes at SS and FF
+(make flat-timing, FLAT PASS in all four runs). One item stands in
+signoff/pending, and it bears on the fabric compiler.
 
 ========================  ======================================================================
 item                      state
 ========================  ======================================================================
-top                       its run of record is the third pass's, SIGNOFF OPEN on the levels
-                          check only, against partitions that were then open
-flat timing               not run on the partitions of commit 70f634c; the third pass's run
-                          met every boundary class and failed only on that tile's hold miss
 throughput                with every lane sending a full bank's operands in the exact reverse
                           of their fire order, every second step takes 65 cycles instead of 64
-                          (runs/throughput-reverse.rst); in the testbench, sending the two
-                          first-fired entries of each step last gave 64 cycles a step, which
-                          is measured for that stimulus only
+                          (64.50 a step on RTL, make throughput-reverse,
+                          runs/throughput-reverse.rst); sending the two first-fired entries of
+                          each step last gives 64 cycles a step, which is measured for that
+                          stimulus only
 ========================  ======================================================================
 
 Three more items are open for integration but are not in that list.
@@ -590,8 +647,11 @@ Three more items are open for integration but are not in that list.
 ========================  ======================================================================
 item                      state
 ========================  ======================================================================
-top abstract              no LEF or Liberty view of ume_top has been built, so the chip cannot
-                          yet time or route the engine from views of its own
+top views                 GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of
+                          ume_top are built by make handoff and pass make check-handoff
+                          (Outline and placement); the check compares the Liberty views'
+                          pins with the LEF and their clock tree arcs with the layout, but not
+                          their data arcs
 drop share                the implementation plan leaves the chip's power grid no share of the
                           2% drop, and the pitch of the chip's M8 grid is not known here
 mirrored placement        no mirrored copy of the engine has been built or timed
