@@ -340,8 +340,9 @@ ume_tile, clk     404.7 to 484.6  320.2 to 358.0  257.5 to 302.4
 ume_sched, clk    232.4 to 327.2  183.7 to 252.5  154.8 to 208.5
 ================  ==============  ==============  ==============
 
-These are the figures of make check-handoff on the views of commit 0227fe3,
-which compares each with the database's clock latency. The top's latest
+These are the figures of make check-handoff on the release views (written at
+commit 22e9881 from the layouts of the closing run), which compares each with
+the database's clock latency. The top's latest
 registers are those of u_sched, 208.5 ps behind its clock pin at FF.
 
 Port registers
@@ -621,13 +622,10 @@ those of other paths, so the scan port hold was read from STA alone.
 Open items
 ----------
 
-The engine is not signed off. Both partitions give SIGNOFF PASS on their
-layouts of commit 70f634c (runs/repair-vt.rst). The sign-off run of ume_top on
-the same layouts passed 28 checks and failed only on a pending row (levels)
-under which nothing failed any more. The row was removed and the levels check
-then passed alone (`signoff run --only levels`), but the full run was not
-repeated, so no run of record gives the top SIGNOFF PASS. Flat timing of the
-three levels passes in the func and shift modes at SS and FF
+The engine is not signed off. The closing `make signoff` from a clean
+checkout gave SIGNOFF PASS at ume_tile, ume_sched and ume_top, and
+`signoff run --release` passes at every level (runs/closing-run.rst). Flat
+timing of the three levels passes in the func and shift modes at SS and FF
 (make flat-timing, FLAT PASS in all four runs). One item stands in
 signoff/pending, and it bears on the fabric compiler.
 

@@ -32,15 +32,15 @@ Every check passed. Timing of each level from its hand-off netlist, SPEF and
 SDC in OpenSTA matched the flow's database, parasitics and constraints read
 by OpenROAD to the picosecond.
 
-=========  ====  ========  =======  ========  =======  =====  ===========
-level      mode  setup SS  hold SS  setup FF  hold FF  pins   instances
-=========  ====  ========  =======  ========  =======  =====  ===========
-ume_tile   func  +36.396   +11.348  +132.007  +4.438   615    63,512
-ume_tile   shift +5272.2   +36.324  +5532.8   +4.438
-ume_sched  func  +10.548   +20.724  +144.899  +1.263   328    113,369
-ume_top    func  +52.569   +24.421  +270.973  +11.941  2,419  96,710
-ume_top    shift +5381.9   +41.726  +5656.2   +14.850
-=========  ====  ========  =======  ========  =======  =====  ===========
+=========  =====  ========  =======  ========  =======  =====  ===========
+level      mode   setup SS  hold SS  setup FF  hold FF  pins   instances
+=========  =====  ========  =======  ========  =======  =====  ===========
+ume_tile   func   +36.396   +11.348  +132.007  +4.438   615    63,512
+ume_tile   shift  +5272.2   +36.324  +5532.8   +4.438
+ume_sched  func   +10.548   +20.724  +144.899  +1.263   328    113,369
+ume_top    func   +52.569   +24.421  +270.973  +11.941  2,419  96,710
+ume_top    shift  +5381.9   +41.726  +5656.2   +14.850
+=========  =====  ========  =======  ========  =======  =====  ===========
 
 Slacks are in ps, pins are the signal pins of the LEF, which equal the
 netlist's ports and every Liberty view's pins, and instances are those of the
@@ -102,5 +102,7 @@ Not checked
 
 The Liberty views were not compared with timing of the netlist at their
 boundary arcs, and no block was placed from them in a chip-level flow beyond
-the test top. The views of the closing `make signoff` run are built by
-`make handoff` in its checkout, and its figures are in runs/closing-run.rst.
+the test top. The release views were built again by `make handoff` at
+commit 22e9881 on the closing run's layouts (runs/closing-run.rst), and
+`make check-handoff` passed all of its 123 checks on them, with the figures
+above.

@@ -92,3 +92,6 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 44,ume_sched,route (95 min; extracted; hold -1.5 ps at SS on one scan input),51821,52524,,7639.2,93.4 x 145.3,58.9,0.0089,0.000,-0.0015,0,0,,11,repair-vt.rst
 44,ume_sched,final (ECO round 1 full route; round 2 kept it; signoff PASS),51821,52597,,7648.8,93.4 x 145.3,59.0,0.0105,0.000,0.0013,0,0,,12,repair-vt.rst
 45,ume_top,final (against the partitions of commit 70f634c; ECO 300 cells; signoff FAIL only on a stale pending row),8969,16572,,2539.5,354.7 x 304.3,78.9,0.0511,0.000,0.0119,0,0,,8,repair-vt.rst
+46,ume_tile,final (closing make signoff from a clean checkout; two ECO rounds; signoff PASS),13551,26325,,3540.6,240.1 x 70.2,62.7,0.0364,0.000,0.0044,0,0,,4,closing-run.rst
+46,ume_sched,final (closing make signoff; ECO round 1 full route; signoff PASS),51821,52597,,7648.8,93.4 x 145.3,59.0,0.0105,0.000,0.0013,0,0,,12,closing-run.rst
+46,ume_top,final (closing make signoff; ECO 2 rounds; signoff PASS),8969,16572,,2539.5,354.7 x 304.3,78.9,0.0511,0.000,0.0119,0,0,,8,closing-run.rst

@@ -1,0 +1,108 @@
+Ergene-UME release 1.0
+======================
+
+Release 1.0 delivers the user-memory engine as the hard block ume_top, with
+the abstracts of its partitions ume_tile and ume_sched, built by one `make
+signoff` in a clean checkout with an empty build folder (runs/closing-run.rst)
+and by `make handoff` on its layouts. The RTL is that of commit 1b37bb0 and
+the flow that of commit 70f634c. Later commits change checks, records,
+documents and the writing of the hand-off views only.
+
+The design is not signed off. Every level gives SIGNOFF PASS and flat timing
+passes, but one of the project's own checks fails: with every lane sending a
+full bank's operands in the exact reverse of their fire order, every second
+step takes 65 cycles instead of 64 (Known misses).
+
+Views
+-----
+
+`make handoff` writes the views of each level to build/handoff/<level>/,
+with a manifest that gives each file's size, MD5 and commit. None is kept in
+the repository.
+
+=====================  ==============================================================
+file                   contents
+=====================  ==============================================================
+<level>.gds            layout stream
+<level>.def            placed and routed layout
+<level>.lef            abstract: pins, obstructions up to M6 (partitions) or M7 (top),
+                       supply pins on the top routing layer
+<level>_slow.lib,      timing models at SS, TT and FF from the final extraction, with
+_typical.lib,          the clock tree arcs of every register
+_fast.lib
+<level>.v              netlist without fill, decap and tap cells
+<level>_physical.v     netlist with them
+<level>.spef           parasitics of the final extraction
+<level>.func.sdc,      constraints of the functional and scan shift modes, written
+<level>.shift.sdc      resolved to plain SDC
+manifest.txt           the list above with sizes, checksums and the commit
+=====================  ==============================================================
+
+The views of this release were written at commit 22e9881 from the layouts of
+the closing run. `make check-handoff` read every view back with the tool that
+consumes it and passed every check (123 in all): each level timed from its
+hand-off netlist, SPEF and SDC gives the slacks of its database, the LEF pins
+equal the netlist's ports and every Liberty view's pins, the Liberty clock
+tree arcs equal the database's clock latency at SS, TT and FF, each block
+links and places in a test top, and the DEF and GDS have the LEF's size
+(runs/handoff.rst).
+
+Sign-off
+--------
+
+The closing run gave every level SIGNOFF PASS (runs/closing-run.rst,
+runs/signoff.csv).
+
+==========  ============  ========  ========  ========  ==============
+level       verdict       checks    setup SS  hold FF   power
+==========  ============  ========  ========  ========  ==============
+ume_tile    SIGNOFF PASS  27        +36.4 ps  +4.4 ps   74.6 mW
+ume_sched   SIGNOFF PASS  27        +10.5 ps  +1.3 ps   6.5 mW
+ume_top     SIGNOFF PASS  28        +51.1 ps  +11.9 ps  313.9 mW
+==========  ============  ========  ========  ========  ==============
+
+Flat timing of the three levels passes in func and shift at SS and FF, and the
+project's own checks pass (floorplan, Vt, scan shift, four-state simulation,
+bus plan and budgets) except make throughput-reverse, the miss listed below.
+
+`signoff run --release` was run on each level after the closing run, from
+clones of the repository at commit 22e9881 placed beside the specification's
+locked limits, so that lock compared them, each with a report folder of its
+own::
+
+  SIGNOFF PASS ume_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The scheduler's and the top's runs read the closing run's build folder. The
+tile's ran at 03:03, before the closing run had finished the tile, on the
+build of commit 70f634c (runs/repair-vt.rst), whose final DEF, netlist, LEF
+and Liberty views of the tile are byte-identical to the closing run's.
+
+Known misses
+------------
+
+=============================  ================================================================
+item                           state
+=============================  ================================================================
+throughput, reversed lane      64.50 cycles a full-bank step (1.008 against 1.0) on RTL when
+                               each lane sends its operands in the exact reverse of the fire
+                               order; the last operand of a step can be staged only one cycle
+                               after its pick is due (runs/throughput-reverse.rst); make
+                               throughput-reverse fails, and the item stands in
+                               signoff/pending
+surviving mutants              two macro clock inversions and four tile mutants that no legal
+                               input reaches (runs/mutants.rst)
+tile insertion                 283.8 ps mean at FF against the aim of about 200 ps
+                               (runs/clock-distribution.rst)
+partition budgets              the budgets in force were derived on the third pass's layouts;
+                               on the final layouts two minimum budgets lie outside their
+                               windows (doc/floorplan.rst, Final layouts)
+tile ECO route                 each ECO round of the tile stops once on DRT-1231 at a register
+                               that the round did not change and is routed again around it,
+                               about 50 minutes a round; the cause is not known
+drop share                     the plan gives 1% to each level, so the chip grid has no share
+                               of the 2% by the plan; on the measured drops it may add 0.86% on
+                               VDD and 0.75% on VSS (doc/integration.rst, Power)
+mirrored placement             no mirrored copy of the engine has been built or timed
+=============================  ================================================================

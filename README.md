@@ -16,82 +16,58 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Status: not signed off.** All three levels were built from synthesis on
-an empty build folder with the flow of commit 70f634c (runs/repair-vt.rst).
-Both partitions give SIGNOFF PASS: ume_tile with 28 checks passed (setup
-+36.4 ps at SS, hold +4.4 ps at FF, 74.6 mW) and ume_sched with 28 passed
-(setup +10.5 ps, hold +1.3 ps, 6.5 mW). The top, built against them, gives
-SIGNOFF FAIL with 28 checks passed (setup +51.1 ps at SS, hold +11.9 ps at FF,
-313.9 mW, DRC and LVS among them). Its one failure is the pending row of its
-levels check, which no longer had a miss under it. The row was removed and the levels check passed alone
-(`--only levels`); the full run was not repeated. Flat timing of the three levels passes in all four runs (func and
-shift, SS and FF; +14 ps setup and +3 ps hold for the whole). The closing
-`make signoff` did not run as one piece: it stopped at the scheduler's final
-stage (DPL-0050, fixed in commit 70f634c), and the remaining stages and runs
-were made by their own make targets and `signoff run`. A throughput miss is
-open: with every lane sending a full bank's 64 operands in the exact reverse
-of their fire order, every second step takes 65 cycles instead of 64 (make
-throughput-reverse, runs/throughput-reverse.rst). Every miss is listed in
-signoff/pending and below.
+**Version 1.0. Status: not signed off.** One `make signoff` from a clean
+checkout (commit 4574304, brought to 87079a3 for a corrected own check before
+any stage read it) with an empty build folder and nothing run by hand, rebuilt every level from synthesis and gave SIGNOFF PASS at ume_tile,
+ume_sched and ume_top, and flat timing passes in func and shift at SS and FF
+(runs/closing-run.rst). Every own check of that run passes except one:
+`make throughput-reverse`, which sends each full-bank step in the exact
+reverse of its fire order and takes 64.50 cycles a step where 64 are due,
+because the last operand of a step can be staged only one cycle after its
+pick is due (runs/throughput-reverse.rst). It stands in signoff/pending, and
+the design is therefore not signed off. `signoff run --release` passes at every
+level. The release note (doc/release.rst) lists the views and every known
+miss.
 
-The scheduler now closes because setup repair may choose SLVT cells there
-(0.4% of its cells), and an ECO round of the scheduler first tries Vt swaps
-alone, which keep every wire. Its global route stage came out at +15.4 ps
-(-1.0 ps on LVT alone) and its route at +8.9 ps (-15.6 ps). The tile is
-unchanged and repeats its earlier figures stage by stage. Its ECO's incremental
-route stops once a round on DRT-1231 at a register that the round did not
-touch, and each round is run again with the wires around that register
-cleared, as make runs it.
-
-The partitions' port budgets are derived from flat timing of the third
-pass's layouts, class by class (doc/floorplan.rst, Partition port budgets;
-runs/partition-budgets.rst). On the layouts of commit 70f634c, `make budgets`
-finds two classes whose minimum budget in force lies outside the derived
-window (tile lane out and scheduler edge out); the budgets were not changed.
-
-RTL freeze: the RTL is frozen at commit 1b37bb0, the last change to rtl/.
-After it, an RTL change needs a reason from a report, a review or a failing
-test, and the outline of every level is fixed (doc/plan.rst, Floorplan).
+The RTL is frozen at commit 1b37bb0 and the flow at commit 70f634c. Later
+commits change checks, records, documents and the hand-off views only.
 
 ## Targets and results
 
-Figures come from the layouts of every level built with the flow of commit
-70f634c, their `signoff run` and the project's own checks on them
-(runs/signoff.csv, runs/repair-vt.rst), except where a row names another
-pass.
+Every figure comes from the closing `make signoff` run (runs/closing-run.rst,
+runs/signoff.csv) unless a row names another source.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +36.4 ps; sched +10.5 ps; top +51.1 ps; flat: every boundary class meets setup, the whole +14 ps | `signoff run`, runs/signoff.csv; runs/clock-distribution.rst |
-| hold, SS and FF, extracted | no violation | tile +4.4 ps at FF; sched +1.3 ps at FF; top +11.9 ps at FF; flat: every boundary class meets hold (tile 1 to spine +6 ps at FF, the closest), the whole +3 ps at FF | runs/signoff.csv, runs/clock-distribution.rst |
-| port budgets and skew | port registers within 58.8 ps of the mean at every corner | tile, sched and the third pass's top pass at SS, TT and FF (before its ECO the top had 167 of 3,509 over at SS) | `signoff run`; scripts/clock_report.tcl |
-| clock latency | top registers about 450 ps at FF or less | tile 270.6-302.1 ps at FF (was 342-423); top registers 344.9-430.9 ps at FF, mean 393.6, on the extraction before its ECO (was 706-918) | runs/clock-distribution.rst |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in every gate-level run of the tile's and the scheduler's netlists of commit 70f634c and the top's third pass netlist | `signoff run` bench and gatesim, runs/signoff.csv |
-| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; 64.50 (1.008) on RTL when each step is sent in the exact reverse of its fire order | testbench run test=workload, runs/signoff.csv; make throughput-reverse, which fails |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +36.4 ps, sched +10.5 ps, top +51.1 ps; flat +14 ps for the whole | `signoff run`; make flat-timing |
+| hold, SS and FF, extracted | no violation | tile +4.4 ps, sched +1.3 ps, top +11.9 ps, all at FF; flat +3 ps at FF, tile 1 to the spine +6 ps at FF the closest boundary class | `signoff run`; make flat-timing |
+| port budgets and skew | port registers within 58.8 ps of the mean at every corner | pass at SS, TT and FF at every level; the top's worst 54.3 ps at SS | `signoff run`, clocks check |
+| clock latency | top registers about 450 ps at FF or less | top 379.8-434.7 ps at FF, mean 397.8; tile 267.2-304.3 ps, mean 283.8 | doc/integration.rst, Clock |
+| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of the top's final netlist | `signoff run` bench and gatesim |
+| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; 64.50 (1.008) with each step in the exact reverse of its fire order | testbench run test=workload; make throughput-reverse, which fails |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
-| outline | aspect ratio at most 1.2:1; die areas within the locked goals | 1.17 (355.8 x 305.4 um) | doc/plan.rst, Floorplan |
-| SLVT share | at most 32% per level | tile 0%, sched 0.4% (201 of 52,597 logic cells, from setup repair), top 0% | scripts/check_vt.tcl, make checks |
-| static IR drop | 1% per level, 2% in all | every level passes | `signoff run`; runs/top-ir.rst |
+| outline | aspect ratio at most 1.2:1; die areas within the locked goals | 1.17 (355.8 x 305.4 um); 108,636, 17,190.2 and 13,829.1 um2 | `signoff run`, goals |
+| SLVT share | at most 32% per level | tile 0%, sched 0.4% (201 of 52,597 logic cells), top 0% | scripts/check_vt.tcl, make checks |
+| static IR drop | 1% per level, 2% in all | tile 0.74% VDD, 0.83% VSS; sched 0.23%; top 0.40% and 0.42% | `signoff run`, ir check |
 | scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
-| DRC, LVS | clean | pass at every level (DRC on sampled windows: tile 40 of 200, scheduler 36 of 150, top 224 of 1,116) | `signoff run` |
+| DRC, LVS | clean | pass at every level (DRC on sampled windows: tile 40 of 200, sched 36 of 150, top 224 of 1,116) | `signoff run` |
 | scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the final netlists | make scan-sim |
 | four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
-| coverage | 90% of lines and branches | 100% at every level | `signoff run --only coverage`, in CI at the top |
+| coverage | 90% of lines and branches | 100% at every level | `signoff run`, coverage check |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | built and read back, every check passes | make handoff, make check-handoff (runs/handoff.rst) |
 
 ## Open items
 
 | item | state |
 |---|---|
-| partitions | both SIGNOFF PASS on layouts of commit 70f634c; `make signoff` stopped at the scheduler's final stage (DPL-0050, fixed in that commit), after which each partition was finished by its own make target and run by `signoff run --record` (runs/repair-vt.rst) |
-| top | built against the partitions of commit 70f634c and run by `signoff run`: SIGNOFF FAIL with 28 passed, failed only on its stale levels row, which was removed (the full run was not repeated); its own placement check fails on the 1 um keep-out around the partitions (signoff/pending, check-floorplan) |
-| ECO route | the tile's incremental route stops once a round on DRT-1231 at a register that the round did not touch (u_intake.staged[14]/SI, then g_column[0].u_column.merge_mask[18]/SE), and each round is run again with the wires around it cleared, which takes as long again (about 50 minutes); the cause in the router is not known. The scheduler routes every net again instead, 90 minutes a round |
-| closing run | the closing `make signoff` from a clean checkout has not run as one piece; in this build the partitions took 3.4 (scheduler) and 3.6 hours (tile) of stage time to their final stage, the top 42 minutes, and the sign-off runs 13 to 28 minutes each |
-| hand-off and release | views and their read-back check in place (make handoff, make check-handoff) but not yet run on the layouts of commit 70f634c; integration notes and bus plan still on earlier figures; budgets not refreshed; release not done |
+| throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles on RTL (64.50 a step, 1.008), because the lane's operands for a step can be written only from cycle 64 of the step two before and the last of them, slot 0, is staged one cycle after its pick is due; `make throughput-reverse` fails on it; the RTL is frozen and a fix (the staged bit a cycle earlier, which lengthens the pick loop) was not tried |
 | surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
-| throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles on RTL (64.50 a step, 1.008), because the lane's operands for a step can be written only from cycle 64 of the step two before and the last of them, slot 0, is staged one cycle after its pick is due; `make throughput-reverse` checks it and fails, and the testbench's workload run sends the two first-fired entries last and takes 64.00 (run record Full banks with a reversed lane) |
-| tile insertion | 285 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
+| tile insertion | 283.8 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
+| partition budgets | derived on the third pass's layouts; on the final layouts every budget lies in its window but two minimum budgets (tile lane out, by design, and scheduler edge out, 1.3 ps); not changed, since a change rebuilds the partitions (doc/floorplan.rst, Final layouts) |
+| ECO route | the tile's incremental route stops once a round on DRT-1231 at a register that the round did not touch, and each round is run again with the wires around it cleared, about 50 minutes a round; the cause in the router is not known |
+| drop share and mirroring | the plan gives the chip's grid no share of the 2% drop, and no mirrored copy of the engine has been built (doc/integration.rst, Open items) |
 
 ## Running it
 
