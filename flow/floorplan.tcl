@@ -33,6 +33,9 @@ if {$level eq "ume_top"} {
 }
 set rows [expr {int(ceil($height / $row_height))}]
 set sites [expr {int(ceil($width / $site_width))}]
+if {[info exists core_sites]} {
+  set sites $core_sites
+}
 set height [expr {$rows * $row_height}]
 set width [expr {$sites * $site_width}]
 # a margin of two rows keeps the edge rails and their vias inside the die

@@ -7,6 +7,9 @@ set repair_vts {SLVT}
 
 # floorplan
 set utilization 0.56
+# The outline is frozen with the die area limit at the width that 56% gave at RTL freeze
+# (93.420 um), so a later netlist is placed at a higher utilization instead of growing it.
+set core_sites 1730
 set core_height 145.0
 set top_routing_layer M6
 set supply_pin_layer M6

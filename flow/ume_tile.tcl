@@ -3,6 +3,9 @@ set level_vts {LVT}
 
 # floorplan
 set utilization 0.56
+# The outline is frozen with the die area limit at the width that 56% gave at RTL freeze
+# (240.084 um), so a later netlist is placed at a higher utilization instead of growing it.
+set core_sites 4446
 set core_height 70.0
 set top_routing_layer M6
 set supply_pin_layer M6
