@@ -23,7 +23,7 @@ set_load 5 [all_outputs]
 
 # partition ports, registered on the driving side
 # The plan's budgets (400 ps in, 891 ps out, minimum 0) stand for the scan ports. Each class of
-# functional ports has the budget that flat timing of the third pass's layouts gave it: the
+# functional ports has the budget that flat timing of the final layouts of release 1.0 gave it: the
 # middle of the window between the scheduler's own bound and the outside's, or the outside's
 # bound where the two do not meet (scripts/budgets.py; the floorplan notes, "Partition port
 # budgets").
@@ -35,17 +35,17 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 891 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 # edge records and the table port from the top's north-east box
-set_input_delay {*}$outside -max 320 [get_ports {edge_valid edge_record* tbl_req tbl_write tbl_addr* tbl_wdata*}]
-set_input_delay {*}$outside -min 3.5 [get_ports {edge_valid edge_record* tbl_req tbl_write tbl_addr* tbl_wdata*}]
+set_input_delay {*}$outside -max 295 [get_ports {edge_valid edge_record* tbl_req tbl_write tbl_addr* tbl_wdata*}]
+set_input_delay {*}$outside -min 5 [get_ports {edge_valid edge_record* tbl_req tbl_write tbl_addr* tbl_wdata*}]
 # staged rows from the tiles
-set_input_delay {*}$outside -max 495 [get_ports {staged_*}]
-set_input_delay {*}$outside -min 35 [get_ports {staged_*}]
+set_input_delay {*}$outside -max 490 [get_ports {staged_*}]
+set_input_delay {*}$outside -min 20 [get_ports {staged_*}]
 # reset from the top's copy of it
-set_input_delay {*}$outside -max 255 [get_ports {rst_n}]
-set_input_delay {*}$outside -min -10 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 195 [get_ports {rst_n}]
+set_input_delay {*}$outside -min -35 [get_ports {rst_n}]
 # fire and configuration to the tiles
-set_output_delay {*}$outside -max 880 [get_ports {fire_* cfg_*}]
-set_output_delay {*}$outside -min -10 [get_ports {fire_* cfg_*}]
+set_output_delay {*}$outside -max 865 [get_ports {fire_* cfg_*}]
+set_output_delay {*}$outside -min -15 [get_ports {fire_* cfg_*}]
 # edge handshake, step done and table answers to the top's north-east box
-set_output_delay {*}$outside -max 635 [get_ports {edge_ready edge_enable step_done tbl_ack tbl_rdata*}]
-set_output_delay {*}$outside -min -40 [get_ports {edge_ready edge_enable step_done tbl_ack tbl_rdata*}]
+set_output_delay {*}$outside -max 615 [get_ports {edge_ready edge_enable step_done tbl_ack tbl_rdata*}]
+set_output_delay {*}$outside -min -50 [get_ports {edge_ready edge_enable step_done tbl_ack tbl_rdata*}]

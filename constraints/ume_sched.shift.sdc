@@ -31,8 +31,8 @@ set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 # The functional ports take their functional minimum budgets here too: hold does not
 # depend on the period, and their registers' data inputs are timed in this mode as well.
-set_input_delay {*}$outside -min 3.5 [get_ports {edge_valid edge_record* tbl_req tbl_write tbl_addr* tbl_wdata*}]
-set_input_delay {*}$outside -min 35 [get_ports {staged_*}]
-set_input_delay {*}$outside -min -10 [get_ports {rst_n}]
-set_output_delay {*}$outside -min -10 [get_ports {fire_* cfg_*}]
-set_output_delay {*}$outside -min -40 [get_ports {edge_ready edge_enable step_done tbl_ack tbl_rdata*}]
+set_input_delay {*}$outside -min 5 [get_ports {edge_valid edge_record* tbl_req tbl_write tbl_addr* tbl_wdata*}]
+set_input_delay {*}$outside -min 20 [get_ports {staged_*}]
+set_input_delay {*}$outside -min -35 [get_ports {rst_n}]
+set_output_delay {*}$outside -min -15 [get_ports {fire_* cfg_*}]
+set_output_delay {*}$outside -min -50 [get_ports {edge_ready edge_enable step_done tbl_ack tbl_rdata*}]

@@ -23,7 +23,7 @@ set_load 5 [all_outputs]
 
 # partition ports, registered on the driving side
 # The plan's budgets (400 ps in, 891 ps out, minimum 0) stand for the scan ports. Each class of
-# functional ports has the budget that flat timing of the third pass's layouts gave it: the
+# functional ports has the budget that flat timing of the final layouts of release 1.0 gave it: the
 # middle of the window between the tile's own bound and the outside's, or the outside's bound
 # where the two do not meet (scripts/budgets.py; the floorplan notes, "Partition port budgets").
 source /opt/signoff/sdc.tcl
@@ -34,17 +34,19 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 891 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 # lanes from the spine
-set_input_delay {*}$outside -max 405 [get_ports {lane_in_valid lane_in_data*}]
-set_input_delay {*}$outside -min 5 [get_ports {lane_in_valid lane_in_data*}]
+set_input_delay {*}$outside -max 420 [get_ports {lane_in_valid lane_in_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {lane_in_valid lane_in_data*}]
 # fire and configuration from u_sched
+# The maximum stays at release 1.0's 485 ps, below the middle of that release's window
+# (525 ps), since the staging row is now read and released straight from the fire ports.
 set_input_delay {*}$outside -max 485 [get_ports {fire_* cfg_*}]
-set_input_delay {*}$outside -min 15 [get_ports {fire_* cfg_*}]
+set_input_delay {*}$outside -min 20 [get_ports {fire_* cfg_*}]
 # reset from the top's copy of it
-set_input_delay {*}$outside -max 260 [get_ports {rst_n}]
-set_input_delay {*}$outside -min -45 [get_ports {rst_n}]
-# lanes to the spine: the tile holds them 45 ps after its mean, and the top repairs the rest
-set_output_delay {*}$outside -max 625 [get_ports {lane_out_* lane_in_ready}]
-set_output_delay {*}$outside -min -45 [get_ports {lane_out_* lane_in_ready}]
+set_input_delay {*}$outside -max 280 [get_ports {rst_n}]
+set_input_delay {*}$outside -min -50 [get_ports {rst_n}]
+# lanes to the spine: the tile holds them 65 ps after its mean, and the top repairs the rest
+set_output_delay {*}$outside -max 560 [get_ports {lane_out_* lane_in_ready}]
+set_output_delay {*}$outside -min -65 [get_ports {lane_out_* lane_in_ready}]
 # staged rows to u_sched
-set_output_delay {*}$outside -max 755 [get_ports {staged_*}]
-set_output_delay {*}$outside -min -15 [get_ports {staged_*}]
+set_output_delay {*}$outside -max 735 [get_ports {staged_*}]
+set_output_delay {*}$outside -min -30 [get_ports {staged_*}]

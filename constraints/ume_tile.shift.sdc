@@ -31,8 +31,8 @@ set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 # The functional ports take their functional minimum budgets here too: hold does not
 # depend on the period, and their registers' data inputs are timed in this mode as well.
-set_input_delay {*}$outside -min 5 [get_ports {lane_in_valid lane_in_data*}]
-set_input_delay {*}$outside -min 15 [get_ports {fire_* cfg_*}]
-set_input_delay {*}$outside -min -45 [get_ports {rst_n}]
-set_output_delay {*}$outside -min -45 [get_ports {lane_out_* lane_in_ready}]
-set_output_delay {*}$outside -min -15 [get_ports {staged_*}]
+set_input_delay {*}$outside -min 0 [get_ports {lane_in_valid lane_in_data*}]
+set_input_delay {*}$outside -min 20 [get_ports {fire_* cfg_*}]
+set_input_delay {*}$outside -min -50 [get_ports {rst_n}]
+set_output_delay {*}$outside -min -65 [get_ports {lane_out_* lane_in_ready}]
+set_output_delay {*}$outside -min -30 [get_ports {staged_*}]

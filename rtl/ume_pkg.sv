@@ -7,7 +7,7 @@ package ume_pkg;
   localparam int CLOCKS = 16;
 
   // latencies seen at the block edge
-  localparam int READ_LATENCY = 10;
+  localparam int READ_LATENCY = 9;
   localparam int RECORD_TO_PICK = 4;
 
   // tile

@@ -38,77 +38,77 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 [[timing.port]]
 name = "edge_valid"
 modes = ["func"]
-input_ns = [0.0035, 0.320]
+input_ns = [0.005, 0.295]
 
 [[timing.port]]
 name = "edge_record*"
 modes = ["func"]
-input_ns = [0.0035, 0.320]
+input_ns = [0.005, 0.295]
 
 [[timing.port]]
 name = "tbl_req"
 modes = ["func"]
-input_ns = [0.0035, 0.320]
+input_ns = [0.005, 0.295]
 
 [[timing.port]]
 name = "tbl_write"
 modes = ["func"]
-input_ns = [0.0035, 0.320]
+input_ns = [0.005, 0.295]
 
 [[timing.port]]
 name = "tbl_addr*"
 modes = ["func"]
-input_ns = [0.0035, 0.320]
+input_ns = [0.005, 0.295]
 
 [[timing.port]]
 name = "tbl_wdata*"
 modes = ["func"]
-input_ns = [0.0035, 0.320]
+input_ns = [0.005, 0.295]
 
 [[timing.port]]
 name = "staged_*"
 modes = ["func"]
-input_ns = [0.035, 0.495]
+input_ns = [0.020, 0.490]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.010, 0.255]
+input_ns = [-0.035, 0.195]
 
 [[timing.port]]
 name = "fire_*"
 modes = ["func"]
-output_ns = [-0.010, 0.880]
+output_ns = [-0.015, 0.865]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-output_ns = [-0.010, 0.880]
+output_ns = [-0.015, 0.865]
 
 [[timing.port]]
 name = "edge_ready"
 modes = ["func"]
-output_ns = [-0.040, 0.635]
+output_ns = [-0.050, 0.615]
 
 [[timing.port]]
 name = "edge_enable"
 modes = ["func"]
-output_ns = [-0.040, 0.635]
+output_ns = [-0.050, 0.615]
 
 [[timing.port]]
 name = "step_done"
 modes = ["func"]
-output_ns = [-0.040, 0.635]
+output_ns = [-0.050, 0.615]
 
 [[timing.port]]
 name = "tbl_ack"
 modes = ["func"]
-output_ns = [-0.040, 0.635]
+output_ns = [-0.050, 0.615]
 
 [[timing.port]]
 name = "tbl_rdata*"
 modes = ["func"]
-output_ns = [-0.040, 0.635]
+output_ns = [-0.050, 0.615]
 
 [[timing.port]]
 name = "*"
@@ -121,77 +121,77 @@ load_ff = 5
 [[timing.port]]
 name = "edge_valid"
 modes = ["shift"]
-input_ns = [0.0035, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "edge_record*"
 modes = ["shift"]
-input_ns = [0.0035, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "tbl_req"
 modes = ["shift"]
-input_ns = [0.0035, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "tbl_write"
 modes = ["shift"]
-input_ns = [0.0035, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "tbl_addr*"
 modes = ["shift"]
-input_ns = [0.0035, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "tbl_wdata*"
 modes = ["shift"]
-input_ns = [0.0035, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = "staged_*"
 modes = ["shift"]
-input_ns = [0.035, 4.0]
+input_ns = [0.020, 4.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.01, 4.0]
+input_ns = [-0.035, 4.0]
 
 [[timing.port]]
 name = "fire_*"
 modes = ["shift"]
-output_ns = [-0.01, 4.0]
+output_ns = [-0.015, 4.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-output_ns = [-0.01, 4.0]
+output_ns = [-0.015, 4.0]
 
 [[timing.port]]
 name = "edge_ready"
 modes = ["shift"]
-output_ns = [-0.04, 4.0]
+output_ns = [-0.050, 4.0]
 
 [[timing.port]]
 name = "edge_enable"
 modes = ["shift"]
-output_ns = [-0.04, 4.0]
+output_ns = [-0.050, 4.0]
 
 [[timing.port]]
 name = "step_done"
 modes = ["shift"]
-output_ns = [-0.04, 4.0]
+output_ns = [-0.050, 4.0]
 
 [[timing.port]]
 name = "tbl_ack"
 modes = ["shift"]
-output_ns = [-0.04, 4.0]
+output_ns = [-0.050, 4.0]
 
 [[timing.port]]
 name = "tbl_rdata*"
 modes = ["shift"]
-output_ns = [-0.04, 4.0]
+output_ns = [-0.050, 4.0]
 
 [[timing.port]]
 name = "*"

@@ -38,42 +38,42 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 [[timing.port]]
 name = "lane_in_valid"
 modes = ["func"]
-input_ns = [0.005, 0.405]
+input_ns = [0.000, 0.420]
 
 [[timing.port]]
 name = "lane_in_data*"
 modes = ["func"]
-input_ns = [0.005, 0.405]
+input_ns = [0.000, 0.420]
 
 [[timing.port]]
 name = "fire_*"
 modes = ["func"]
-input_ns = [0.015, 0.485]
+input_ns = [0.020, 0.485]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.015, 0.485]
+input_ns = [0.020, 0.485]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.045, 0.260]
+input_ns = [-0.050, 0.280]
 
 [[timing.port]]
 name = "lane_out_*"
 modes = ["func"]
-output_ns = [-0.045, 0.625]
+output_ns = [-0.065, 0.560]
 
 [[timing.port]]
 name = "lane_in_ready"
 modes = ["func"]
-output_ns = [-0.045, 0.625]
+output_ns = [-0.065, 0.560]
 
 [[timing.port]]
 name = "staged_*"
 modes = ["func"]
-output_ns = [-0.015, 0.755]
+output_ns = [-0.030, 0.735]
 
 [[timing.port]]
 name = "*"
@@ -86,42 +86,42 @@ load_ff = 5
 [[timing.port]]
 name = "lane_in_valid"
 modes = ["shift"]
-input_ns = [0.005, 4.0]
+input_ns = [0.000, 4.0]
 
 [[timing.port]]
 name = "lane_in_data*"
 modes = ["shift"]
-input_ns = [0.005, 4.0]
+input_ns = [0.000, 4.0]
 
 [[timing.port]]
 name = "fire_*"
 modes = ["shift"]
-input_ns = [0.015, 4.0]
+input_ns = [0.020, 4.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-input_ns = [0.015, 4.0]
+input_ns = [0.020, 4.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.045, 4.0]
+input_ns = [-0.050, 4.0]
 
 [[timing.port]]
 name = "lane_out_*"
 modes = ["shift"]
-output_ns = [-0.045, 4.0]
+output_ns = [-0.065, 4.0]
 
 [[timing.port]]
 name = "lane_in_ready"
 modes = ["shift"]
-output_ns = [-0.045, 4.0]
+output_ns = [-0.065, 4.0]
 
 [[timing.port]]
 name = "staged_*"
 modes = ["shift"]
-output_ns = [-0.015, 4.0]
+output_ns = [-0.030, 4.0]
 
 [[timing.port]]
 name = "*"
