@@ -171,6 +171,64 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# The tree builder once left the clock pin of one gate copy unconnected
+# (u_pipeline.u_s2_gate.u_icg_copy31 in the tile, two registers), with no message. Such
+# a gate is hung on the leaf net nearest to it, and the group balance below brings it to
+# the others. The stage stops if a register, gate or macro clock pin is still left open.
+proc clock_pins_open {} {
+  global macro_masters
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match SDF* $master]} {
+      set pins {CLK}
+    } elseif {$master in $macro_masters} {
+      set pins {clk wclk rclk}
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set term [$inst findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] eq "NULL"} {
+        lappend open $term
+      }
+    }
+  }
+  return $open
+}
+
+set clock_root [[$block findBTerm clk] getNet]
+set hung 0
+foreach term [clock_pins_open] {
+  set inst [$term getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$term getAvgXY] found x y
+  set nearest ""
+  set distance inf
+  foreach leaf [leaf_nets $clock_root] {
+    set driver [driver_of $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set d [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf net for the clock of [$inst getName]"
+  }
+  $term connect $nearest
+  puts [format "clock gate %s left without a clock by the tree: hung on %s, %.1f um away" \
+    [$inst getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  incr hung
+}
+puts "clock gates hung on a leaf after the tree: $hung"
+
 # Each macro gets a buffer of its own beside the leaf buffer nearest to its clock pins,
 # driven from the same net, so that it sees the leaf level's latency without loading a leaf.
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -209,6 +267,10 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 puts "macro clock buffers: [llength $macro_clocks]"
+set open [clock_pins_open]
+if {[llength $open]} {
+  error "clock pins without a net after the tree: [lmap term $open {format %s/%s [[$term getInst] getName] [[$term getMTerm] getName]}]"
+}
 
 # timing after the tree
 set ::clock_tree_built 1
