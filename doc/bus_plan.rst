@@ -86,11 +86,12 @@ behind that logic, in a tile or in a spine.
 
 The fire register and the tile's fire register are cycle t+1 of the tile
 pipeline, and the tile output register and the spine return register are
-cycles t+8 and t+9 (implementation plan, Tile pipeline). The read latency of
-10 cycles therefore spends no cycle on distance at the top, and 2 cycles of
+cycles t+7 and t+8 (implementation plan, Tile pipeline). The read latency of
+9 cycles therefore spends no cycle on distance at the top, and 3 cycles of
 the limit of 12 remain. A station added to the fire or return bus of one bank
 must be added to all four, because the latency must be the same on every bank,
-and it takes one of the two cycles.
+and it takes one of the three cycles. A station on the fire bus would also
+delay the staging row's release, which the tile takes from its fire ports.
 
 Routes and lengths
 ------------------

@@ -168,13 +168,13 @@ Second review
        occupied row blocks the lane and steps average 65 cycles (ratio 1.016).
      - serious
      - Four side registers per tile hold operands whose row is busy and let
-       later ones pass.
+       later ones pass. From release 1.1 the row is read and released from
+       the fire ports, a cycle sooner, and L is 9.
      - test=workload (reverse-order steps, step_cycles 40.00 at 40 entries a
        bank; full-bank steps at 64 entries with the two first-fired entries
        sent last, 64.00); make throughput-reverse (the exact reverse)
-     - misses with the exact reverse, 64.50 cycles a step (1.008), because
-       the last operand is staged one cycle after its pick is due; passes with
-       the two first-fired entries sent last
+     - passes on RTL, 64.00 cycles a step with the exact reverse (64.50 in
+       release 1.0, runs/throughput-reverse.rst)
 
 Clock distribution review
 -------------------------

@@ -9,9 +9,12 @@ intake and control port. The fabric lanes leave on the west edge, the edge
 record, step done, control port, clocks and resets on the north edge, and the
 scan ports on the east edge.
 
-The figures in these notes are those of the final layouts of every level,
-built with the flow of commit 70f634c, and paths under build/ are those of
-that build. Every figure names the run or script that it comes from, so that
+These notes describe release 1.0 (commit 606d454) and its views. The figures
+are those of the final layouts of every level, built with the flow of commit
+70f634c, and paths under build/ are those of that build. The next release
+reads the staging row a cycle sooner and has a read latency of 9 cycles
+(Ergene-UME interface, Parameters), and these notes will be refreshed from
+its layouts. Every figure names the run or script that it comes from, so that
 it can be refreshed when the layouts are rebuilt. Positions are in um from the
 lower left corner of the level named, and delays are in ps.
 
@@ -506,10 +509,12 @@ Fabric compiler
 =========================================  ==============  ======================================
 figure                                     value           source
 =========================================  ==============  ======================================
-read latency L, pick to fab_out<b>_valid   10 cycles       Ergene-UME interface, Parameters
+read latency L, pick to fab_out<b>_valid   10 cycles       release 1.0 (9 from the next release,
+                                                           Ergene-UME interface, Parameters)
 record accepted to first pick, D           4 cycles        Ergene-UME interface, Parameters
-first read, record accepted in cycle a     cycle a + 14    Ergene-UME interface, Timing of the
-                                                           pick
+first read, record accepted in cycle a     cycle a + 14    release 1.0 (a + 13 from the next
+                                                           release, Ergene-UME interface, Timing
+                                                           of the pick)
 measured L on RTL, banks 0 to 3            10, 10, 10, 10  runs/signoff.csv,
                                                            bench_read_latency_bank0 to 3 in the
                                                            rows of every level
@@ -626,8 +631,10 @@ The engine is not signed off. The closing `make signoff` from a clean
 checkout gave SIGNOFF PASS at ume_tile, ume_sched and ume_top, and
 `signoff run --release` passes at every level (runs/closing-run.rst). Flat
 timing of the three levels passes in the func and shift modes at SS and FF
-(make flat-timing, FLAT PASS in all four runs). One item stands in
-signoff/pending, and it bears on the fabric compiler.
+(make flat-timing, FLAT PASS in all four runs). One item of release 1.0
+bears on the fabric compiler. It was listed in signoff/pending until the RTL
+was changed for the next release, which passes make throughput-reverse on RTL
+(64.00 cycles a step).
 
 ========================  ======================================================================
 item                      state

@@ -17,7 +17,7 @@ name          value    meaning
 NUM_PORTS     160      port-table entries, a multiple of 4 from 160 to 256
 BANKS         4        banks, each served by one tile and one pick engine
 SLOTS         64       entries that one bank can hold
-L             10       read latency, pick to return lane, in cycles
+L             9        read latency, pick to return lane, in cycles (10 up to release 1.0)
 D             4        record acceptance to first pick, in cycles
 SIDE          4        operands that a tile can hold for busy rows
 ============  =======  ==================================================
@@ -170,7 +170,7 @@ for it and picks nothing, because skipping the entry would break the order.
 
 For a record accepted in cycle a when no step is being fired and the first
 entry of bank b is staged, bank b picks that entry in cycle a+D. A read of
-that entry is therefore returned in cycle a+D+L (cycle a+14). This is how L is
+that entry is therefore returned in cycle a+D+L (cycle a+13). This is how L is
 observed at the block edge.
 
 A bank that finishes a step with the next record already held (accepted at
@@ -431,9 +431,10 @@ A tile reports each operand that it writes into a row, one cycle later, on
 staged_. u_sched ignores staged_ from cfg_clear until the end of the copy,
 because a report still in flight when run is set belongs to a discarded
 operand. The scheduler sets its staged bit for that entry and parity, clears
-it when it picks the entry, and picks only entries whose bit is set. The tile
-frees the row when the pick reads it, so the release always follows the
-scheduler's clear.
+it from its fire register, in the cycle after the pick, and picks only entries
+whose bit is set. The tile reads and frees the row in that same cycle, from its
+fire_ ports, so the report of the row's next operand comes at least two
+cycles after the clear.
 
 The scan ports are in the RTL at every level, with scan_out tied to 0 there.
 The chains are stitched in the flow. Top scan bits 4b+3 to 4b go to tile b,

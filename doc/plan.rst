@@ -128,8 +128,9 @@ per row. An operand is written only into a free row, and a row is freed only
 when the fire of its entry has read it. There is no release at the end of a
 step, because one parity bit cannot tell a late operand of step s from an
 early one of step s+2. u_sched keeps a staged bit per entry and parity, set
-by the tile's report of each row write and cleared by its own pick, which
-always precedes the tile's release of the row.
+by the tile's report of each row write and cleared from its fire register in
+the cycle in which the tile releases the row, so a report of the row's next
+operand always comes after the clear.
 
 A lane carries operands in step order but within a step in slot order or any
 other, while the bank fires them in key order. An operand for step s+2 can
@@ -141,12 +142,20 @@ its last pick of step s, writes the 64 operands of step s+2 from cycle 66 of
 step s on, and misses the start of step s+2 by one cycle on every second
 step, which gives 1.016 against the throughput limit of 1.0. With four side
 registers the lane is blocked at most until the fifth operand's row is free,
-so by this estimate the last operand of step s+2 is written by cycle 125 of
-the 128 that are available. The side registers are served oldest first,
+but in the steady state the lane moves one operand a cycle, as the write
+port does, so every cycle in which no held operand has a free row is lost for
+good. The rows of step s+2's first operands are freed by step s's last picks.
+The tile therefore reads a row straight from its fire ports, in the cycle
+after the pick, and the row takes its next operand from the cycle after that.
+An operand written in cycle w is reported in w+1 and can be picked from w+2.
+With the row freed a cycle later, as first built, a lane that sent every step
+of a full bank in the exact reverse of its fire order lost one cycle on every
+second step (64.50 cycles a step). The side registers are served oldest first,
 because a fixed priority let the stream of new operands starve one that had
 waited for its row. The testbench's workload run, with blocks of
 reverse-order steps, measured 64.00 cycles a step at 64 entries a bank and
-40.00 at 40.
+40.00 at 40, and make throughput-reverse measured 64.00 with the exact
+reverse.
 
 Setting run discards every operand held in the engine (staged rows, side
 registers and the spine's operand buffers), and the first record accepted
@@ -181,25 +190,30 @@ in cycle t+1.
 cycle  stage                                                           place
 =====  ==============================================================  ==================
 t      pick and match-set update                                       u_sched
-t+1    fire register, tile input register                              tile east edge
-t+2    staging read address, row released                              tile west end
-t+3    staging read data into the staging register                     tile west end
-t+4    effective address                                               datapath band
-t+5    bank SRAM access, full write, write-data shift and width mask   SRAM columns
-t+6    SRAM output register                                            pin channels
-t+7    forwarding, merge and narrow write-back, coarse shift           pin channels
-t+8    fine shift and width mask, tile output register                 datapath band
-t+9    return register                                                 ume_top spine
-t+10   read data on fab_out                                            block edge
+t+1    staging read from the fire ports, row released, fire register  tile east edge to
+                                                                       west end
+t+2    staging read data into the staging register                     tile west end
+t+3    effective address                                               datapath band
+t+4    bank SRAM access, full write, write-data shift and width mask   SRAM columns
+t+5    SRAM output register                                            pin channels
+t+6    forwarding, merge and narrow write-back, coarse shift           pin channels
+t+7    fine shift and width mask, tile output register                 datapath band
+t+8    return register                                                 ume_top spine
+t+9    read data on fab_out                                            block edge
 =====  ==============================================================  ==================
 
-The read latency L is therefore 10 cycles, within the limit of 12, and the
-same for all banks. Two cycles are left in reserve. The SRAM output is
+The read latency L is therefore 9 cycles, within the limit of 12, and the
+same for all banks. Three cycles are left in reserve. The SRAM output is
 registered before the merge and the alignment, because the macro's
 clock-to-output takes 218 ps of the 1.176 ns cycle before derating.
 
-A narrow write reads the word in cycle t+5, merges the write data in t+7
-and writes the merged word back in t+7, which is the SRAM cycle of a pick in
+Releases up to 1.0 read the staging row from the tile's fire register, in
+t+2, and had L = 10. The row is now read from the fire ports instead, so that
+it takes its next operand a cycle sooner (Staging), and every later stage
+moves up a cycle with it. The fabric's compiler must take the new L.
+
+A narrow write reads the word in cycle t+4, merges the write data in t+6
+and writes the merged word back in t+6, which is the SRAM cycle of a pick in
 t+2 that the pick engine leaves empty. Between the read and the write-back
 one more access (picked in t+1) reaches the SRAM, before the write-back. If it
 touches the same word, a read or a narrow write takes the merged word by

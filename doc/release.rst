@@ -5,8 +5,9 @@ Release 1.0 delivers the user-memory engine as the hard block ume_top, with
 the abstracts of its partitions ume_tile and ume_sched, built by one `make
 signoff` in a clean checkout with an empty build folder (runs/closing-run.rst)
 and by `make handoff` on its layouts. The RTL is that of commit 1b37bb0 and
-the flow that of commit 70f634c. Later commits change checks, records,
-documents and the writing of the hand-off views only.
+the flow that of commit 70f634c, and release 1.0 is the state of commit
+606d454. Commits after it change the RTL and the flow for the next release
+(README), so the views of release 1.0 are built from commit 606d454.
 
 The design is not signed off. Every level gives SIGNOFF PASS and flat timing
 passes, but one of the project's own checks fails: with every lane sending a
@@ -97,7 +98,7 @@ tile insertion                 283.8 ps mean at FF against the aim of about 200 
                                (runs/clock-distribution.rst)
 partition budgets              the budgets in force were derived on the third pass's layouts;
                                on the final layouts two minimum budgets lie outside their
-                               windows (doc/floorplan.rst, Final layouts)
+                               windows (doc/floorplan.rst, Release 1.0 layouts)
 tile ECO route                 each ECO round of the tile stops once on DRT-1231 at a register
                                that the round did not change and is routed again around it,
                                about 50 minutes a round; the cause is not known

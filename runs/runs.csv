@@ -95,3 +95,6 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 46,ume_tile,final (closing make signoff from a clean checkout; two ECO rounds; signoff PASS),13551,26325,,3540.6,240.1 x 70.2,62.7,0.0364,0.000,0.0044,0,0,,4,closing-run.rst
 46,ume_sched,final (closing make signoff; ECO round 1 full route; signoff PASS),51821,52597,,7648.8,93.4 x 145.3,59.0,0.0105,0.000,0.0013,0,0,,12,closing-run.rst
 46,ume_top,final (closing make signoff; ECO 2 rounds; signoff PASS),8969,16572,,2539.5,354.7 x 304.3,78.9,0.0511,0.000,0.0119,0,0,,8,closing-run.rst
+47,ume_tile,cts (staging data register for latency 10; outline frozen; stopped in global route after the floorplan check gave 57.3% at the start),not kept,not kept,,2954.3,240.1 x 70.2,59.2,-0.0042,-0.0207,-0.1050,not run,not run,,4,staging-read-build.rst
+48,ume_tile,final (latency 9; two ECO rounds with no DRT-1231 retry; signoff FAIL: one clock gate copy left without a clock by the tree builder),13603,14221,,3443.6,240.1 x 70.2,62.1,0.0079,0.000,0.0097,0,0,,4,staging-read-build.rst
+48,ume_sched,final (budgets chosen on the release 1.0 layouts; ECO round 1 full route),51821,50162,,7631.8,93.4 x 145.3,58.8,0.0050,0.000,0.0012,0,0,,12,staging-read-build.rst

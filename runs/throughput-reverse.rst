@@ -105,20 +105,67 @@ Timing of the pick states that back-to-back steps with every bank at the same
 number of entries take that number of cycles each, with only the record's
 arrival as the condition. It also lets a bank wait for an operand that is not
 staged, but here the operand is late only because the engine takes it late.
-The specification's throughput limit of 1.0 is therefore missed, by 0.8% for
-this order.
+The specification's throughput limit of 1.0 was therefore missed in release
+1.0, by 0.8% for this order.
 
 Fix
 ---
 
-None. The RTL is frozen, and the miss is listed as throughput-reverse in the
-pending list. The cycle is lost between a write and its earliest pick (w+2).
-Setting the scheduler's staged bit a cycle earlier would give it back, but
-that path enters the pick loop, the critical path of u_sched, and it was not
-tried.
+The cycle is lost because the rows that step s+2 needs first are freed by
+step s's last picks, one cycle too late for the write port, which has no
+spare cycle in two steps of 64 entries. Three changes were weighed on the
+layouts of release 1.0 (commit 70f634c).
+
+* A staged report straight from the write port arbitration, without its
+  register, so that the scheduler sets the bit in the cycle of the write. The
+  arbitration takes 848 ps at SS from the intake register's clock to the
+  report register's data pin (tile, final database), against 195 ps from the
+  report register's clock to the port, and the report crossing has 411 ps of
+  flat setup slack at SS (make flat-timing, tile 0 to u_sched). Without the
+  register's hold mux the report would still arrive about 600 ps later and
+  miss by about 190 ps. Not built.
+* The scheduler's pick taking the incoming report as well as its staged bit.
+  The report leaves u_sched's input buffers 384 ps after its registers' clock
+  at SS (flat) and would enter the pick loop, the scheduler's critical path by
+  design, where u_sched closed with +10.5 ps of setup slack. Not built.
+* The row read straight from the fire ports, a cycle before the tile's fire
+  register, so that it is released a cycle sooner. The fire ports already
+  reach the intake's registers at the west end in one cycle (cfg_clear, 206 ps
+  of flat setup slack at SS), and the fire register to staging read path that
+  this replaces takes 410 ps at SS across the tile.
+
+The third change was built twice. The first build kept L = 10 by holding the
+read data a cycle in a new staging data register (294 flops a tile), and was
+stopped at the tree stage. At the floorplan its netlist held 2,503.9 um2 of cells against 2,387.9, so the tile's
+outline, then derived from the area at 56%, grew from 240.084 to 243.054 um
+and its die would have passed the die area limit of 17,200 um2. With the width
+frozen at 240.084 um the floorplan check of the CI run failed instead::
+
+  FAIL ume_tile: utilization 57.3% at the start, flow setting 56.0% (target 56% +- 1)
+
+The requirements set both the 56% and the die area, so the data register was
+dropped. The second build moves the staging register up a stage, so that every
+later stage moves up a cycle and L becomes 9, with no new flops (2,387.0 um2
+of cells, 55.8% at the floorplan). The release comes in the cycle in which
+u_sched clears its staged bit from its fire register, and the row's next
+operand can be written in the cycle after, so its report comes two cycles
+after the clear.
+
+=====================================  =============  =============
+run (RTL, Verilator 5.046)             release 1.0    L = 9 build
+=====================================  =============  =============
+make throughput-reverse, lane tail 0   64.50 (FAIL)   64.00 (PASS)
+make throughput-reverse, lane tail 2   64.00          64.00
+make -f mk/bench.mk sim, 12 runs       12 pass        12 pass
+read latency, every bank and run       10             9
+=====================================  =============  =============
 
 Not checked
 -----------
+
+* The layouts of the latency-9 tile. Its first build is recorded in
+  runs/staging-read-build.rst, and no level of it has passed sign-off yet.
+* make throughput-reverse on a gate-level netlist of the latency-9 RTL.
 
 * Gate-level netlists with the new plusarg. Only the mutant check's netlist
   was run, before this record, with the lane tail set in a scratch copy.

@@ -5,7 +5,7 @@ Ergene-UME is the user-memory engine of an emulator compute chip. It holds
 160 compiled memory ports (NUM_PORTS) on 16 emulated clocks. Once per
 emulation step the clock-event unit sends an edge record, and every bank fires
 its active ports in rank order, one per cycle. Read data returns to the fabric
-exactly 10 cycles after each pick, on every bank. The design is SystemVerilog
+exactly 9 cycles after each pick, on every bank (10 in release 1.0). The design is SystemVerilog
 RTL, implemented in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with an own Yosys and
 OpenROAD flow, and hardened in three levels: ume_tile (placed four times),
 ume_sched and the top ume_top.
@@ -16,26 +16,31 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Version 1.0. Status: not signed off.** One `make signoff` from a clean
-checkout (commit 4574304, brought to 87079a3 for a corrected own check before
-any stage read it) with an empty build folder and nothing run by hand, rebuilt every level from synthesis and gave SIGNOFF PASS at ume_tile,
-ume_sched and ume_top, and flat timing passes in func and shift at SS and FF
-(runs/closing-run.rst). Every own check of that run passes except one:
-`make throughput-reverse`, which sends each full-bank step in the exact
-reverse of its fire order and takes 64.50 cycles a step where 64 are due,
-because the last operand of a step can be staged only one cycle after its
-pick is due (runs/throughput-reverse.rst). It stands in signoff/pending, and
-the design is therefore not signed off. `signoff run --release` passes at every
-level. The release note (doc/release.rst) lists the views and every known
-miss.
+**Version 1.0 is the last release; the current commits are not signed off.**
+Release 1.0 is commit 606d454 (doc/release.rst). One `make signoff` of it from a
+clean checkout with an empty build folder gave SIGNOFF PASS at ume_tile,
+ume_sched and ume_top and flat timing passes in func and shift at SS and FF
+(runs/closing-run.rst), but it missed one own check, `make throughput-reverse`:
+a lane that sends each full-bank step in the exact reverse of its fire order
+took 64.50 cycles a step where 64 are due.
 
-The RTL is frozen at commit 1b37bb0 and the flow at commit 70f634c. Later
-commits change checks, records, documents and the hand-off views only.
+The commits after it fix that miss. The tile now reads and releases the
+staging row straight from its fire ports, a cycle sooner, so the read latency
+L is 9 instead of 10 and `make throughput-reverse` passes on RTL with 64.00
+cycles a step (runs/throughput-reverse.rst). The partitions' outlines are
+frozen at the release 1.0 widths, the partition budgets are those chosen on
+the release 1.0 layouts (doc/floorplan.rst), and the tree stage hangs a clock
+gate that the tree builder leaves without a clock on its nearest leaf. The
+first build of these changes closed both partitions' timing, but the tile's
+sign-off found such a gate (runs/staging-read-build.rst). No level of the
+current commit has been built end to end with the fix, so the figures below
+are still those of release 1.0 unless a row says otherwise, and the next
+release needs one `make signoff` of the current commit from a clean checkout.
 
 ## Targets and results
 
-Every figure comes from the closing `make signoff` run (runs/closing-run.rst,
-runs/signoff.csv) unless a row names another source.
+Every figure comes from the closing `make signoff` run of release 1.0
+(runs/closing-run.rst, runs/signoff.csv) unless a row names another source.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -43,8 +48,8 @@ runs/signoff.csv) unless a row names another source.
 | hold, SS and FF, extracted | no violation | tile +4.4 ps, sched +1.3 ps, top +11.9 ps, all at FF; flat +3 ps at FF, tile 1 to the spine +6 ps at FF the closest boundary class | `signoff run`; make flat-timing |
 | port budgets and skew | port registers within 58.8 ps of the mean at every corner | pass at SS, TT and FF at every level; the top's worst 54.3 ps at SS | `signoff run`, clocks check |
 | clock latency | top registers about 450 ps at FF or less | top 379.8-434.7 ps at FF, mean 397.8; tile 267.2-304.3 ps, mean 283.8 | doc/integration.rst, Clock |
-| read latency, every bank | at most 12 cycles, equal for all banks | 10, 10, 10, 10 on RTL and in all 48 gate-level runs of the top's final netlist | `signoff run` bench and gatesim |
-| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; 64.50 (1.008) with each step in the exact reverse of its fire order | testbench run test=workload; make throughput-reverse, which fails |
+| read latency, every bank | at most 12 cycles, equal for all banks | release 1.0: 10, 10, 10, 10 on RTL and in all 48 gate-level runs of the top's final netlist; current RTL: 9 on every bank in every bench run | `signoff run` bench and gatesim; make -f mk/bench.mk sim |
+| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; with each step in the exact reverse of its fire order 64.50 (1.008) in release 1.0 and 64.00 on the current RTL | testbench run test=workload; make throughput-reverse |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
@@ -62,11 +67,11 @@ runs/signoff.csv) unless a row names another source.
 
 | item | state |
 |---|---|
-| throughput, reversed lane | with each step sent in the exact reverse of its fire order at 64 entries a bank, every second step takes 65 cycles on RTL (64.50 a step, 1.008), because the lane's operands for a step can be written only from cycle 64 of the step two before and the last of them, slot 0, is staged one cycle after its pick is due; `make throughput-reverse` fails on it; the RTL is frozen and a fix (the staged bit a cycle earlier, which lengthens the pick loop) was not tried |
+| next release | the current commit (latency 9, throughput fix, new budgets, tree stage fix) has not been built end to end; its first build closed timing in both partitions, but the tile failed sign-off on a clock gate that the tree builder had left without a clock, which the tree stage now mends (runs/staging-read-build.rst) |
 | surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
 | tile insertion | 283.8 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
-| partition budgets | derived on the third pass's layouts; on the final layouts every budget lies in its window but two minimum budgets (tile lane out, by design, and scheduler edge out, 1.3 ps); not changed, since a change rebuilds the partitions (doc/floorplan.rst, Final layouts) |
-| ECO route | the tile's incremental route stops once a round on DRT-1231 at a register that the round did not touch, and each round is run again with the wires around it cleared, about 50 minutes a round; the cause in the router is not known |
+| partition budgets | release 1.0 held two minimum budgets outside the windows of its final layouts (tile lane out, by design, and scheduler edge out, 1.3 ps); the current budgets are those chosen on those layouts, and their windows on the next release's layouts are still to be measured (doc/floorplan.rst, Release 1.0 layouts) |
+| ECO route | in release 1.0 the tile's incremental route stopped once a round on DRT-1231 at a register that the round did not touch, and each round was run again with the wires around it cleared, about 50 minutes a round; the cause in the router is not known, and the first build of the current commit needed no retry |
 | drop share and mirroring | the plan gives the chip's grid no share of the 2% drop, and no mirrored copy of the engine has been built (doc/integration.rst, Open items) |
 
 ## Running it
