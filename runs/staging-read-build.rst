@@ -106,8 +106,23 @@ Not done
   sign-off and the top's build on it are still to come. The run of commit
   6efe908 went on to build the top against this tile's views, which are not
   valid, and its figures are not used.
-* The scheduler's figures above are those of the same run. Its sign-off run
-  was not finished in this record.
+* The scheduler of the same run passed its sign-off run (make signoff's own,
+  with 3 cores), with the budgets chosen on the release 1.0 layouts::
+
+    SIGNOFF PASS ume_sched: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  with setup +5.0 ps, hold +1.0 ps, 6.5 mW and read latency 9 on every bank in
+  its bench figures. It was not run with --release.
+* The top of the same run, built against these views, routed with no
+  violation (setup -9.3 ps at SS and hold -10.6 ps at FF on its extraction),
+  and its first ECO round then stopped in repair_setup::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 443 GRT-0703
+
+  The endpoint being repaired was edge_ready$_SDFF_PN0_/D (-16.2 ps). This
+  stop has not been seen in any earlier build of the top, and its cause was
+  not traced. The run was stopped there.
 * Nothing of this build is a release: release 1.0 stays the last one, and the
   next is made by one `make signoff` of the current commit from a clean
   checkout.

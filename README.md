@@ -67,7 +67,7 @@ Every figure comes from the closing `make signoff` run of release 1.0
 
 | item | state |
 |---|---|
-| next release | the current commit (latency 9, throughput fix, new budgets, tree stage fix) has not been built end to end; its first build closed timing in both partitions, but the tile failed sign-off on a clock gate that the tree builder had left without a clock, which the tree stage now mends (runs/staging-read-build.rst) |
+| next release | the current commit (latency 9, throughput fix, new budgets, tree stage fix) has not been built end to end; its first build closed timing in both partitions, but the tile failed sign-off on a clock gate that the tree builder had left without a clock, which the tree stage now mends; the scheduler of that build passed sign-off, and the top's first ECO round stopped on GRT-0703 (runs/staging-read-build.rst) |
 | surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
 | tile insertion | 283.8 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 | partition budgets | release 1.0 held two minimum budgets outside the windows of its final layouts (tile lane out, by design, and scheduler edge out, 1.3 ps); the current budgets are those chosen on those layouts, and their windows on the next release's layouts are still to be measured (doc/floorplan.rst, Release 1.0 layouts) |
