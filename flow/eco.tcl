@@ -437,14 +437,24 @@ if {[info exists eco_hold_margin]} {
 # A level may set eco_setup_margin: what a full route of its repairs takes from the
 # estimate on which they are judged.
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
+
+# A round that keeps its wires keeps its buffers too. Removing a buffer joins two nets, and
+# the incremental global route left the joined net on the old route, which misses the moved
+# load: the top's first round stopped in repair_setup with GRT-0703 after it took out
+# hold3009 on the edge_valid path. Those buffers are mostly hold cells, which setup repair
+# should keep in any case.
+set setup_options [list -setup_margin $setup_margin -repair_tns 100]
+if {!$full_route} {
+  lappend setup_options -skip_buffer_removal
+}
 eco_parasitics
 repair_design -slew_margin 20 -cap_margin 20
 eco_parasitics
-repair_setup -setup_margin $setup_margin -repair_tns 100
+repair_setup {*}$setup_options
 if {$::env(ECO_HOLD_REPAIR)} {
   repair_hold [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
   eco_parasitics
-  repair_setup -setup_margin $setup_margin -repair_tns 100
+  repair_setup {*}$setup_options
   repair_hold [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 10}]
   for {set round 0} {$round < 2} {incr round} {
     eco_parasitics
