@@ -121,8 +121,36 @@ Not done
     Error: eco.tcl, 443 GRT-0703
 
   The endpoint being repaired was edge_ready$_SDFF_PN0_/D (-16.2 ps). This
-  stop has not been seen in any earlier build of the top, and its cause was
-  not traced. The run was stopped there.
+  stop had not been seen in any earlier build of the top. The run was stopped
+  there, and the cause is given below.
 * Nothing of this build is a release: release 1.0 stays the last one, and the
   next is made by one `make signoff` of the current commit from a clean
   checkout.
+
+Top ECO stop (GRT-0703)
+-----------------------
+
+The top's first round was replayed on the same route database in a scratch
+copy (4 threads) with the resizer's repair_setup and journal messages on. The
+path into edge_ready runs from the edge_valid port through four hold buffers,
+and the first move on it took one of them out::
+
+  [DEBUG RSZ-repair_setup] hold3009/Y load_delay = 22.342 intrinsic_delay = 63.143
+  [DEBUG RSZ-repair_setup] Path slack: -16.181, repairs: 1, load_delays: 7
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+In the database written at the stop, hold3009 has no net on any pin and net498
+runs from input498/Y straight to _11725_/A2, still on the 19 guides of its old
+route, which never reached A2. The incremental global route did not route the
+joined net again, and the parasitics built from that route fail on the pin.
+
+flow/eco.tcl now passes -skip_buffer_removal to repair_setup in every round
+that keeps its wires (the tile and the top). The buffers that such a round
+would remove are mostly hold cells, which the same round inserted or kept on
+purpose. The scheduler's rounds route every net again and are unchanged. On
+the same database the round then repaired setup with one resize (+10.1 ps on
+its estimate), made 527 changes in all and routed them with no violation::
+
+  eco route violations: 0
+
+That replay ran against the tile's invalid views, so its timing is not used.
