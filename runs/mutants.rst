@@ -224,3 +224,179 @@ mutant, at 64.00 cycles a step.
 
 Not run: the scratch cases for 18, 24 and 97 were not added to the bench,
 since none of them shows a survivor and every run slot is in use.
+Tile mutants at read latency 9
+------------------------------
+
+The tile's mutant check was run on the RTL of commit 18f4fca, in which the
+staging row is read and freed straight from the fire ports (commit 6efe908)
+and the read latency is 9. The check meets the run set's bars:
+
+=======  =========================  ======================  ==================================  ===========
+commit   all mutants caught         control mutants caught  survivors                           check time
+=======  =========================  ======================  ==================================  ===========
+18f4fca  27 of 30 (3 equivalent)    16 of 20 (2 set aside)  20, 29, 30, 94, 95, 105, 107        1,216.6 s
+=======  =========================  ======================  ==================================  ===========
+
+Control mutants 97 and 110 were set aside by the command's rule for macro
+pins, without proof, and drawn again. In this draw 97 is s5_word[8] stuck at 0
+in the write-back's bank_write, so it is not the earlier mutant 97.
+
+Removing the staging read cycle renumbered the pipeline stages. The staging
+register (old s3) is now s2, the address register (old s4) is s3, and so on
+to the merge cycle, now s5. Mutants are mapped to the earlier list by their
+fault, not by the stage names:
+
+=========  ==============================  ===============================================  ==========
+mutant     line                            mutation                                         earlier
+=========  ==============================  ===============================================  ==========
+20 (all)   rtl/ume_tile_pipeline.sv:238    u_pipeline.s3_valid, the address register's      new
+                                           valid, left out of the reset
+29 (all)   rtl/ume_tile_intake.sv:193      '~|older_q' stuck at 1 in side_ready of          new
+                                           side register 3
+30 (all)   rtl/ume_tile_intake.sv:203      port_free stuck at 1 in intake_direct            new
+94         rtl/ume_tile_intake.sv:203      '~|same_row' stuck at 0, so no operand is        94
+                                           written from the intake register
+95         rtl/ume_tile_align.sv:90        u_align.aligned_valid left out of the reset      97
+105        rtl/ume_tile_pipeline.sv:261    '~s3_narrow' stuck at 1 in bank_write[1],        new
+                                           which drives the write enable of the row 1
+                                           SRAM in all four columns
+107        rtl/ume_tile_intake.sv:203      the reduction inside '~|same_row' stuck at 0,    109
+                                           which drops the term from intake_direct
+=========  ==============================  ===============================================  ==========
+
+Mutant 20 is not the earlier 24. That one left the staging register's valid,
+now s2_valid, out of the reset. The mutated nets were read in the check's
+mutated netlist, where each mutant is a gate on its select bit.
+
+Mutant 94: the strict reverse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 94 was caught at commit 0813208 by the full-bank steps of the workload
+run. Since the row is now freed a cycle earlier, the lane order of those steps
+(the reverse, with the two entries fired first sent last) leaves a cycle of
+slack, and the cycle that the mutant spends in a side register goes unseen.
+The strict reverse no longer costs a cycle without a mutant, which is what
+`make throughput-reverse` checks. The workload run now sends each full-bank
+step in the exact reverse of its fire order (+lane_tail now defaults to 0).
+
+The lane order was chosen on the check's own netlist bench, built with the
+check's command line into a scratch folder and run with the mutant selected by
++signoff_mutant. Figures are cycles a step over the last 16 steps:
+
+=============================================  =========  =========  ===========
+lane order on banks 0 and 1                    no mutant  mutant 94  mutant 107
+=============================================  =========  =========  ===========
+strict reverse (+lane_tail=0)                  64.00      64.50      64.00
+reverse, the lowest entry last                 64.00      64.50      not run
+reverse, the lowest two last (the old order)   64.00      64.00      64.00
+reverse, the lowest three last                 64.00      64.00      not run
+=============================================  =========  =========  ===========
+
+With the change, the workload run on that netlist bench fails on mutant 94::
+
+  BENCH FAIL [cycle 22973] full bank step 4 took 65 cycles (step_done in cycles 21896 and 21961), expected 64
+  BENCH FAIL [cycle 22973] full bank step 6 took 65 cycles (step_done in cycles 22025 and 22090), expected 64
+  BENCH FAIL 8 failures
+
+Seeds 2 to 5 (+seed=N, with Verilator's random initial values) gave 64.00
+without a mutant and 64.50 with mutant 94, each with 8 failures. The same
+workload run passes, at 64.00, with each of mutants 20, 29, 30, 95, 105 and
+107. `make sim` on the RTL passes all 12 runs with the change, with
+step_cycles 40.00, full_bank_step_cycles 64.00 and a read latency of 9 on
+every bank.
+
+Mutants that stay
+~~~~~~~~~~~~~~~~~
+
+No legal input was found that shows mutants 20, 29, 30, 95, 105 or 107 at the
+block edge. Each stays as a listed miss for the reason below. The check's own
+proof reported a difference on every one of them, with all tile inputs free.
+
+Mutant 20 lets s3_valid take s2_valid in the first cycle of a tile reset, so
+that the access then held in the address register drives the bank pins for
+one cycle of the reset. From the next cycle on, s2_valid is clear. s4_valid
+and s5_writeback are held clear, so a read goes no further and a narrow write
+loads only the column's pending register. A full write, however, reaches the
+SRAM, where without the mutant it is lost. The only change is therefore the
+contents of one bank word after a core reset, and these are kept but not
+trusted (Ergene-UME interface, Resets). The reference model clears its known
+bits on a core reset, and the tiles are reset only with the core (Ergene-UME
+interface, Partition ports). A reset lasts at least 4 cycles, so s3_valid is
+clear when it ends.
+
+Mutant 105 makes a narrow write to a word of row 1 write its access data (the
+field repeated across the word) into the whole word while it is in the address
+register. The bank SRAM has no bit mask, so the word is wrong until the
+write-back. The macro returns the old word in a write cycle, so the merge is
+unchanged, and the write-back two cycles later writes the same merged word as
+without the mutant. A narrow write picked in cycle t makes the bank pick
+nothing in cycle t+2 (Ergene-UME interface, Timing of the pick), so the only
+access that reads the wrong word is one picked in cycle t+1 to the same word.
+A read or narrow write there takes merged_q by forwarding, and a full write
+there replaces the whole word and cancels the write-back. The word stays wrong
+only when a core reset cuts off the write-back, and it is then not trusted
+(Resets). The result rests on the read-before-write behaviour of the project's
+macro model.
+
+Mutant 29 lets side register 3 be ready while an older operand for its row
+waits in another side register. The write port still takes the older one
+first. older_q is loaded with a subset of earlier_q and cleared by the same
+writes, and every valid side register of one row holds the same free_q,
+because free_q is loaded with whether the row is free in the next cycle and
+then follows every release and write of that row. Whenever the mutant makes
+register 3 ready, the oldest register of its row is ready too, was loaded
+before it and blocks it through earlier_ready. side_write and intake_direct,
+and with them every output, are therefore unchanged. This holds for any input
+sequence in which scan_en is 0. With scan_en at 1 the side registers' clock
+gates reload row_q while they are valid, and scan_en is the shift enable
+(Ergene-UME interface, Top-level ports), not a functional input. The check's
+proof found a difference in frame 8 with scan_en free. Its counterexample was
+not read out, so it is not known whether it uses scan_en. A bounded check of
+ume_tile_intake alone, with Yosys's sat on a miter with scan_en at 0 (clock
+gates written as enables, data 64 bits wide, register files cut out), found
+no difference in the first 8 cycles from a zero start. It reached neither
+frame 8 nor a proof, since the 12-cycle run was stopped after 15 minutes. The
+same harness with mutant 30's change showed a difference in cycle 5.
+
+Mutant 30 lets an operand be written from the intake register in the cycle in
+which a base and width word is written. The address file then takes the base
+and width word and the operand's address is lost. This needs a lane transfer
+at the tile in the same cycle as cfg_valid. The copy runs only for a write of
+1 to run, which is performed only while run is 0 and status shows idle
+(Ergene-UME interface, Register map), and the lanes take no operand while the
+copy runs (Staging). In the RTL, cfg_lane_enable is registered from
+~copying, lane_in_ready is registered from it in the tile, and the spine's
+operand buffer adds a register, so the first transfer comes 4 cycles after
+the last cfg_valid at the earliest.
+
+A scratch case (copy_edge) was run for this. In each of 8 rounds it wrote 16
+entries ending at entry NUM_PORTS-1, so that the walk ends right after the last
+base and width word, with random widths and the last word on a different bank
+each round. Every lane offered the first step's operands from before the write
+of 1 to run, and the case then checked 5 steps of reads. A monitor counted the
+cycles from each tile's last cfg_valid to its next lane transfer, and from a
+transfer to the next cfg_valid:
+
+=================  =========================  ===========================
+runs               nearest transfer after a   nearest word after a
+                   word (cycles)              transfer (cycles)
+=================  =========================  ===========================
+12 bench runs      22 (workload, tiles 2 and  133 (reset_traffic and
+                   3)                         staging, tile 0)
+copy_edge          4 (every tile)             1,809 or more
+=================  =========================  ===========================
+
+The copy_edge case passes without a mutant and with mutant 30. It was not
+added to the bench, since it does not show the mutant.
+
+Mutants 95 and 107 are the earlier 97 and 109, and the reasons given for
+those still hold. ume_tile_align.sv and ume_tile_intake.sv are unchanged since
+commit 0813208. Reading the row from the fire ports moves read_enable a cycle
+earlier, and staged and free_q both follow it, so the argument for 109 is
+unchanged. Both mutants pass the workload run with the strict reverse.
+
+Not run: `signoff run signoff/ume_tile.toml --only mutants` with the changed
+workload run, and any gate-level netlist. The netlist bench runs above were
+built with an earlier wording of the testbench comment, and the code was the
+same. The scratch cases for 20, 29, 95, 105 and 107 were not written, since
+none of them can show the mutant at the block edge by the reasons above.

@@ -19,7 +19,8 @@ edge, four slots to a clock, with ranks in clock order and the two reads of
 each clock ahead of its two writes, so that every bank fires in slot order.
 The fabric starts two steps ahead and sends each step in reverse slot order,
 except that the first N entries to fire go last, in slot order. N is set by
-the testbench's +lane_tail=N (default 2). The run fails when any step after
+the testbench's +lane_tail=N (default 2 until the read latency became 9,
+0 since then, see runs/mutants.rst). The run fails when any step after
 the first four takes other than 64 cycles between step_done pulses, and it
 prints the mean over those 16 steps as full_bank_step_cycles.
 

@@ -646,13 +646,12 @@ module ume_tb;
   endtask
 
   // banks 0 and 1 hold 64 entries each and fire them in slot order, while their lanes send
-  // every step in reverse, so that most operands find their row still held by the step
-  // two before. the two entries fired first are sent last in slot order, because a strict
-  // reverse leaves the first pick of every second step one cycle late. +lane_tail=N sends
-  // the first N last instead, and +lane_tail=0 gives the strict reverse.
+  // every step in the exact reverse, so that most operands find their row still held by the
+  // step two before. a cycle lost between the lane and the row makes every second step 65
+  // cycles long. +lane_tail=N sends the N entries fired first last instead, in slot order.
   task automatic workload_full_banks();
     int steps = 20;
-    int lane_tail = 2;
+    int lane_tail = 0;
     int first_steady;
     longint sent_before;
     logic [95:0] record = '0;
