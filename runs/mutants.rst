@@ -395,8 +395,12 @@ commit 0813208. Reading the row from the fire ports moves read_enable a cycle
 earlier, and staged and free_q both follow it, so the argument for 109 is
 unchanged. Both mutants pass the workload run with the strict reverse.
 
-Not run: `signoff run signoff/ume_tile.toml --only mutants` with the changed
-workload run, and any gate-level netlist. The netlist bench runs above were
+`signoff run signoff/ume_tile.toml --only mutants,bench -j 3` with the changed
+workload run, on the tile views of the build of commit 18f4fca
+(runs/latency-9-build.rst), passed both checks (290 s for the mutants) and
+caught mutant 94. Its survivors are 20, 29, 30, 95, 105 and 107.
+
+Not run: any gate-level netlist with the scratch cases. The netlist bench runs above were
 built with an earlier wording of the testbench comment, and the code was the
 same. The scratch cases for 20, 29, 95, 105 and 107 were not written, since
 none of them can show the mutant at the block edge by the reasons above.

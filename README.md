@@ -26,21 +26,29 @@ took 64.50 cycles a step where 64 are due.
 
 The commits after it fix that miss. The tile now reads and releases the
 staging row straight from its fire ports, a cycle sooner, so the read latency
-L is 9 instead of 10 and `make throughput-reverse` passes on RTL with 64.00
-cycles a step (runs/throughput-reverse.rst). The partitions' outlines are
-frozen at the release 1.0 widths, the partition budgets are those chosen on
-the release 1.0 layouts (doc/floorplan.rst), and the tree stage hangs a clock
-gate that the tree builder leaves without a clock on its nearest leaf. The
-first build of these changes closed both partitions' timing, but the tile's
-sign-off found such a gate (runs/staging-read-build.rst). No level of the
-current commit has been built end to end with the fix, so the figures below
-are still those of release 1.0 unless a row says otherwise, and the next
-release needs one `make signoff` of the current commit from a clean checkout.
+L is 9 instead of 10 and a reversed lane keeps 64.00 cycles a step. One `make
+signoff` of commit 18f4fca from a clean checkout with an empty build folder
+(runs/latency-9-build.rst) gave SIGNOFF PASS at ume_tile and ume_sched, and
+SIGNOFF FAIL at ume_top on two items of its edge intake: setup -1.2 ps at SS
+on edge_record[56], and two capture registers over the port skew limit at
+SS, the worst 59.2 ps from the mean against 58.8. Flat timing fails at SS in func mode on the same
+input paths (-11 ps) and passes in the other three runs. Every other own
+check passes, `make throughput-reverse` included. These three misses stand in
+signoff/pending, so there is no release of the current commit yet.
+
+| figure, build of 18f4fca | ume_tile | ume_sched | ume_top |
+|---|---|---|---|
+| verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 27 passed |
+| setup at SS, extracted | +6.5 ps | +5.0 ps | -1.2 ps |
+| hold at FF, extracted | +9.7 ps | +1.0 ps | +13.9 ps |
+| power | 75.1 mW | 6.5 mW | 315.9 mW |
+| read latency, banks 0 to 3, bench on RTL | 9, 9, 9, 9 | 9, 9, 9, 9 | 9, 9, 9, 9 |
 
 ## Targets and results
 
 Every figure comes from the closing `make signoff` run of release 1.0
-(runs/closing-run.rst, runs/signoff.csv) unless a row names another source.
+(runs/closing-run.rst) unless a row names another source. runs/signoff.csv
+now holds the sign-off runs of the build of 18f4fca.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -67,11 +75,11 @@ Every figure comes from the closing `make signoff` run of release 1.0
 
 | item | state |
 |---|---|
-| next release | the current commit (latency 9, throughput fix, new budgets, tree stage fix) has not been built end to end; its first build closed timing in both partitions, but the tile failed sign-off on a clock gate that the tree builder had left without a clock, which the tree stage now mends; the scheduler of that build passed sign-off, and the top's first ECO round stopped on GRT-0703 (runs/staging-read-build.rst) |
-| surviving mutants | two macro clock inversions that no legal input shows; four tile mutants (a width bit, two reset mutants, the intake's same-row reduction) that no legal input reaches (runs/mutants.rst) |
+| top edge intake | setup -1.2 ps at SS on edge_record[56], port skew 59.2 ps against 58.8 on the north-east box's capture registers, flat func SS -11 ps on the same inputs, in the build of 18f4fca; those registers came out about 100 ps earlier than the tree stage measured them, and their paths carry four hold cells each (runs/latency-9-build.rst) |
+| surviving mutants | two macro clock inversions that no legal input shows (top 8, sched 4); six tile mutants of the latency-9 RTL (20, 29, 30, 95, 105, 107: two reset mutants, two intake terms, a narrow write enable, the intake's same-row reduction) that no legal input was found to reach; tile mutant 94 is now caught by the strict reverse lane order (runs/mutants.rst) |
 | tile insertion | 283.8 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 | partition budgets | release 1.0 held two minimum budgets outside the windows of its final layouts (tile lane out, by design, and scheduler edge out, 1.3 ps); the current budgets are those chosen on those layouts, and their windows on the next release's layouts are still to be measured (doc/floorplan.rst, Release 1.0 layouts) |
-| ECO route | in release 1.0 the tile's incremental route stopped once a round on DRT-1231 at a register that the round did not touch, and each round was run again with the wires around it cleared, about 50 minutes a round; the cause in the router is not known, and the first build of the current commit needed no retry |
+| ECO route | the tile's incremental route stops on DRT-1231 at a register that the round did not touch, and the round is run again with the wires around it cleared (about 30 minutes in the build of 18f4fca); the top's first round stopped twice in that build; the cause in the router is not known |
 | drop share and mirroring | the plan gives the chip's grid no share of the 2% drop, and no mirrored copy of the engine has been built (doc/integration.rst, Open items) |
 
 ## Running it
