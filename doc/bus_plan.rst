@@ -14,9 +14,9 @@ Every bus is registered on both sides of each partition crossing, so a segment
 is one register-to-register path of one cycle. No bus has a register at the
 top between two partitions, and no bus passes through a third partition.
 
-The measured figures below are those of the layouts of commit 70f634c
-(runs/repair-vt.rst). Positions are in um from the lower left corner of
-ume_top.
+The measured figures below are those of the final layouts of release 1.1,
+built from commit c53e31c with the partitions of commit 18f4fca. Positions
+are in um from the lower left corner of ume_top.
 
 Buses
 -----
@@ -170,106 +170,105 @@ rounded shares tie). A broadcast bit counts its whole net, so each cfg
 segment gives the length of the shared configuration net and cfg_spine the
 whole of the larger tree. Feedthrough names any partition that a segment's
 wire enters below M7 or that a bit reaches instead of its far end. These
-columns come from make bus-plan on the final top of commit 70f634c
-(build/checks/bus_plan/bus_plan.txt), which routed every net and found no
+columns come from make bus-plan on the final top of that build
+(build/checks/bus_plan/bus_plan.txt), which found every net routed and no
 wire over or through another partition.
 
 The slack is the worst flat setup and hold slack of the segment's bits in
-functional mode, in ps, at SS and at FF, from make flat-timing on the final
-layouts of commit 70f634c (FLAT PASS in func and shift at SS and FF). For a
-segment that crosses a partition pin it is the worst of its pins in the run's
-crossing table (build/checks/flat/func_SS.crossings.tsv and
-func_FF.crossings.tsv), which gives each pin the worst slack over the paths
-through the leaf pins on its far side. make flat-timing does not report the
-segments between the top's ports and the spine (fab_in<b>, fab_out<b>) or
-the spine end of cfg_spine on their own. Those were measured in a session of
-scripts/flat_timing.tcl on the same layouts, in func mode at SS and at FF,
-which then read the slack of every top port with budget_port_rows
-(scripts/budget_pins.tcl) and listed the paths through u_sched's cfg_clear
-and cfg_lane_enable that end outside the tiles. Its group and crossing
-figures were identical to those of make flat-timing. The port segments are
-timed against the lane budget of 470 ps maximum and 0 minimum delay.
+functional mode, in ps, at SS and at FF, from make flat-timing on the same
+layouts (FLAT PASS in func and shift at SS and FF). For a segment that
+crosses a partition pin it is the worst of its pins in the run's crossing
+table (build/checks/flat/func_SS.crossings.tsv and func_FF.crossings.tsv),
+which gives each pin the worst slack over the paths through the leaf pins on
+its far side. The segments between the top's ports and the spine take the
+worst of their port classes in the run's boundary clock report
+(build/checks/flat/func_SS_boundaries.txt and func_FF_boundaries.txt):
+fab_in<b>_input and fab_in<b>_ready_output for fab_in<b>, and
+fab_out<b>_output for fab_out<b>. Those classes are timed against the lane
+budget of 470 ps maximum and 0 minimum delay.
 
 Fabric lanes:
 
 =========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
 segment    bits  stations  repeaters  length (um)  main layers             feedthrough  setup SS  hold SS  setup FF  hold FF
 =========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
-fab_in0    282   1         845        22.7         M3 38%, M2 29%          none         +112      +67      +369      +36
-lane_in0   282   1         0          66.2         M3 38%, M4 29%          none         +530      +69      +783      +29
-lane_out0  265   1         0          42.5         M4 70%, M6 9%           none         +595      +32      +847      +13
-fab_out0   265   1         265        78.6         M4 46%, M3 28%          none         +463      +96      +578      +41
-fab_in1    282   1         845        31.1         M3 38%, M4 29%          none         +109      +59      +370      +29
-lane_in1   282   1         0          52.3         M3 38%, M4 27%          none         +550      +75      +801      +32
-lane_out1  265   1         8          41.3         M4 67%, M2 11%, M3 11%  none         +615      +9       +857      +6
-fab_out1   265   1         265        32.0         M4 45%, M3 28%          none         +480      +124     +579      +58
-fab_in2    282   1         845        23.2         M3 38%, M2 28%          none         +118      +56      +375      +26
-lane_in2   282   1         2          56.6         M3 38%, M2 27%, M4 27%  none         +539      +67      +791      +32
-lane_out2  265   1         0          40.4         M4 65%, M3 11%, M6 11%  none         +586      +38      +840      +16
-fab_out2   265   1         265        34.6         M4 43%, M3 31%          none         +495      +103     +579      +45
-fab_in3    282   1         846        48.0         M3 40%, M4 28%          none         +80       +57      +355      +25
-lane_in3   282   1         0          51.7         M3 37%, M4 28%          none         +529      +74      +781      +35
-lane_out3  265   1         0          41.4         M4 71%, M3 11%          none         +579      +31      +838      +10
-fab_out3   265   1         265        75.7         M4 43%, M3 30%          none         +489      +106     +585      +48
+fab_in0    282   1         844        46.9         M3 40%, M2 29%          none         +250      +69      +428      +30
+lane_in0   282   1         0          65.3         M3 36%, M4 28%          none         +551      +73      +806      +33
+lane_out0  265   1         0          42.6         M4 64%, M6 13%          none         +642      +35      +878      +12
+fab_out0   265   1         265        75.1         M4 45%, M3 29%          none         +457      +117     +569      +54
+fab_in1    282   1         844        43.6         M3 39%, M2 31%          none         +203      +70      +417      +36
+lane_in1   282   1         0          66.6         M3 40%, M4 28%          none         +568      +75      +827      +34
+lane_out1  265   1         0          40.0         M4 66%, M3 11%, M6 11%  none         +644      +29      +878      +11
+fab_out1   265   1         266        76.5         M4 45%, M3 28%          none         +448      +115     +564      +53
+fab_in2    282   1         844        22.2         M3 40%, M2 28%          none         +199      +70      +413      +32
+lane_in2   282   1         0          23.8         M3 36%, M4 30%          none         +568      +71      +812      +33
+lane_out2  265   1         0          39.2         M4 66%, M6 13%          none         +646      +35      +879      +15
+fab_out2   265   1         265        51.2         M4 42%, M3 30%          none         +458      +121     +566      +56
+fab_in3    282   1         844        26.5         M3 40%, M2 27%          none         +142      +70      +374      +35
+lane_in3   282   1         1          64.0         M3 36%, M2 29%          none         +565      +80      +817      +38
+lane_out3  265   1         0          61.8         M4 67%, M3 11%          none         +600      +57      +855      +24
+fab_out3   265   1         265        72.1         M4 42%, M3 30%          none         +498      +95      +589      +42
 =========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
 
 Scheduler buses:
 
-=========  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
-segment    bits  stations  repeaters  length (um)  main layers     feedthrough  setup SS  hold SS  setup FF  hold FF
-=========  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
-fire0      18    0         0          104.5        M5 85%, M7 9%   none         +576      +172     +837      +79
-staged0    8     0         0          99.0         M5 47%, M7 44%  none         +413      +242     +756      +130
-cfg0       31    0         2          243.5        M5 72%, M7 22%  none         +206      +228     +587      +106
-fire1      18    0         0          44.3         M5 54%, M7 31%  none         +702      +134     +905      +53
-staged1    8     0         0          27.3         M7 81%, M6 19%  none         +527      +225     +811      +117
-cfg1       31    0         2          243.5        M5 72%, M7 22%  none         +240      +148     +620      +56
-fire2      18    0         0          31.8         M5 52%, M7 29%  none         +675      +150     +901      +60
-staged2    8     0         0          24.5         M7 78%, M6 22%  none         +536      +153     +818      +57
-cfg2       31    0         1          243.5        M5 72%, M7 23%  none         +363      +151     +692      +55
-fire3      18    0         0          71.7         M5 55%, M7 38%  none         +635      +165     +870      +71
-staged3    8     0         0          63.2         M7 92%, M6 8%   none         +524      +203     +814      +109
-cfg3       31    0         0          243.5        M5 71%, M7 24%  none         +332      +240     +662      +98
-cfg_spine  2     1         8          691.4        M2 42%, M5 38%  none         +382      +329     +684      +176
-=========  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
+=========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
+segment    bits  stations  repeaters  length (um)  main layers             feedthrough  setup SS  hold SS  setup FF  hold FF
+=========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
+fire0      18    0         0          96.8         M5 73%, M7 20%          none         +190      +158     +559      +84
+staged0    8     0         0          91.0         M5 82%, M7 12%          none         +532      +216     +815      +115
+cfg0       31    0         2          264.0        M5 52%, M7 36%          none         +239      +217     +580      +114
+fire1      18    0         0          43.8         M5 80%, M4 9%           none         +329      +113     +621      +52
+staged1    8     0         0          19.3         M5 73%, M6 20%          none         +610      +214     +863      +92
+cfg1       31    0         2          264.0        M5 52%, M7 36%          none         +253      +143     +593      +70
+fire2      18    0         0          60.6         M5 75%, M4 9%, M7 9%    none         +244      +127     +599      +58
+staged2    8     0         0          32.4         M5 84%, M4 8%, M6 8%    none         +583      +171     +854      +43
+cfg2       31    0         2          264.0        M5 52%, M7 36%          none         +281      +149     +619      +71
+fire3      18    0         0          100.5        M5 86%, M7 7%           none         +194      +182     +546      +96
+staged3    8     0         0          72.8         M5 93%, M6 4%           none         +538      +221     +832      +112
+cfg3       31    0         1          241.1        M5 54%, M7 37%          none         +297      +235     +610      +115
+cfg_spine  2     1         10         730.3        M3 55%, M2 39%          none         +239      +286     +580      +185
+=========  ====  ========  =========  ===========  ======================  ===========  ========  =======  ========  =======
 
 Top logic to the scheduler:
 
 =======  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
 segment  bits  stations  repeaters  length (um)  main layers     feedthrough  setup SS  hold SS  setup FF  hold FF
 =======  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
-tbl      79    1         0          11.2         M3 45%, M5 30%  none         +722      +63      +911      +15
-edge     100   1         97         112.8        M3 87%, M5 9%   none         +285      +112     +670      +50
+tbl      79    1         0          101.5        M3 88%, M5 8%   none         +738      +42      +925      +5
+edge     100   1         97         121.8        M3 87%, M5 9%   none         +306      +92      +689      +36
 =======  ====  ========  =========  ===========  ==============  ===========  ========  =======  ========  =======
 
 Every segment meets setup and hold at both corners. The closest hold is on
-the return lane of bank 1, +9 ps at SS and +6 ps at FF, from the tile's
-output register into the spine's return register (lane_out_data[237] at SS,
-lane_out_data[158] at FF). The closest setup is at the lane inputs, +80 ps
-at SS on fab_in3_valid. Across a partition pin the closest setup is cfg_clear
-into the intake of tile 0, +206 ps at SS.
+the table request into u_sched, +5 ps at FF (tbl_req into the table's state
+register), and then on the return lane of bank 1, +29 ps at SS and +11 ps at
+FF, from the tile's output register into the spine's return register
+(lane_out_data[59] at SS, lane_out_data[11] at FF). The closest setup is at
+the lane inputs, +142 ps at SS on fab_in3. Across a partition pin the closest
+setup is fire_parity into the intake of tile 0, +190 ps at SS.
 
 The repeaters are few except at the lane ports. Each operand lane has a
-BUFx2 behind each of its 282 ports and 563 hold cells (HB4xp67, 564 on bank
-3), mostly one on each side of an input's port buffer, and each return lane a
-BUFx2 before each of its 265 ports. The other repeaters are 8 hold cells on
-lane_out1, two buffers on lane_in2, one or two on cfg0 to cfg2, 8 on the
-cfg_spine trees and 97 BUFx2 on the edge bus toward u_sched. These kinds
-were read from the top's final DEF.
+BUFx2 behind each of its 282 ports and 562 HB4xp67 hold cells, and each
+return lane a BUFx2 before each of its 265 ports, with one repeater more on
+fab_out1. The other repeaters are one on lane_in3, one or two BUFx2 on cfg0
+to cfg3, 10 on the cfg_spine trees (five BUFx2, three BUFx3 and two BUFx12f)
+and 97 on the edge bus toward u_sched. The counts are those of make bus-plan,
+and the kinds were read from the top's final DEF.
 
 The slack of cfg<b> covers all 31 pins of the tile, including cfg_clear and
-cfg_lane_enable, and that of cfg_spine only the registers in the spines that
-these two bits reach (lane_in_valid, the operand buffer's tail_valid and the
-fab_in<b>_ready register of each lane). The slack of tbl is taken over 68 of
-its 79 bits, because 11 bits of tbl_wdata (31 to 28 and 23 to 17) have no load
-in u_sched and so no timed path.
+cfg_lane_enable, and that of cfg_spine covers u_sched's cfg_clear and
+cfg_lane_enable pins over all their loads, those in the tiles included. The
+spines' share of it is not reported on its own. The slack of tbl is taken
+over 68 of its 79 bits, because 11 bits of tbl_wdata (31 to 28 and 23 to 17)
+have no load in u_sched and so no timed path.
 
 In shift mode the segments that cross a partition pin have the same hold
-slack as in functional mode at each corner and at least 9,030 ps of setup
-(cfg0 at SS). The port segments and cfg_spine were not measured in shift
-mode, where the whole design has +5,386 ps of setup at SS and the same worst
-hold as in functional mode. The whole design's worst slacks, +14 ps of setup
-at SS and +3 ps of hold at FF, are both on paths inside u_sched.
+slack as in functional mode at each corner and at least 9,014 ps of setup
+(fire0 at SS). The port segments have at least 5,427 ps of setup at SS
+(fab_in3) and 25 ps of hold at FF (fab_in0). In shift mode the whole design
+has +5,411 ps of setup at SS and the same worst hold as in functional mode.
+The whole design's worst slacks, +7 ps of setup at SS and +3 ps of hold at
+FF, are both on paths inside u_sched.
 
 make flat-timing also names its boundary groups, whose worst slack
 (build/checks/flat/func_SS.txt, func_FF.txt) is the worst of their segments.
@@ -285,9 +284,10 @@ tbl and edge toward u_sched            top_to_sched
 tbl, edge and step_done from u_sched   sched_to_top
 =====================================  ====================
 
-fab_in<b> and fab_out<b> cross no partition pin, and no group selects
-u_sched's cfg_clear and cfg_lane_enable toward the spines, so these segments
-fall only in the run's whole design group.
+fab_in<b> and fab_out<b> cross no partition pin, so they fall in no group
+and are timed as port classes in the run's boundary clock report. No group
+selects u_sched's cfg_clear and cfg_lane_enable toward the spines, so that
+part of cfg_spine falls only in the run's whole design group.
 
 Scheduler pins
 --------------
@@ -299,25 +299,29 @@ long against the 150 um of the port budgets (runs/pin-access.rst). Each
 bank's slice of the fire, staged and cfg_valid ports is now held to the
 quarter of the west edge that faces its tile (floorplan manual, Scheduler),
 and the pin placer chooses the places within it. The tile's fire, staged and
-cfg_valid pins lie 12.2 to 25.9 um above its south edge.
+cfg_valid pins lie 19.9 to 54.4 um above its south edge.
 
 ====  ==============  ===============  ==============  ===========
 bank  u_sched pins y  tile pins y      fire (um)       staged (um)
 ====  ==============  ===============  ==============  ===========
-0     112.8 to 115.3  14.7 to 28.4     104.5           99.0
-1     117.5 to 151.6  91.2 to 104.8    44.3            27.3
-2     153.7 to 157.0  167.4 to 181.0   31.8            24.5
-3     190.2 to 194.5  243.6 to 257.2   71.7            63.2
+0     112.8 to 115.3  22.4 to 56.8     96.8            91.0
+1     117.5 to 151.6  98.8 to 133.3    43.8            19.3
+2     153.7 to 157.0  175.1 to 209.5   60.6            32.4
+3     190.2 to 194.5  251.3 to 285.7   100.5           72.8
 ====  ==============  ===============  ==============  ===========
 
 The pin positions are the centres in the partitions' abstracts
 (build/ume_sched/abstract/ume_sched.lef, build/ume_tile/abstract/ume_tile.lef)
 placed at their origins in the top, and the lengths are those of make
-bus-plan. Bank 0's pins sit at the north end of its quarter, which reaches
-down to y = 79.5, and its tile's pins lie in the south part of the tile, so
-the buses of bank 0 are up to 22.5 um longer than the 82 um planned. They
-stay within the 150 um of the port budgets, and fire0 keeps +576 ps of setup
-at SS. The other three banks are within the plan.
+bus-plan. The buses of banks 0 and 3 are longer than the 82 um planned.
+Bank 0's pins on u_sched sit at the north end of its quarter, which reaches
+down to y = 79.5, and bank 3's at the south end of its quarter, which reaches
+up to y = 225.8. The tile's fire_narrow and fire_write pins lie 54.3 um above
+its south edge, apart from its other fire pins (19.9 to 39.1 um), which adds
+to the fire bus of bank 3. fire0, staged0 and fire3 are 96.8, 91.0 and
+100.5 um long. They stay within the 150 um of the port budgets, and fire0
+and fire3 keep +190 and +194 ps of setup at SS. The buses of banks 1 and 2
+are within the plan.
 
 Check
 -----

@@ -9,14 +9,15 @@ intake and control port. The fabric lanes leave on the west edge, the edge
 record, step done, control port, clocks and resets on the north edge, and the
 scan ports on the east edge.
 
-These notes describe release 1.0 (commit 606d454) and its views. The figures
-are those of the final layouts of every level, built with the flow of commit
-70f634c, and paths under build/ are those of that build. The next release
-reads the staging row a cycle sooner and has a read latency of 9 cycles
-(Ergene-UME interface, Parameters), and these notes will be refreshed from
-its layouts. Every figure names the run or script that it comes from, so that
-it can be refreshed when the layouts are rebuilt. Positions are in um from the
-lower left corner of the level named, and delays are in ps.
+These notes describe release 1.1, built from commit c53e31c. The partitions'
+final layouts come from the build of commit 18f4fca in a clean clone with an
+empty build folder (runs/latency-9-build.rst), and commit c53e31c leaves them
+unchanged. In the same build folder, `make signoff SIGNOFF_ARGS=--record` at
+commit c53e31c rebuilt ume_top from its ECO stage and then ran the sign-off
+command and the project's own checks on all three levels. Paths under build/
+are those of that build. Every figure names the run or script that it comes
+from, so that it can be refreshed when the layouts are rebuilt. Positions are
+in um from the lower left corner of the level named, and delays are in ps.
 
 Outline and placement
 ---------------------
@@ -62,15 +63,16 @@ the netlist with and without fill, decap and tap cells, SPEF and one SDC for
 each mode, with a manifest of sizes, checksums and the commit. `make
 check-handoff` reads each view back with the tool that consumes it and
 times each level from its netlist, SPEF and SDC against the layout's database.
-For the layouts of commit 70f634c the views of all three levels exist, and
-`make check-handoff` passed every check on them (build/handoff/check/). The
-top's LEF is a BLOCK of 355.752 x 305.370 with 2,419 signal pins, its VDD and
-VSS pins on M7 and obstructions on M1 to M7. Timed from its hand-off netlist,
-SPEF and SDC, ume_top gives the slacks of its database in the check's session
-of SS and FF together (setup +52.6 ps at SS and hold +11.9 ps at FF in the
-func mode). The constraints choose their reference register over all corners
-of a session, so a session of SS alone gives +51.1 ps, as the sign-off run
-does.
+For the layouts of release 1.1 the views of all three levels were written at
+commit 1ff6e50, which changes no source of the layouts or views from c53e31c,
+and `make check-handoff` passed every check on them (123 in all,
+build/handoff/check/). The top's LEF is a BLOCK of 355.752 x 305.370 with
+2,419 signal pins, its VDD and VSS pins on M7 and obstructions on M1 to M7.
+Timed from its hand-off netlist, SPEF and SDC, ume_top gives the slacks of
+its database in the check's session of SS and FF together (setup +22.7 ps at
+SS and hold +14.4 ps at FF in the func mode). The constraints choose their
+reference register over all corners of a session, so a session of SS alone
+gives +17.7 ps, as the sign-off run does.
 
 Pins
 ----
@@ -78,7 +80,7 @@ Pins
 Signal pins sit on the die edge, on M4 and M6 on the west and east edges and
 on M5 on the north edge, at least two tracks apart. The south edge has no pin.
 The tables below come from scripts/pin_map.tcl on each level's final database
-of commit 70f634c::
+of that build::
 
   LEVEL=ume_top openroad -no_init -threads 1 -exit scripts/pin_map.tcl
 
@@ -97,30 +99,30 @@ the span of the pin centres.
 ====  ====================  ===  ==================  ======  ==================
 bank  port                  dir  y                   layers  tile span y
 ====  ====================  ===  ==================  ======  ==================
-0     fab_in0_data[279:0]   in   3.516 to 66.780     M4, M6  2.496 to 73.776
-0     fab_in0_valid         in   38.608              M6
-0     fab_in0_ready         out  39.120              M6
-0     fab_out0_data[255:0]  out  4.380 to 68.316     M4, M6
-0     fab_out0_tag[7:0]     out  24.348 to 31.056    M4, M6
-0     fab_out0_valid        out  72.732              M4
-1     fab_in1_data[279:0]   in   79.932 to 142.620   M4, M6  78.912 to 150.192
-1     fab_in1_valid         in   95.440              M6
-1     fab_in1_ready         out  94.288              M6
-1     fab_out1_data[255:0]  out  80.316 to 144.540   M4, M6
-1     fab_out1_tag[7:0]     out  100.668 to 107.344  M4, M6
-1     fab_out1_valid        out  146.748             M4
-2     fab_in2_data[279:0]   in   156.156 to 219.420  M4, M6  155.136 to 226.416
-2     fab_in2_valid         in   163.664             M6
-2     fab_in2_ready         out  163.152             M6
-2     fab_out2_data[255:0]  out  156.636 to 220.764  M4, M6
-2     fab_out2_tag[7:0]     out  176.796 to 183.632  M4, M6
-2     fab_out2_valid        out  222.108             M4
-3     fab_in3_data[279:0]   in   232.380 to 295.644  M4, M6  231.360 to 302.640
-3     fab_in3_valid         in   238.236             M4
-3     fab_in3_ready         out  238.140             M4
-3     fab_out3_data[255:0]  out  232.764 to 297.084  M4, M6
-3     fab_out3_tag[7:0]     out  252.924 to 259.792  M4, M6
-3     fab_out3_valid        out  239.292             M4
+0     fab_in0_data[279:0]   in   3.516 to 66.300     M4, M6  2.496 to 73.776
+0     fab_in0_valid         in   40.092              M4
+0     fab_in0_ready         out  40.284              M4
+0     fab_out0_data[255:0]  out  3.708 to 67.932     M4, M6
+0     fab_out0_tag[7:0]     out  16.976 to 31.952    M4, M6
+0     fab_out0_valid        out  72.444              M4
+1     fab_in1_data[279:0]   in   79.932 to 142.332   M4, M6  78.912 to 150.192
+1     fab_in1_valid         in   111.696             M6
+1     fab_in1_ready         out  112.080             M6
+1     fab_out1_data[255:0]  out  80.508 to 144.252   M4, M6
+1     fab_out1_tag[7:0]     out  96.208 to 108.624   M4, M6
+1     fab_out1_valid        out  145.692             M4
+2     fab_in2_data[279:0]   in   156.156 to 219.132  M4, M6  155.136 to 226.416
+2     fab_in2_valid         in   189.904             M6
+2     fab_in2_ready         out  190.288             M6
+2     fab_out2_data[255:0]  out  156.348 to 220.476  M4, M6
+2     fab_out2_tag[7:0]     out  169.424 to 184.656  M4, M6
+2     fab_out2_valid        out  221.820             M4
+3     fab_in3_data[279:0]   in   232.380 to 295.452  M4, M6  231.360 to 302.640
+3     fab_in3_valid         in   258.204             M4
+3     fab_in3_ready         out  258.108             M4
+3     fab_out3_data[255:0]  out  232.668 to 296.796  M4, M6
+3     fab_out3_tag[7:0]     out  245.456 to 260.944  M4, M6
+3     fab_out3_valid        out  237.276             M4
 ====  ====================  ===  ==================  ======  ==================
 
 The order of the bits within a lane is the pin placer's, and is read from the
@@ -129,25 +131,26 @@ DEF.
 North edge
 ~~~~~~~~~~
 
-Every north pin is on M5 and lies above u_sched (x 260.688 to 355.188).
+Every north pin is on M5, and all but clk lie above u_sched (x 260.688 to
+355.188).
 
 =================  ===  ==================  ================================
 port               dir  x                   use
 =================  ===  ==================  ================================
 rst_n              in   260.700             core reset, active low
-edge_record[95:0]  in   271.452 to 294.300  edge record
-step_done          out  291.420             one-cycle pulse per step
-edge_valid         in   294.876             edge record offered
-edge_ready         out  295.740             edge record taken
-reg_wdata[31:0]    in   334.620 to 354.204  control write data
+edge_record[95:0]  in   271.740 to 294.492  edge record
+step_done          out  291.708             one-cycle pulse per step
+edge_valid         in   294.972             edge record offered
+edge_ready         out  295.836             edge record taken
+reg_wdata[31:0]    in   334.620 to 354.012  control write data
 clk                in   9.948               core clock
-reg_we             in   337.116             control write
-reg_addr[11:0]     in   338.460 to 351.132  control word address
-reg_req            in   338.940             control request
+reg_we             in   336.828             control write
+reg_addr[11:0]     in   338.940 to 351.324  control word address
+reg_req            in   339.132             control request
 reg_ack            out  339.612             control acknowledge
 ctl_rst_n          in   340.572             control reset, active low
-ctl_clk            in   341.148             control clock
-reg_rdata[31:0]    out  342.108 to 351.804  control read data
+ctl_clk            in   341.244             control clock
+reg_rdata[31:0]    out  342.108 to 351.708  control read data
 =================  ===  ==================  ================================
 
 East edge
@@ -161,12 +164,12 @@ do not cross it (flow/ume_top.tcl).
 port                   scan_in y            scan_out y           layers  chains of
 =====================  ===================  ===================  ======  =============
 scan_en                0.924                                     M4
-bits 0 to 3            3.228 to 3.516       22.428 to 22.716     M4      u_tile0
+bits 0 to 3            3.228 to 3.516       22.908 to 23.388     M4      u_tile0
 bits 4 to 7            77.776 to 78.288     78.032 to 78.416     M4, M6  u_tile1
 bits 8 to 11           227.004 to 227.580   226.908 to 227.484   M4      u_tile2
-bits 12 to 15          232.092 to 232.380   251.292 to 251.580   M4      u_tile3
+bits 12 to 15          232.092 to 232.380   251.772 to 252.252   M4      u_tile3
 bits 16 to 19          80.220 to 80.508     210.012 to 210.384   M4, M6  u_sched
-bits 20 to 23          0.732 to 1.116       153.180 to 153.468   M4      ume_top
+bits 20 to 23          0.732 to 1.116       152.124 to 152.412   M4      ume_top
 =====================  ===================  ===================  ======  =============
 
 Partitions
@@ -180,17 +183,17 @@ ume_tile (die 241.164 x 71.280):
 =====  ==================================  ===================  ======
 edge   ports                               y                    layers
 =====  ==================================  ===================  ======
-west   lane_in_data, lane_in_valid,        1.232 to 59.984      M4, M6
+west   lane_in_data, lane_in_valid,        1.788 to 59.728      M4, M6
        lane_in_ready
-west   lane_out_data, lane_out_tag,        0.976 to 66.204      M4, M6
+west   lane_out_data, lane_out_tag,        2.512 to 64.476      M4, M6
        lane_out_valid
-west   rst_n                               65.244               M4
+west   rst_n                               63.132               M4
 west   clk                                 70.332               M4
-east   fire_*                              12.240 to 25.884     M4, M6
-east   staged_*                            18.256 to 20.432     M6
-east   cfg_*                               11.388 to 22.236     M4, M6
-east   scan_in[3:0], scan_en               0.732 to 1.308       M4
-east   scan_out[3:0]                       19.932 to 20.220     M4
+east   fire_*                              19.932 to 54.352     M4, M6
+east   staged_*                            25.404 to 29.148     M4
+east   cfg_*                               11.856 to 25.020     M4, M6
+east   scan_in[3:0], scan_en               0.732 to 1.596       M4
+east   scan_out[3:0]                       20.412 to 20.892     M4
 =====  ==================================  ===================  ======
 
 ume_sched (die 94.500 x 146.340):
@@ -219,8 +222,8 @@ Power
 -----
 
 The engine has one supply pair, VDD and VSS. At the top both are pins on M7
-with 36 shapes a net, which are 33 straps over the full height and three
-short segments in the channel west of u_sched. The chip's M8 grid must drop
+with 34 shapes a net, which are 33 straps over the full height and one short
+strap in the channel west of u_sched. The chip's M8 grid must drop
 its vias onto these straps, and every crossing of a chip M8 strap with a strap
 of its own net can take a via.
 
@@ -229,14 +232,12 @@ net    x of the strap centres                  width  y
 =====  ======================================  =====  ===========================
 VDD    5.846 + 10.8 k, k = 0 to 32             0.544  0.531 to 304.839
 VSS    5.206 + 10.8 k, k = 0 to 32             0.544  0.531 to 304.839
-VDD    257.872                                 0.544  76.509 to 93.381,
-                                                      98.109 to 168.981,
-                                                      173.709 to 228.381
-VSS    258.512                                 0.544  as VDD
+VDD    257.872                                 0.544  76.509 to 228.381
+VSS    258.512                                 0.544  76.509 to 228.381
 =====  ======================================  =====  ===========================
 
-The figures are those of scripts/pin_map.tcl on build/ume_top/final.odb of
-commit 70f634c. The pitch, width and offset are set in flow/pdn.tcl, which
+The figures are those of scripts/pin_map.tcl on build/ume_top/final.odb. The
+pitch, width and offset are set in flow/pdn.tcl, which
 places one VSS and VDD pair 0.32 um either side of the tiles' centre line
 (x = 135.126), where the drop check loads each tile (runs/top-ir.rst). The
 partitions' own supply pins are M6 straps at a 5.4 um pitch across their full
@@ -254,19 +255,21 @@ as the supply.
 =========  ================  ================  =====  ===================================
 level      VDD               VSS               share  worst point (level's own frame)
 =========  ================  ================  =====  ===================================
-ume_tile   0.74% (5.17 mV)   0.83% (5.79 mV)   1.0%   macro clock buffers beside the
-                                                      first staging stack (21.114,
-                                                      32.67 and 69.12)
-ume_sched  0.23% (1.59 mV)   0.23% (1.59 mV)   1.0%   u_table.u_base_sram (89.764,
-                                                      124.944 and 124.56)
-ume_top    0.40% (2.80 mV)   0.42% (2.97 mV)   1.0%   spine (9.882, 122.85 and 9.369,
-                                                      279.72)
+ume_tile   0.73% (5.14 mV)   0.82% (5.77 mV)   1.0%   macro clock buffer clkbuf_macro_9
+                                                      beside the first staging stack
+                                                      (21.114, 68.85 and 69.12)
+ume_sched  0.23% (1.60 mV)   0.23% (1.59 mV)   1.0%   VDD at macro clock buffer
+                                                      clkbuf_macro_1 (84.132, 145.53),
+                                                      VSS at u_table.u_base_sram
+                                                      (89.764, 124.56)
+ume_top    0.40% (2.83 mV)   0.39% (2.75 mV)   1.0%   delay buffer clkdelay_41 in the
+                                                      spine (9.45, 53.19 and 52.92)
 =========  ================  ================  =====  ===================================
 
-The figures are those of each level's sign-off run on the layouts of commit
-70f634c, ir check (drop/VDD and drop/VSS). The top's check draws 313.9 mW
-(the same run, power check, and the total power of its ir logs), which is
-about 448 mA at 0.70 V. It loads each partition evenly at the midpoints of its M6 pin
+The figures are those of each level's sign-off run in that build, ir check
+(drop/VDD and drop/VSS). The top's check draws 315.9 mW (the same run, power
+check, and the total power of its ir logs), which is about 451 mA at 0.70 V.
+It loads each partition evenly at the midpoints of its M6 pin
 straps, because the partitions' abstracts carry no current map. Macro power
 rests on the macros' typical views and the specified figures (2.0 mW per
 256x64, 1.5 mW per 128x64 and 1.0 mW per 256x32), so every drop figure is an
@@ -275,11 +278,11 @@ estimate.
 The requirements allow 2% per rail in all. The implementation plan (Power)
 gives 1% to each partition and 1% to the top, which spends the whole 2% on the
 engine's two levels and leaves the chip grid no share. On the measured figures
-the tile and the top together take at most 1.14% on VDD and 1.25% on VSS. That
+the tile and the top together take at most 1.14% on VDD and 1.22% on VSS. That
 sum adds two worst points that do not lie in one place (the top's lie in the
 spine, the tile's beside its first staging stack), so it is an upper bound.
-The chip's grid may therefore add up to 0.86% on VDD and 0.75% on VSS (6.0 and
-5.2 mV) between its supply and the M7 straps. What M8 pitch keeps the chip
+The chip's grid may therefore add up to 0.86% on VDD and 0.78% on VSS (6.0 and
+5.5 mV) between its supply and the M7 straps. What M8 pitch keeps the chip
 within that figure was not measured. A trial on the grid stage of an earlier
 build of the top, with the M7 straps as they are now, fed the top only where
 an assumed M8 grid of 21.6 um pitch would cross them and gave 2.97% on VDD and
@@ -297,38 +300,37 @@ branch to u_sched's pin, and feeds the top's own registers from groups beside
 those pins (Ergene-UME floorplan, Clock tree). Each partition has its own
 tree from its clk pin.
 
-Insertion, from the clk pin (or the ctl_clk pin) to the registers' clock
-pins, midway between early and late arrival as the port budgets count it:
+Insertion, from each level's own clk pin (or the ctl_clk pin) to its
+registers' clock pins, midway between early and late arrival as the port
+budgets count it:
 
 ==========================  =====================  =====================  =====================
 registers                   SS                     TT                     FF
 ==========================  =====================  =====================  =====================
-ume_top on clk (3,599)      633.4                  483.3                  397.8
-                            (594.4 to 687.7)       (458.8 to 526.7)       (379.8 to 434.7)
-ume_top on ctl_clk (86)     137.3                  100.9                  80.3
-                            (127.1 to 145.9)       (93.6 to 107.9)        (74.7 to 86.5)
-clock pins of u_tile0 to 3  185.2, 188.0,          145.5, 148.1,          122.9, 125.3,
-                            191.8, 189.9           151.4, 149.8           128.3, 126.9
-clock pin of u_sched        360.0                  278.1                  232.2
-ume_tile (4,371)            454.2                  346.6                  283.8
-                            (423.7 to 490.0)       (333.8 to 361.9)       (267.2 to 304.3)
-ume_sched (7,697)           346.9                  255.1                  204.0
-                            (312.5 to 375.9)       (228.5 to 279.7)       (181.9 to 225.5)
+ume_top on clk (3,599)      613.3                  465.0                  380.9
+                            (560.6 to 660.1)       (433.1 to 499.5)       (360.0 to 409.6)
+ume_top on ctl_clk (86)     132.0                  96.6                   76.6
+                            (127.1 to 135.7)       (93.6 to 99.5)         (74.7 to 79.1)
+ume_tile (4,353)            463.3                  350.9                  285.2
+                            (441.8 to 493.9)       (339.5 to 369.5)       (270.7 to 302.3)
+ume_sched (7,697)           347.5                  256.0                  204.7
+                            (310.4 to 384.7)       (228.3 to 279.9)       (182.0 to 220.8)
 ==========================  =====================  =====================  =====================
 
-Each cell gives the mean and, in parentheses, the range. The first four rows
-count from the top's pins and come from STA on build/ume_top/final.odb and
-final.spef with constraints/ume_top.func.sdc, one session per corner, with
-the partitions timed from their Liberty views as sign-off times them. Their
-means agree with the sign-off run of ume_top (clock_arrival figures) and with
-scripts/clock_report.tcl on the same database. The rows ume_tile and
-ume_sched count from each partition's own clk pin and come from
-scripts/clock_report.tcl on its final database and SPEF, one corner a
-session. Their means agree with the partition's own sign-off run. The mean
-of a tile's registers therefore lies 639.4 ps (u_tile0) to 646.0 ps
-(u_tile2) after the top's clk pin at SS, within 13 ps of the top's own mean,
-and that of u_sched's registers 706.9 ps after it. These are sums of two
-figures above, not flat measurements.
+Each cell gives the mean and, in parentheses, the range. Each row comes from
+its level's sign-off run in that build, from the clock arrival of every
+register in the timing reports of the func mode (timing/func/<corner>/sta.tsv),
+and its mean is the run's clock_arrival figure. The top is timed with the
+partitions' Liberty views, so its rows hold the top's own registers only.
+
+The top's ECO round measures the partitions' registers from the top's clk
+pin on the flow's own extraction before it makes its changes
+(build/ume_top/eco.log)::
+
+  top clock: tiles' registers at 386.8 and 618.4 ps (FF, SS), scheduler's at 393.9 and 610.8, 0 delay buffers
+
+The tiles' and the scheduler's means lie within 13 ps of the top's own mean
+in the sign-off run at SS and at FF. The round reports no figure at TT.
 
 The Liberty views of each level give the insertion of all its registers, a
 partition's own included, as the min and max clock tree arcs of its clock
@@ -337,48 +339,51 @@ pins, taken without derates and without a driving cell. For a rising edge:
 ================  ==============  ==============  ==============
 view and pin      SS              TT              FF
 ================  ==============  ==============  ==============
-ume_top, clk      572.1 to 680.6  442.8 to 525.7  367.8 to 437.7
-ume_top, ctl_clk  109.4 to 132.6  82.1 to 99.4    66.2 to 80.7
-ume_tile, clk     404.7 to 484.6  320.2 to 358.0  257.5 to 302.4
-ume_sched, clk    232.4 to 327.2  183.7 to 252.5  154.8 to 208.5
+ume_top, clk      538.3 to 655.8  417.1 to 501.4  349.0 to 416.7
+ume_top, ctl_clk  109.5 to 122.3  81.9 to 90.8    66.0 to 73.0
+ume_tile, clk     422.4 to 487.9  326.0 to 364.2  261.9 to 300.4
+ume_sched, clk    228.2 to 330.5  180.0 to 248.7  151.3 to 203.0
 ================  ==============  ==============  ==============
 
-These are the figures of make check-handoff on the release views (written at
-commit 22e9881 from the layouts of the closing run), which compares each with
-the database's clock latency. The top's latest
-registers are those of u_sched, 208.5 ps behind its clock pin at FF.
+These are the figures of make check-handoff on the views of release 1.1,
+which compares each with the database's clock latency. The partitions' views
+are the same files as build/ume_tile/abstract/ume_tile_*.lib and
+build/ume_sched/abstract/ume_sched_*.lib, which the top was built and signed
+off against.
 
 Port registers
 ~~~~~~~~~~~~~~
 
-The registers behind each port group, from the same STA sessions (an input
-group includes the ready register that its valid bit reaches):
+The registers behind each port group, from the timing reports of the top's
+sign-off run: each register at the far end of a port's worst path, with its
+clock arrival (an input group includes the ready register that its valid bit
+reaches):
 
 ============================  ===================  ===================  =================
 group                         SS                   TT                   FF
 ============================  ===================  ===================  =================
-fab_in0 (valid, data)         610.1 to 665.2       463.5 to 507.9       379.8 to 418.3
-fab_in1                       618.3 to 682.0       470.8 to 521.2       386.8 to 429.4
-fab_in2                       621.1 to 684.5       473.4 to 523.6       389.1 to 431.8
-fab_in3                       620.1 to 681.9       473.2 to 522.1       389.4 to 430.9
-fab_out0                      645.1 to 664.8       491.6 to 507.6       404.2 to 418.1
-fab_out1                      671.2 to 681.6       511.3 to 520.9       420.3 to 429.1
-fab_out2                      647.2 to 687.7       493.3 to 526.7       405.6 to 434.7
-fab_out3                      648.1 to 659.8       497.6 to 504.7       410.1 to 416.6
-edge_valid, edge_record       594.4 to 667.9       458.8 to 513.6       381.9 to 426.6
-edge_ready, step_done         667.9 to 668.1       513.6 to 513.7       426.6 to 426.7
-control inputs (ctl_clk)      127.5 to 145.9       93.9 to 107.9        75.0 to 86.5
-control outputs (ctl_clk)     127.5 to 132.1       93.9 to 96.3         75.0 to 76.2
+fab_in0 (valid, data)         591.0 to 656.6       446.8 to 499.2       364.9 to 409.6
+fab_in1                       577.4 to 646.8       438.5 to 491.0       360.3 to 402.5
+fab_in2                       594.0 to 642.4       449.2 to 487.3       367.0 to 399.5
+fab_in3                       586.6 to 648.9       445.9 to 494.0       366.5 to 406.3
+fab_out0                      649.8 to 657.7       492.1 to 499.1       402.7 to 409.4
+fab_out1                      646.8 to 660.1       491.0 to 499.5       402.5 to 408.7
+fab_out2                      642.7 to 658.1       487.6 to 498.7       399.7 to 408.4
+fab_out3                      626.6 to 648.6       475.4 to 493.8       389.6 to 406.2
+edge_valid, edge_record       578.2 to 636.5       445.7 to 489.3       370.6 to 406.7
+edge_ready, step_done         636.5                489.3                406.6 to 406.7
+control inputs (ctl_clk)      127.9 to 135.7       94.3 to 99.5         75.4 to 79.1
+control outputs (ctl_clk)     127.8 to 131.3       94.3 to 95.9         74.9 to 76.0
 ============================  ===================  ===================  =================
 
 Sign-off holds every port register within 58.8 ps (5% of the clk period) of
-the mean arrival. In the sign-off run of ume_top on the layouts of commit
-70f634c the worst of its 3,509 port registers on clk lies 54.3 ps from the
-mean at SS, 43.4 ps at TT and 36.9 ps at FF (fab_out2_valid at each corner),
-and none is over the limit. On ctl_clk the worst of 79 lies 9.8 ps from the
-mean at SS. In the tile the worst is 33.7, 14.5 and 20.2 ps (none of 783
-over), and in u_sched 32.0, 24.5 and 21.5 ps (none of 3,275 over), in their
-own sign-off runs.
+the mean arrival. In the sign-off run of ume_top the worst of its 3,509 port
+registers on clk lies 46.9 ps from the mean at SS and 34.6 ps at TT
+(fab_out1_data[49] at both), and 28.7 ps at FF (fab_in0_ready), and none is
+over the limit. On ctl_clk the worst of 80 lies 4.9 ps from the mean at SS.
+In the tile the worst is 27.2, 18.6 and 14.5 ps (none of 774 over), and in
+u_sched 37.1, 27.1 and 22.0 ps (none of 3,275 over), in their own sign-off
+runs.
 
 Chip clock
 ~~~~~~~~~~
@@ -387,16 +392,16 @@ Every port budget counts from the mean arrival at the engine's registers,
 because constraints/ume_top.func.sdc sets each port delay against the
 register nearest that mean (at_mean_arrival). The budgets therefore hold as
 stated only when the chip clocks the registers on the other side of each port
-later than the engine's clk pin by that mean, which is 633.4 ps at SS,
-483.3 ps at TT and 397.8 ps at FF. The offset must follow these figures at
-every corner, because the engine's insertion at SS is 1.59 times that at FF.
+later than the engine's clk pin by that mean, which is 613.3 ps at SS,
+465.0 ps at TT and 380.9 ps at FF. The offset must follow these figures at
+every corner, because the engine's insertion at SS is 1.61 times that at FF.
 Where the chip's offset differs from them, the difference moves the setup and
 hold slacks of the inputs by the same amount in opposite directions, and
 those of the outputs the other way round.
 
 ctl_clk is asynchronous to clk and needs no relation to it. The control port
-budgets count from the mean ctl_clk arrival of 137.3 ps at SS, 100.9 ps at
-TT and 80.3 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
+budgets count from the mean ctl_clk arrival of 132.0 ps at SS, 96.6 ps at
+TT and 76.6 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
 uncertainty on both clocks, which the chip's jitter and skew must stay
 within.
 
@@ -409,44 +414,43 @@ requirements, given as the maximum input and output delay, with a minimum of
 0, a BUFx2_ASAP7_75t_R driving every input and a 5 fF load on every output
 (constraints/ume_top.func.sdc, signoff/ume_top.limits.toml).
 
-The table gives the worst slack of each group in the func mode, from STA on
-build/ume_top/final.odb and final.spef of commit 70f634c with
-constraints/ume_top.func.sdc, one session per corner (the same sessions as
-under Clock). Setup is given at SS, where it is least. The worst input setup
-and the worst output hold agree with the sign-off run of ume_top on the same
-layouts: +51.1 ps at SS on edge_record[5], and +74.4, +48.1 and +32.2 ps at
-SS, TT and FF on reg_rdata.
+The table gives the worst slack of each group in the func mode, from the
+timing reports of the top's sign-off run in that build
+(timing/func/<corner>/sta.tsv, one worst path for every endpoint). Setup is
+given at SS, where it is least. The worst input setup is the run's own worst
+setup, +17.7 ps at SS on edge_record[77], and the worst output hold is its
+own worst output hold, on reg_rdata at every corner.
 
 =================================  ======  ========  =======  =======  =======
 group                              budget  setup SS  hold SS  hold TT  hold FF
 =================================  ======  ========  =======  =======  =======
-fab_in0_valid, fab_in0_data        470     +118.1    +59.5    +37.5    +27.5
-fab_in1_valid, fab_in1_data        470     +114.6    +51.7    +30.8    +21.5
-fab_in2_valid, fab_in2_data        470     +123.6    +49.2    +27.6    +17.9
-fab_in3_valid, fab_in3_data        470     +85.4     +49.5    +27.7    +17.6
-fab_in0_ready                      470     +492.6    +145.3   +102.0   +74.7
-fab_in1_ready                      470     +466.6    +166.7   +119.0   +88.3
-fab_in2_ready                      470     +469.1    +165.3   +118.2   +88.7
-fab_in3_ready                      470     +461.7    +170.2   +122.4   +91.8
-fab_out0_*                         470     +456.6    +104.0   +70.4    +48.9
-fab_out1_*                         470     +473.8    +132.5   +91.8    +66.1
-fab_out2_*                         470     +488.7    +111.2   +75.7    +53.0
-fab_out3_*                         470     +482.8    +114.0   +78.8    +56.7
-edge_valid, edge_record            640     +51.1     +55.7    +26.8    +12.6
-edge_ready, step_done              640     +265.5    +161.6   +116.3   +88.7
-reg_req, reg_we, reg_addr, wdata   5000    +4766.8   +64.6    +42.1    +26.0
-reg_ack, reg_rdata                 5000    +4798.5   +74.4    +48.1    +32.2
-rst_n (set_max_delay 1176)                 +1129.7
-ctl_rst_n (set_max_delay 10000)            +9951.9
+fab_in0_valid, fab_in0_data        470     +259.6    +55.4    +35.2    +20.4
+fab_in1_valid, fab_in1_data        470     +211.7    +56.4    +36.0    +26.2
+fab_in2_valid, fab_in2_data        470     +207.8    +56.7    +35.9    +21.6
+fab_in3_valid, fab_in3_data        470     +151.5    +57.5    +35.5    +24.8
+fab_in0_ready                      470     +447.7    +190.2   +132.5   +96.9
+fab_in1_ready                      470     +454.3    +186.1   +126.5   +91.0
+fab_in2_ready                      470     +498.5    +140.7   +97.4    +70.9
+fab_in3_ready                      470     +480.9    +155.0   +109.4   +81.3
+fab_out0_*                         470     +447.4    +130.3   +89.2    +64.3
+fab_out1_*                         470     +437.5    +128.9   +87.9    +63.0
+fab_out2_*                         470     +448.3    +134.6   +92.1    +66.3
+fab_out3_*                         470     +488.9    +108.1   +73.3    +51.8
+edge_valid, edge_record            640     +17.7     +119.8   +71.6    +45.4
+edge_ready, step_done              640     +313.4    +147.1   +105.3   +80.8
+reg_req, reg_we, reg_addr, wdata   5000    +4793.7   +43.9    +27.9    +15.8
+reg_ack, reg_rdata                 5000    +4813.8   +83.7    +55.3    +38.4
+rst_n (set_max_delay 1176)                 +1133.8
+ctl_rst_n (set_max_delay 10000)            +9951.0
 =================================  ======  ========  =======  =======  =======
 
 Every group meets its setup budget, and every group meets hold at the minimum
-delay of 0 at SS, TT and FF. The setup of the lane inputs is least on the
-valid bit, whose path runs to the lane's ready register. The hold slacks are
-smallest at FF, on the edge record (+12.6 ps) and on the lane inputs (+17.6 to
-+27.5 ps). An input misses hold once the chip clocks the register that
-drives it earlier than the offset given under Chip clock by more than its
-hold slack.
+delay of 0 at SS, TT and FF. The least setup of all is on the edge record, and
+that of the lane inputs is least on the valid bit, whose path runs to the
+lane's ready register. The hold slacks are smallest at FF, on the control
+inputs (+15.8 ps) and on the lane inputs (+20.4 to +26.2 ps). An input misses
+hold once the chip clocks the register that drives it earlier than the offset
+given under Chip clock by more than its hold slack.
 
 The resets are asynchronous and enter synchronizers, so each is bounded to
 one period of its own clock from the clock edge and has no hold check.
@@ -509,16 +513,15 @@ Fabric compiler
 =========================================  ==============  ======================================
 figure                                     value           source
 =========================================  ==============  ======================================
-read latency L, pick to fab_out<b>_valid   10 cycles       release 1.0 (9 from the next release,
-                                                           Ergene-UME interface, Parameters)
+read latency L, pick to fab_out<b>_valid   9 cycles        Ergene-UME interface, Parameters
+                                                           (10 in release 1.0)
 record accepted to first pick, D           4 cycles        Ergene-UME interface, Parameters
-first read, record accepted in cycle a     cycle a + 14    release 1.0 (a + 13 from the next
-                                                           release, Ergene-UME interface, Timing
-                                                           of the pick)
-measured L on RTL, banks 0 to 3            10, 10, 10, 10  runs/signoff.csv,
+first read, record accepted in cycle a     cycle a + 13    Ergene-UME interface, Timing of the
+                                                           pick
+measured L on RTL, banks 0 to 3            9, 9, 9, 9      runs/signoff.csv,
                                                            bench_read_latency_bank0 to 3 in the
                                                            rows of every level
-measured L on the final netlist of         10, 10, 10, 10  sign-off run of ume_top, gatesim
+measured L on the final netlist of         9, 9, 9, 9      sign-off run of ume_top, gatesim
 ume_top, banks 0 to 3                                      check, every one of its 48 runs on
                                                            the final netlist
 port-table entries (NUM_PORTS), tags       160, 0 to 159   rtl/ume_pkg.sv and runs/signoff.csv
@@ -535,11 +538,10 @@ slot (its position among the valid entries of its bank, in entry order), sends
 exactly one operand for every entry that fires and none for an entry that does
 not, and keeps the step parity (Ergene-UME interface, Port table and Staging).
 
-The rows of runs/signoff.csv are those of each level's sign-off run on the
-layouts of commit 70f634c, whose testbench runs are on RTL. The 64-cycle step
-was measured with each lane sending a step's operands in reverse fire order
-but the two first-fired entries last. The exact reverse order takes longer
-(Open items).
+The rows of runs/signoff.csv are those of each level's sign-off run in that
+build, whose testbench runs are on RTL. The 64-cycle step was measured with
+each lane sending every full-bank step's operands in the exact reverse of
+their fire order.
 
 Scan
 ----
@@ -547,8 +549,8 @@ Scan
 The engine has 24 chains, each from scan_in[n] to scan_out[n] of ume_top.
 Every flop is an SDFH scan flop of the ASAP7 library, a rising-edge scan flop
 whose only output is QN, and each stage's QN drives the next stage's SI. All
-are SDFHx1_ASAP7_75t_L except three SDFHx2 and one SDFHx3 in each tile, which
-repair sized up (build/<level>/final.v). Every stage therefore inverts the
+are SDFHx1_ASAP7_75t_L except four SDFHx2 in each tile, which repair sized up
+(build/<level>/final.v). Every stage therefore inverts the
 shifted bit, and a chain of odd length delivers its input inverted. scan_en is
 1 while shifting and drives the SE pin of every flop and the test enable of
 every clock gate. In the shift mode both clocks run at 10 ns, and a chain
@@ -558,22 +560,22 @@ scan_en at 0 is a functional cycle, which the func mode times at 1.176 ns.
 =====  ============  =============  =======  ======  =======  ================
 chain  scan in       scan out       clock    length  inverts  cells from
 =====  ============  =============  =======  ======  =======  ================
-0      scan_in[0]    scan_out[0]    clk      1,093   yes      u_tile0 chain 0
-1      scan_in[1]    scan_out[1]    clk      1,093   yes      u_tile0 chain 1
-2      scan_in[2]    scan_out[2]    clk      1,093   yes      u_tile0 chain 2
-3      scan_in[3]    scan_out[3]    clk      1,092   no       u_tile0 chain 3
-4      scan_in[4]    scan_out[4]    clk      1,093   yes      u_tile1 chain 0
-5      scan_in[5]    scan_out[5]    clk      1,093   yes      u_tile1 chain 1
-6      scan_in[6]    scan_out[6]    clk      1,093   yes      u_tile1 chain 2
-7      scan_in[7]    scan_out[7]    clk      1,092   no       u_tile1 chain 3
-8      scan_in[8]    scan_out[8]    clk      1,093   yes      u_tile2 chain 0
-9      scan_in[9]    scan_out[9]    clk      1,093   yes      u_tile2 chain 1
-10     scan_in[10]   scan_out[10]   clk      1,093   yes      u_tile2 chain 2
-11     scan_in[11]   scan_out[11]   clk      1,092   no       u_tile2 chain 3
-12     scan_in[12]   scan_out[12]   clk      1,093   yes      u_tile3 chain 0
-13     scan_in[13]   scan_out[13]   clk      1,093   yes      u_tile3 chain 1
-14     scan_in[14]   scan_out[14]   clk      1,093   yes      u_tile3 chain 2
-15     scan_in[15]   scan_out[15]   clk      1,092   no       u_tile3 chain 3
+0      scan_in[0]    scan_out[0]    clk      1,089   yes      u_tile0 chain 0
+1      scan_in[1]    scan_out[1]    clk      1,088   no       u_tile0 chain 1
+2      scan_in[2]    scan_out[2]    clk      1,088   no       u_tile0 chain 2
+3      scan_in[3]    scan_out[3]    clk      1,088   no       u_tile0 chain 3
+4      scan_in[4]    scan_out[4]    clk      1,089   yes      u_tile1 chain 0
+5      scan_in[5]    scan_out[5]    clk      1,088   no       u_tile1 chain 1
+6      scan_in[6]    scan_out[6]    clk      1,088   no       u_tile1 chain 2
+7      scan_in[7]    scan_out[7]    clk      1,088   no       u_tile1 chain 3
+8      scan_in[8]    scan_out[8]    clk      1,089   yes      u_tile2 chain 0
+9      scan_in[9]    scan_out[9]    clk      1,088   no       u_tile2 chain 1
+10     scan_in[10]   scan_out[10]   clk      1,088   no       u_tile2 chain 2
+11     scan_in[11]   scan_out[11]   clk      1,088   no       u_tile2 chain 3
+12     scan_in[12]   scan_out[12]   clk      1,089   yes      u_tile3 chain 0
+13     scan_in[13]   scan_out[13]   clk      1,088   no       u_tile3 chain 1
+14     scan_in[14]   scan_out[14]   clk      1,088   no       u_tile3 chain 2
+15     scan_in[15]   scan_out[15]   clk      1,088   no       u_tile3 chain 3
 16     scan_in[16]   scan_out[16]   clk      1,925   yes      u_sched chain 0
 17     scan_in[17]   scan_out[17]   clk      1,924   no       u_sched chain 1
 18     scan_in[18]   scan_out[18]   clk      1,924   no       u_sched chain 2
@@ -586,7 +588,7 @@ chain  scan in       scan out       clock    length  inverts  cells from
 
 Chain 4b + k of ume_top is chain k of u_tile<b>, and chain 16 + k is chain k
 of u_sched. The top joins them to its ports with no flop of its own. The
-engine holds 28,866 scan flops in all (3,685 in the top, 4,371 in each tile
+engine holds 28,794 scan flops in all (3,685 in the top, 4,353 in each tile
 and 7,697 in u_sched).
 
 The order files are build/ume_tile/chains.txt, build/ume_sched/chains.txt and
@@ -594,60 +596,50 @@ build/ume_top/chains.txt, written by the stitch stage (flow/stitch.tcl) of
 each level's build. The top's file holds its own chains 20 to 23 only. Each
 chain starts with a line of the form::
 
-  chain 0 clock clk in scan_in[0] out scan_out[0] length 1093
+  chain 0 clock clk in scan_in[0] out scan_out[0] length 1089
 
 followed by its cells, one instance name a line, from scan_in to scan_out.
 Brackets in instance names are escaped with a backslash
 (``fab_out0_data\[13\]$_DFF_P_``). For the assembled engine a partition's
 cells take the instance path of their copy (u_tile2 or u_sched, for
-example). The lengths above are those of the files of commit 70f634c. The
+example). The lengths above are those of the files of that build. The
 scan shift simulation (make scan-sim) passed all 24 chains of the top's final
 netlist with these lengths and inversions (build/checks/scan/ume_top/run.log,
 SCAN PASS 24 chains, 2181 cycles), as it did the four chains of each
 partition's own netlist.
 
-The shift timing below comes from STA on build/ume_top/final.odb and
-final.spef with constraints/ume_top.shift.sdc, one session per corner. The
-shift mode puts 40% of the 10 ns period on each side of every port, and times
-bits 0 to 22 on clk and bit 23 on ctl_clk. As in make flat-timing, the
-constant of scan_en was put on the scan registers' SE pins, because OpenSTA
-passes no clock edge through a clock gate whose SE is held at 1.
+The shift timing below comes from the timing reports of the top's sign-off
+run in the shift mode (timing/shift/<corner>/sta.tsv), which is timed with
+constraints/ume_top.shift.sdc. The shift mode puts 40% of the 10 ns period on
+each side of every port, and times bits 0 to 22 on clk and bit 23 on ctl_clk.
 
 =========  =============================  ===========================
 port       setup SS                       hold (worst corner)
 =========  =============================  ===========================
-scan_in    +5483.0 (scan_in[22])          +32.1 at FF (scan_in[3])
-scan_out   +5400.1 (scan_out[21])         +75.5 at FF (scan_out[22])
+scan_in    +5449.8 (scan_in[22])          +38.7 at FF (scan_in[18])
+scan_out   +5392.6 (scan_out[20])         +79.3 at FF (scan_out[12])
 =========  =============================  ===========================
 
-The sign-off run of ume_top gives the same scan_out setup and the same
-scan_in setup at FF (+5611.6 ps on scan_in[22]). Its shift hold figures are
-those of other paths, so the scan port hold was read from STA alone.
+The scan_out setup is the run's own worst output setup in the shift mode.
 
 Open items
 ----------
 
-The engine is not signed off. The closing `make signoff` from a clean
-checkout gave SIGNOFF PASS at ume_tile, ume_sched and ume_top, and
-`signoff run --release` passes at every level (runs/closing-run.rst). Flat
-timing of the three levels passes in the func and shift modes at SS and FF
-(make flat-timing, FLAT PASS in all four runs). One item of release 1.0
-bears on the fabric compiler. It was listed in signoff/pending until the RTL
-was changed for the next release, which passes make throughput-reverse on RTL
-(64.00 cycles a step).
+In the make signoff of release 1.1, ume_tile and ume_sched gave SIGNOFF PASS
+(28 checks passed at each), and ume_top failed only on its rows in
+signoff/pending, under which nothing failed any more. With those rows removed
+(commit 1ff6e50), `signoff run signoff/ume_top.toml` on the same layouts gave
+SIGNOFF PASS with 29 checks passed: setup +17.7 ps at SS, hold +14.4 ps at FF,
+and the worst port register 46.9 ps from the mean against 58.8. Every own
+check of the make signoff passed: floorplan, utilization and Vt at every
+level, the scan shift simulation (4, 4 and 24 chains), the four-state
+simulation (1,520 samples of 11 control outputs), make throughput-reverse
+(64.00 cycles a step with every full-bank step in the exact reverse of its
+fire order) and flat timing in all four runs (FLAT PASS in func and shift at
+SS and FF, whole design +7 ps of setup at SS and +3 ps of hold at FF). No
+`signoff run --release` of these layouts is recorded in these notes.
 
-========================  ======================================================================
-item                      state
-========================  ======================================================================
-throughput                with every lane sending a full bank's operands in the exact reverse
-                          of their fire order, every second step takes 65 cycles instead of 64
-                          (64.50 a step on RTL, make throughput-reverse,
-                          runs/throughput-reverse.rst); sending the two first-fired entries of
-                          each step last gives 64 cycles a step, which is measured for that
-                          stimulus only
-========================  ======================================================================
-
-Three more items are open for integration but are not in that list.
+These items are open for integration.
 
 ========================  ======================================================================
 item                      state
