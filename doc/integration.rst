@@ -636,8 +636,8 @@ level, the scan shift simulation (4, 4 and 24 chains), the four-state
 simulation (1,520 samples of 11 control outputs), make throughput-reverse
 (64.00 cycles a step with every full-bank step in the exact reverse of its
 fire order) and flat timing in all four runs (FLAT PASS in func and shift at
-SS and FF, whole design +7 ps of setup at SS and +3 ps of hold at FF). No
-`signoff run --release` of these layouts is recorded in these notes.
+SS and FF, whole design +7 ps of setup at SS and +3 ps of hold at FF). `signoff run
+--release` then passed at every level on the same layouts (doc/release.rst).
 
 These items are open for integration.
 

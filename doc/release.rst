@@ -1,5 +1,114 @@
-Ergene-UME release 1.0
+Ergene-UME release 1.1
 ======================
+
+Release 1.1 delivers the user-memory engine as the hard block ume_top, with
+the abstracts of its partitions ume_tile and ume_sched. It is the release 1.0
+design with the read latency L reduced from 10 to 9 cycles on every bank: the
+tile reads and releases the staging row straight from its fire ports, so a
+lane that sends each full-bank step in the exact reverse of its fire order
+keeps 64.00 cycles a step, which was release 1.0's one miss.
+
+The layouts come from one `make signoff SIGNOFF_ARGS=--record` of commit
+18f4fca in a clean checkout with an empty build folder
+(runs/latency-9-build.rst), continued in the same build folder at commit
+c53e31c. That commit adds the top's own ECO step (flow/ume_top_eco.tcl), so
+only the top's ECO and the stages after it were built again, and the partitions
+are those of the first run (runs/top-edge-intake.rst). The views were written
+by `make handoff` at commit 1ff6e50, and the commit tagged release-1.1 adds
+only records and documents to it.
+
+The design is signed off. Every level gives SIGNOFF PASS, flat timing passes,
+every own check passes and `signoff run --release` passes at every level. The
+open items below are no failed check.
+
+Views
+-----
+
+`make handoff` writes the views of each level to build/handoff/<level>/,
+with a manifest that gives each file's size, MD5 and commit. None is kept in
+the repository.
+
+=====================  ==============================================================
+file                   contents
+=====================  ==============================================================
+<level>.gds            layout stream
+<level>.def            placed and routed layout
+<level>.lef            abstract: pins, obstructions up to M6 (partitions) or M7 (top),
+                       supply pins on the top routing layer
+<level>_slow.lib,      timing models at SS, TT and FF from the final extraction, with
+_typical.lib,          the clock tree arcs of every register
+_fast.lib
+<level>.v              netlist without fill, decap and tap cells
+<level>_physical.v     netlist with them
+<level>.spef           parasitics of the final extraction
+<level>.func.sdc,      constraints of the functional and scan shift modes, written
+<level>.shift.sdc      resolved to plain SDC
+manifest.txt           the list above with sizes, checksums and the commit
+=====================  ==============================================================
+
+`make check-handoff` read every view back with the tool that consumes it and
+passed all 123 checks, the last three being::
+
+  PASS ume_tile manifest: 11 files of commit 1ff6e50b22b0, sizes and checksums agree
+  PASS ume_sched manifest: 11 files of commit 1ff6e50b22b0, sizes and checksums agree
+  PASS ume_top manifest: 11 files of commit 1ff6e50b22b0, sizes and checksums agree
+
+Sign-off
+--------
+
+==========  ============  ======  ========  ========  =========  ========
+level       verdict       checks  setup SS  hold FF   port skew  power
+==========  ============  ======  ========  ========  =========  ========
+ume_tile    SIGNOFF PASS  28      +6.5 ps   +9.7 ps   27.2 ps    75.1 mW
+ume_sched   SIGNOFF PASS  28      +5.0 ps   +1.0 ps   37.1 ps    6.5 mW
+ume_top     SIGNOFF PASS  29      +17.7 ps  +14.4 ps  46.9 ps    315.9 mW
+==========  ============  ======  ========  ========  =========  ========
+
+Figures from runs/signoff.csv and each level's report (port skew: the worst
+port register from the mean, limit 58.8 ps). The read latency is 9 cycles on
+every bank on RTL and in all 48 gate-level runs of the top's final netlist.
+Flat timing passes in func and shift at SS and FF (func SS +7 ps of setup for
+the whole design, +3 ps of hold at FF), and the own checks pass: floorplan,
+utilization and Vt, scan shift (4, 4 and 24 chains), four-state simulation,
+make throughput-reverse (64.00 cycles a step), bus plan and budgets.
+
+`signoff run --release` was run on each level after the build, from a clone
+of the repository at commit 1ff6e50 placed beside the specification's locked
+limits, so that lock compared them, each with a report folder of its own::
+
+  SIGNOFF PASS ume_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The three runs read the build folder of the release build and ran side by
+side (tile and scheduler from 18:08, top from 18:45, the last ending at
+20:03).
+
+Open items
+----------
+
+=============================  ================================================================
+item                           state
+=============================  ================================================================
+surviving mutants              two macro clock inversions and six tile mutants of the
+                               latency-9 RTL that no legal input was found to reach
+                               (runs/mutants.rst)
+tile insertion                 285.2 ps mean at FF against the aim of about 200 ps
+                               (runs/clock-distribution.rst)
+partition budgets              two minimum windows are empty on the final layouts (tile lane
+                               out, scheduler edge in); both crossings pass flat timing
+                               (doc/floorplan.rst, Release 1.1 layouts)
+ECO route                      an ECO round's route can stop on DRT-1231 at a register that
+                               the round did not change and is routed again around it; the
+                               cause is not known
+drop share                     the plan gives 1% to each level, so the chip grid has no share
+                               of the 2% by the plan; on the measured drops it may add 0.86% on
+                               VDD and 0.78% on VSS (doc/integration.rst, Power)
+mirrored placement             no mirrored copy of the engine has been built or timed
+=============================  ================================================================
+
+Release 1.0
+-----------
 
 Release 1.0 delivers the user-memory engine as the hard block ume_top, with
 the abstracts of its partitions ume_tile and ume_sched, built by one `make
@@ -15,7 +124,7 @@ full bank's operands in the exact reverse of their fire order, every second
 step takes 65 cycles instead of 64 (Known misses).
 
 Views
------
+~~~~~
 
 `make handoff` writes the views of each level to build/handoff/<level>/,
 with a manifest that gives each file's size, MD5 and commit. None is kept in
@@ -49,7 +158,7 @@ links and places in a test top, and the DEF and GDS have the LEF's size
 (runs/handoff.rst).
 
 Sign-off
---------
+~~~~~~~~
 
 The closing run gave every level SIGNOFF PASS (runs/closing-run.rst,
 runs/signoff.csv).
@@ -81,7 +190,7 @@ build of commit 70f634c (runs/repair-vt.rst), whose final DEF, netlist, LEF
 and Liberty views of the tile are byte-identical to the closing run's.
 
 Known misses
-------------
+~~~~~~~~~~~~
 
 =============================  ================================================================
 item                           state

@@ -146,3 +146,17 @@ Not done: core_ack and the three registers on its leaf (560.7 ps at SS) are
 left 18 ps before their group's aim, which the round's estimate put within
 half a delay buffer of it. They are inside the limit. The cause of the DRT-1231 stops in the top's ECO route is not
 known.
+
+Release runs
+------------
+
+`signoff run --release -j 3` at commit 1ff6e50, from a clone beside the
+specification's locked limits that reads the same build folder, each level
+with a report folder of its own::
+
+  SIGNOFF PASS ume_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+make handoff and make check-handoff in the build clone at the same commit
+passed all 123 checks of the views.

@@ -16,55 +16,52 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Version 1.0 is the last release; the current commits are not signed off.**
-Release 1.0 is commit 606d454 (doc/release.rst). One `make signoff` of it from a
-clean checkout with an empty build folder gave SIGNOFF PASS at ume_tile,
-ume_sched and ume_top and flat timing passes in func and shift at SS and FF
-(runs/closing-run.rst), but it missed one own check, `make throughput-reverse`:
-a lane that sends each full-bank step in the exact reverse of its fire order
+**Version 1.1 is the current release, and it is signed off** (doc/release.rst).
+Every level gives SIGNOFF PASS, flat timing passes in func and shift at SS and
+FF, every own check passes, and `signoff run --release` passes at every level.
+Release 1.0 (commit 606d454) missed one own check, `make throughput-reverse`: a
+lane that sends each full-bank step in the exact reverse of its fire order
 took 64.50 cycles a step where 64 are due.
 
-The commits after it fix that miss. The tile now reads and releases the
-staging row straight from its fire ports, a cycle sooner, so the read latency
-L is 9 instead of 10 and a reversed lane keeps 64.00 cycles a step. One `make
-signoff` of commit 18f4fca from a clean checkout with an empty build folder
-(runs/latency-9-build.rst) gave SIGNOFF PASS at ume_tile and ume_sched, and
-SIGNOFF FAIL at ume_top on two items of its edge intake: setup -1.2 ps at SS
-on edge_record[56], and two capture registers over the port skew limit at
-SS, the worst 59.2 ps from the mean against 58.8. Flat timing fails at SS in func mode on the same
-input paths (-11 ps) and passes in the other three runs. Every other own
-check passes, `make throughput-reverse` included. These three misses stand in
-signoff/pending, so there is no release of the current commit yet.
+Release 1.1 fixes that miss. The tile reads and releases the staging row
+straight from its fire ports, a cycle sooner, so the read latency L is 9
+instead of 10 and a reversed lane keeps 64.00 cycles a step. Its layouts come
+from one `make signoff` of commit 18f4fca from a clean checkout with an empty
+build folder (runs/latency-9-build.rst), continued in the same build folder at
+commit c53e31c, whose own ECO step for the top (flow/ume_top_eco.tcl) closed
+the two misses of the top's edge intake. Only the top's ECO and later stages
+were built again (runs/top-edge-intake.rst).
 
-| figure, build of 18f4fca | ume_tile | ume_sched | ume_top |
+| figure, build of c53e31c | ume_tile | ume_sched | ume_top |
 |---|---|---|---|
-| verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 27 passed |
-| setup at SS, extracted | +6.5 ps | +5.0 ps | -1.2 ps |
-| hold at FF, extracted | +9.7 ps | +1.0 ps | +13.9 ps |
+| verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| setup at SS, extracted | +6.5 ps | +5.0 ps | +17.7 ps |
+| hold at FF, extracted | +9.7 ps | +1.0 ps | +14.4 ps |
+| port registers, worst from the mean | 27.2 ps | 37.1 ps | 46.9 ps |
 | power | 75.1 mW | 6.5 mW | 315.9 mW |
-| read latency, banks 0 to 3, bench on RTL | 9, 9, 9, 9 | 9, 9, 9, 9 | 9, 9, 9, 9 |
+| read latency, banks 0 to 3 | 9, 9, 9, 9 | 9, 9, 9, 9 | 9, 9, 9, 9 |
 
 ## Targets and results
 
-Every figure comes from the closing `make signoff` run of release 1.0
-(runs/closing-run.rst) unless a row names another source. runs/signoff.csv
-now holds the sign-off runs of the build of 18f4fca.
+Every figure comes from the build of release 1.1 (commit c53e31c,
+runs/top-edge-intake.rst) unless a row names another source. runs/signoff.csv
+holds its sign-off runs.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +36.4 ps, sched +10.5 ps, top +51.1 ps; flat +14 ps for the whole | `signoff run`; make flat-timing |
-| hold, SS and FF, extracted | no violation | tile +4.4 ps, sched +1.3 ps, top +11.9 ps, all at FF; flat +3 ps at FF, tile 1 to the spine +6 ps at FF the closest boundary class | `signoff run`; make flat-timing |
-| port budgets and skew | port registers within 58.8 ps of the mean at every corner | pass at SS, TT and FF at every level; the top's worst 54.3 ps at SS | `signoff run`, clocks check |
-| clock latency | top registers about 450 ps at FF or less | top 379.8-434.7 ps at FF, mean 397.8; tile 267.2-304.3 ps, mean 283.8 | doc/integration.rst, Clock |
-| read latency, every bank | at most 12 cycles, equal for all banks | release 1.0: 10, 10, 10, 10 on RTL and in all 48 gate-level runs of the top's final netlist; current RTL: 9 on every bank in every bench run | `signoff run` bench and gatesim; make -f mk/bench.mk sim |
-| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; with each step in the exact reverse of its fire order 64.50 (1.008) in release 1.0 and 64.00 on the current RTL | testbench run test=workload; make throughput-reverse |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +6.5 ps, sched +5.0 ps, top +17.7 ps; flat +7 ps for the whole | `signoff run`; make flat-timing |
+| hold, SS and FF, extracted | no violation | tile +9.7 ps, sched +1.0 ps, top +14.4 ps, all at FF; flat +3 ps at FF, top to sched +5 ps at FF the closest boundary class | `signoff run`; make flat-timing |
+| port budgets and skew | port registers within 58.8 ps of the mean at every corner | pass at SS, TT and FF at every level; the top's worst 46.9 ps at SS | `signoff run`, clocks check |
+| clock latency | top registers about 450 ps at FF or less | top 360.0-409.6 ps at FF, mean 380.9; tile 270.7-302.3 ps, mean 285.2 | doc/integration.rst, Clock |
+| read latency, every bank | at most 12 cycles, equal for all banks | 9, 9, 9, 9 on RTL and in all 48 gate-level runs of the top's final netlist (release 1.0: 10) | `signoff run` bench and gatesim; make -f mk/bench.mk sim |
+| throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; with each step in the exact reverse of its fire order 64.00 (release 1.0: 64.50) | testbench run test=workload; make throughput-reverse |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
 | SRAM macros | 53 | 53 (32 bank, 20 staging, 1 table) | RTL |
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
 | outline | aspect ratio at most 1.2:1; die areas within the locked goals | 1.17 (355.8 x 305.4 um); 108,636, 17,190.2 and 13,829.1 um2 | `signoff run`, goals |
-| SLVT share | at most 32% per level | tile 0%, sched 0.4% (201 of 52,597 logic cells), top 0% | scripts/check_vt.tcl, make checks |
-| static IR drop | 1% per level, 2% in all | tile 0.74% VDD, 0.83% VSS; sched 0.23%; top 0.40% and 0.42% | `signoff run`, ir check |
-| scan chains, balanced per partition | within one flop | tile 1,093 x 3 and 1,092, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
+| SLVT share | at most 32% per level | tile 0%, sched 0.2% (127 of 52,369 cells), top 0% | scripts/check_vt.tcl, make checks |
+| static IR drop | 1% per level, 2% in all | tile 0.73% VDD, 0.82% VSS; sched 0.23%; top 0.40% and 0.39% | `signoff run`, ir check |
+| scan chains, balanced per partition | within one flop | tile 1,089 and 1,088 x 3, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
 | DRC, LVS | clean | pass at every level (DRC on sampled windows: tile 40 of 200, sched 36 of 150, top 224 of 1,116) | `signoff run` |
 | scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the final netlists | make scan-sim |
 | four-state simulation | no control output unknown after reset | pass (1,520 samples of 11 outputs) | make xprop |
@@ -75,11 +72,10 @@ now holds the sign-off runs of the build of 18f4fca.
 
 | item | state |
 |---|---|
-| top edge intake | setup -1.2 ps at SS on edge_record[56], port skew 59.2 ps against 58.8 on the north-east box's capture registers, flat func SS -11 ps on the same inputs, in the build of 18f4fca; those registers came out about 100 ps earlier than the tree stage measured them, and their paths carry four hold cells each (runs/latency-9-build.rst) |
 | surviving mutants | two macro clock inversions that no legal input shows (top 8, sched 4); six tile mutants of the latency-9 RTL (20, 29, 30, 95, 105, 107: two reset mutants, two intake terms, a narrow write enable, the intake's same-row reduction) that no legal input was found to reach; tile mutant 94 is now caught by the strict reverse lane order (runs/mutants.rst) |
-| tile insertion | 283.8 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
-| partition budgets | release 1.0 held two minimum budgets outside the windows of its final layouts (tile lane out, by design, and scheduler edge out, 1.3 ps); the current budgets are those chosen on those layouts, and their windows on the next release's layouts are still to be measured (doc/floorplan.rst, Release 1.0 layouts) |
-| ECO route | the tile's incremental route stops on DRT-1231 at a register that the round did not touch, and the round is run again with the wires around it cleared (about 30 minutes in the build of 18f4fca); the top's first round stopped twice in that build; the cause in the router is not known |
+| tile insertion | 285.2 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
+| partition budgets | on the layouts of release 1.1 the budgets in force lie inside their windows in 8 of 10 classes; the minimum windows of the tile's lane outputs and the scheduler's edge inputs are empty, and both crossings pass flat timing (doc/floorplan.rst, Release 1.1 layouts) |
+| ECO route | the incremental route of an ECO round can stop on DRT-1231 at a register that the round did not touch, and the round is run again with the wires around it cleared (the tile once and the top twice in the build of release 1.1, about 15 to 30 minutes each); the cause in the router is not known |
 | drop share and mirroring | the plan gives the chip's grid no share of the 2% drop, and no mirrored copy of the engine has been built (doc/integration.rst, Open items) |
 
 ## Running it
