@@ -7,6 +7,7 @@ CI_TOP_FUNCTION := $(CI_FUNCTION),coverage
 
 test:
 	signoff lock
+	$(MAKE) macro-models
 	$(MAKE) -j 2 ci-function ci-layout
 	$(MAKE) ci-early
 

@@ -13,6 +13,10 @@ module ume_tb;
   localparam int QUIET_CYCLES = 40;
   localparam int ENTRIES_PER_BANK = NUM_PORTS / BANKS;
 
+  // The read latency is typed in from the Ergene-UME interface (Parameters) and not taken
+  // from ume_pkg, so that a change of the RTL's latency fails the bench.
+  localparam int SPECIFIED_READ_LATENCY = 9;
+
   logic clk;
   logic rst_n;
   logic ctl_clk;
@@ -548,8 +552,8 @@ module ume_tb;
       end else begin
         latency[b] = int'(probe_cycle[b] - accepted_in) - RECORD_TO_PICK;
       end
-      if (latency[b] != READ_LATENCY) begin
-        fail($sformatf("read latency of bank %0d is %0d cycles, expected %0d", b, latency[b], READ_LATENCY));
+      if (latency[b] != SPECIFIED_READ_LATENCY) begin
+        fail($sformatf("read latency of bank %0d is %0d cycles, specified %0d", b, latency[b], SPECIFIED_READ_LATENCY));
       end
     end
   endtask
@@ -877,7 +881,7 @@ module ume_tb;
       @(posedge clk);
     end
     done_cycle = done_cycles[$];
-    while (cycle <= done_cycle + longint'(READ_LATENCY)) begin
+    while (cycle <= done_cycle + longint'(SPECIFIED_READ_LATENCY)) begin
       @(negedge clk);
     end
     for (int b = 0; b < BANKS; b++) begin

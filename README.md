@@ -85,7 +85,7 @@ command:
 
     make test
 
-It runs `signoff lock`, the function checks (lock, design, bench, mutants)
+It runs `signoff lock`, the macro model test, the function checks (lock, design, bench, mutants)
 of every level with coverage at the top, the flow through placement of every level with the own
 floorplan, utilization and Vt checks, and `signoff run --early` on each
 placed database. Other targets:
@@ -96,6 +96,7 @@ placed database. Other targets:
 | `make check-<level>` | own checks of Vt share, utilization and floorplan |
 | `make -f mk/bench.mk sim` | the testbench, all runs, with Verilator directly |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
+| `make macro-models` | the testbench of the three SRAM macro models: writes, reads, masks, deselected cycles and the old word returned in a write cycle |
 | `make xprop` | four-state simulation (Icarus) of the synthesized netlists: no control output unknown after reset |
 | `make scan-sim` | shift simulation through every scan chain of every level |
 | `make throughput-reverse` | the workload run with every full-bank step sent in the exact reverse of its fire order (THROUGHPUT_TAIL=N sends the N first-fired entries last); fails when a step after the first four takes more than 64 cycles |
