@@ -436,6 +436,17 @@ whose bit is set. The tile reads and frees the row in that same cycle, from its
 fire_ ports, so the report of the row's next operand comes at least two
 cycles after the clear.
 
+A tile must never see cfg_valid while it holds an operand. The tile has one
+write port into its rows, and a base and width word takes it without
+arbitration, so an operand that met the word at the port would lose its
+address. u_sched keeps the rule by the order of a copy. It lowers
+cfg_lane_enable in the cycle of the cfg_clear pulse, which discards every
+operand that the tile holds and the one it takes in that cycle, sends the
+first cfg_valid after cfg_clear and raises cfg_lane_enable only after the last
+cfg_valid. lane_in_ready is registered from cfg_lane_enable in the tile and
+the spine adds a register, so the first operand after a copy reaches the tile
+at least four cycles after the last word.
+
 The scan ports are in the RTL at every level, with scan_out tied to 0 there.
 The chains are stitched in the flow. Top scan bits 4b+3 to 4b go to tile b,
 bits 19 to 16 to the scheduler, and bits 23 to 20 are the chains of ume_top.

@@ -30,7 +30,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) mk/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) --top-module ume_tb --timescale 1ns/1ps \
+	verilator --binary --timing --coverage-user -j $(BENCH_JOBS) --top-module ume_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Irtl -Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
@@ -41,8 +41,10 @@ sim: $(BENCH_BINARY)
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  covers=$(BENCH_DIR)/logs/$$run.cover; \
+	  rm -f $$covers; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$args > $$log 2>&1; \
+	  $(BENCH_BINARY) $$args +verilator+coverage+file+$$covers > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  wall=$$(echo "$$end - $$start" | bc); \
 	  last=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } !/^FIGURE / && NF { line = $$0 } END { print line }' $$log); \
@@ -54,5 +56,7 @@ sim: $(BENCH_BINARY)
 	  fi; \
 	  printf '%-40s %-4s %8s simulated %6.2f s wall\n' "$$run" $$verdict "$$simulated" $$wall; \
 	  grep -h '^FIGURE' $$log | sed 's/^/    /'; \
+	  counts=$$(python3 scripts/cover_counts.py $$covers) || status=1; \
+	  echo "$$counts" | sed 's/^/    /'; \
 	done; \
 	exit $$status

@@ -86,6 +86,9 @@ module ume_tile_align
     lane_out_data <= field;
   end
 
+  // read data at the alignment when a reset starts
+  reset_meets_result: cover property (@(posedge clk) !rst_n && result_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;

@@ -186,6 +186,15 @@ module ume_tile_intake
       end
     end
 
+    // free_q must equal the inverse of its row's staged bit while the register is valid.
+    // The arbitration relies on it, because older_q then never holds back a register
+    // that an earlier ready one does not hold back already.
+    free_follows_row: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+      valid_q |-> free_q == ~staged[row_q]);
+
+    older_never_decides: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+      valid_q && free_q && |older_q |-> earlier_ready[k]);
+
     assign side_valid[k] = valid_q;
     assign side_row[k] = row_q;
     assign side_address[k] = address_q;
@@ -202,6 +211,15 @@ module ume_tile_intake
   assign side_write = port_free ? side_ready & ~earlier_ready : '0;
   assign intake_direct = intake_valid & port_free & ~|side_ready & ~staged[intake_row] & ~|same_row;
   assign intake_to_side = intake_valid & ~intake_direct;
+
+  // A base and width word never meets an operand at the write port, because the lanes
+  // take no operand while the configuration is copied. port_free relies on it.
+  config_alone: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !(config_valid && (intake_valid || |side_valid)));
+
+  // a same-row side register of a free row is always ready, so ~|side_ready decides
+  same_row_never_decides: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !(intake_valid && port_free && !(|side_ready) && !staged[intake_row] && |same_row));
   assign side_free = ~side_valid;
   assign side_load = intake_to_side ? side_free & (~side_free + 1'b1) : '0;
   assign operand_write = |side_write | intake_direct;

@@ -252,6 +252,10 @@ module ume_tile_pipeline
     end
   end
 
+  // an access in the staging register when a reset starts
+  reset_meets_access: cover property (@(posedge clk) !rst_n && s2_valid);
+  reset_meets_full_write: cover property (@(posedge clk) !rst_n && s2_valid && s2_write && !s2_narrow);
+
   // bank pins, shared by the access in the address register and the write-back
   assign writeback = s5_writeback;
   assign bank_address = writeback ? s5_word[7:0] : s3_word[7:0];
