@@ -13,9 +13,10 @@ module ume_tb;
   localparam int QUIET_CYCLES = 40;
   localparam int ENTRIES_PER_BANK = NUM_PORTS / BANKS;
 
-  // The read latency is typed in from the Ergene-UME interface (Parameters) and not taken
-  // from ume_pkg, so that a change of the RTL's latency fails the bench.
+  // L and D are typed in from the Ergene-UME interface (Parameters) and not taken from
+  // ume_pkg, so that a change of the RTL's latency or pick delay fails the bench.
   localparam int SPECIFIED_READ_LATENCY = 9;
+  localparam int SPECIFIED_RECORD_TO_PICK = 4;
 
   logic clk;
   logic rst_n;
@@ -550,7 +551,7 @@ module ume_tb;
         fail($sformatf("latency step: no return on lane %0d", b));
         latency[b] = -1;
       end else begin
-        latency[b] = int'(probe_cycle[b] - accepted_in) - RECORD_TO_PICK;
+        latency[b] = int'(probe_cycle[b] - accepted_in) - SPECIFIED_RECORD_TO_PICK;
       end
       if (latency[b] != SPECIFIED_READ_LATENCY) begin
         fail($sformatf("read latency of bank %0d is %0d cycles, specified %0d", b, latency[b], SPECIFIED_READ_LATENCY));
@@ -1551,9 +1552,22 @@ module ume_tb;
     latency_probe();
   endtask
 
-  // operands sent ahead across a run clear and set, and a core reset in traffic
+  // one entry per clock on every bank, full writes and reads taking turns in fire order
+  task automatic load_alternating_table();
+    for (int p = 0; p < 8 * BANKS; p++) begin
+      int clock = p / BANKS;
+      int bank = p % BANKS;
+      int write = (clock + bank) % 2;
+      int width_code = write != 0 ? 8 : (p * 5) % 9;
+      set_entry(p, clock, 0, bank, write, aligned_base(width_code, 2), width_code);
+    end
+  endtask
+
+  // operands sent ahead across a run clear and set, and core resets in traffic
   task automatic test_reset_traffic();
     int done_from;
+    int resets;
+    int distances [8] = '{0, 7, 3, 12, 5, 10, 1, 8};
     logic [95:0] record;
     logic [31:0] data;
     bit dropped;
@@ -1625,6 +1639,49 @@ module ume_tb;
     check_register(ENTRY_BASE + 12'd2);
     check_register(STATUS_ADDRESS);
     wait (checking);
+    resets = 1;
+
+    // core resets that cut full writes and reads in flight
+    // Each bank picks in every cycle with full writes and reads taking turns, and
+    // neighbouring banks start on opposite kinds, so that at every reset some tile holds
+    // a full write in its staging register and a read picked three cycles before it.
+    clear_table();
+    foreach (distances[trial]) begin
+      load_alternating_table();
+      set_run();
+      done_from = done;
+      for (int step = 0; step < 10; step++) begin
+        issue_step(record, trial % 4 == 3 ? ORDER_SHUFFLE : ORDER_SLOT);
+      end
+      while (done < done_from + 3) begin
+        @(posedge clk);
+      end
+      repeat (distances[trial]) @(posedge clk);
+      core_reset(4 + trial % 3, trial % 2 != 0);
+      resets++;
+
+      control_access(1'b0, STATUS_ADDRESS, 32'd0, data, dropped);
+      if (dropped || data != 32'h0000_0001) begin
+        fail($sformatf("status in the first cycle after core reset %0d read %h, expected 00000001", resets, data));
+      end
+      check_register(CONTROL_ADDRESS);
+      check_register(ERRORS_ADDRESS);
+      check_register(STEP_COUNT_ADDRESS);
+      check_register(ENTRY_BASE + 12'(trial));
+      check_register(ENTRY_BASE + 12'(8 * BANKS - 1));
+      wait (checking);
+    end
+
+    // traffic resumes after the last reset
+    load_alternating_table();
+    set_run();
+    for (int step = 0; step < 8; step++) begin
+      issue_step(record, ORDER_SHUFFLE);
+    end
+    drain();
+    check_register(STEP_COUNT_ADDRESS);
+    check_register(STATUS_ADDRESS);
+    $display("FIGURE core_resets_in_traffic %0d", resets);
     latency_probe();
   endtask
 
