@@ -245,6 +245,95 @@ distribution.
        +104.2 ps at SS in func (+44.3 and +108.4 in shift), scan_out 16 to 19
        at least +104.0 ps in both modes
 
+Staging read review
+-------------------
+
+The change that reads and frees the staging row from the tile's fire ports,
+with the read latency going from 10 to 9, was reviewed after release 1.1 by a
+reader who had the requirements, the interface and implementation manuals and
+the change. Row reuse a cycle sooner, an operand for the freed row in the next
+cycle, forwarding of full and narrow writes, read before write, equal ranks, a
+core reset in mid-traffic, the latency of every bank and the reversed full
+bank were worked cycle by cycle, and every case held. The findings concern the
+six surviving tile mutants and the testbench's own latency. The status column
+gives the result of `make sim` and `make macro-models` on the RTL of the
+commit that added this table (runs/mutants.rst, Equivalent tile mutants, and
+runs/bench-latency-and-macros.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L1
+     - Bank 0 has one full-read entry and the lane sends operands of steps 0
+       to 5 before any record. Rows (0,0) and (1,0) take steps 0 and 1, side
+       registers 0 to 3 take steps 2 to 5. Every valid side register's free_q
+       equals its row's free state, so the registers of one row become ready
+       together and older_q and the same-row term of intake_direct never
+       decide (mutants 29 and 107 change no output).
+     - minor
+     - Both mutants recorded as equivalent with this argument; the RTL is
+       not changed to remove them. The invariant and both consequences are
+       assertions in ume_tile_intake (free_follows_row, older_never_decides,
+       same_row_never_decides).
+     - every RTL bench run; each assertion seen to fail on a copy with its
+       invariant broken
+     - 12 of 12 runs pass with no assertion failing; a free side register
+       with an older operand of its row pending (cover point
+       free_behind_older) is reached in five runs, 55 times in all
+   * - L2
+     - Run is set in cycle c, lane_in_ready is 0 from c+2, cfg_clear drops the
+       operand taken in c+1, the first config_valid comes in c+5 and the first
+       operand after the copy reaches the intake four cycles after the last
+       config_valid. config_valid never meets intake_valid or a valid side
+       register, so port_free never decides (mutant 30).
+     - minor
+     - Recorded as equivalent; assertion config_alone in ume_tile_intake; the
+       rule is stated in the interface manual, Partition ports.
+     - every RTL bench run; config_alone seen to fail on a copy that keeps
+       side registers over cfg_clear
+     - 12 of 12 runs pass with no assertion failing
+   * - L3
+     - A full write to word 5 picked in r-3 and a read in r-6, core reset from
+       r. With mutant 20 the word is written in r+1 during the reset, with
+       mutant 95 the return data loads once while valid is 0. Both neighbours
+       are reset and a reset lasts at least 4 cycles, so both registers are 0
+       from r+2.
+     - minor
+     - Recorded as equivalent. Cover points reset_meets_full_write,
+       reset_meets_access and reset_meets_result count the case, and the
+       reset_traffic run adds eight core resets against full writes and reads
+       in flight.
+     - test=reset_traffic, whose counts `make sim` prints
+     - 9 resets in traffic; full write 15, access 35, result 19
+   * - L4
+     - A narrow write to word 300 picked in t and a read of it in t+1. Mutant
+       105 writes the repeated field in t+4, the read takes the merged word
+       through forwarding and the write-back in t+6 restores it. The
+       equivalence holds only because the macro model returns the old word
+       in a write cycle.
+     - minor
+     - The term is kept. The record names the dependence, and a test of the
+       macro models holds them to read before write.
+     - `make macro-models` (in CI)
+     - passes on the three models; fails on a copy returning the new word
+   * - L5
+     - The testbench compared the measured latency with READ_LATENCY from the
+       RTL's package, so an RTL whose return path and package grew together
+       passed every run.
+     - minor
+     - The testbench holds L = 9 and D = 4 from the interface manual as its
+       own constants and fails a run when any bank measures another latency.
+     - every bench run (latency_probe)
+     - 9 on every bank in every run; a copy with one more return stage and
+       READ_LATENCY 10 fails 12 of 12 runs
+
 Protocol models
 ---------------
 

@@ -195,6 +195,8 @@ module ume_tile_intake
     older_never_decides: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       valid_q && free_q && |older_q |-> earlier_ready[k]);
 
+    free_behind_older: cover property (@(posedge clk) valid_q && free_q && |older_q);
+
     assign side_valid[k] = valid_q;
     assign side_row[k] = row_q;
     assign side_address[k] = address_q;

@@ -305,102 +305,176 @@ workload run passes, at 64.00, with each of mutants 20, 29, 30, 95, 105 and
 step_cycles 40.00, full_bank_step_cycles 64.00 and a read latency of 9 on
 every bank.
 
-Mutants that stay
-~~~~~~~~~~~~~~~~~
+Equivalent tile mutants
+~~~~~~~~~~~~~~~~~~~~~~~
 
-No legal input was found that shows mutants 20, 29, 30, 95, 105 or 107 at the
-block edge. Each stays as a listed miss for the reason below. The check's own
-proof reported a difference on every one of them, with all tile inputs free.
+Mutants 20, 29, 30, 95, 105 and 107 change no output of ume_top under any
+legal input, and are recorded as equivalent. The sign-off command still counts
+them as survivors, since its proof runs with every tile input free, and its
+bars are met with them (27 of 30 and 16 of 20 at commit 18f4fca). The RTL was
+not changed to remove any of them. Each argument rests on an invariant or a
+behaviour that a check now holds:
 
-Mutant 20 lets s3_valid take s2_valid in the first cycle of a tile reset, so
-that the access then held in the address register drives the bank pins for
-one cycle of the reset. From the next cycle on, s2_valid is clear. s4_valid
-and s5_writeback are held clear, so a read goes no further and a narrow write
-loads only the column's pending register. A full write, however, reaches the
-SRAM, where without the mutant it is lost. The only change is therefore the
-contents of one bank word after a core reset, and these are kept but not
-trusted (Ergene-UME interface, Resets). The reference model clears its known
-bits on a core reset, and the tiles are reset only with the core (Ergene-UME
-interface, Partition ports). A reset lasts at least 4 cycles, so s3_valid is
-clear when it ends.
+=========  =============================================  ==========================================
+mutants    the argument rests on                          held by
+=========  =============================================  ==========================================
+29, 107    every valid side register's free_q equals      assertions free_follows_row,
+           the inverse of its row's staged bit            older_never_decides and
+                                                          same_row_never_decides in
+                                                          ume_tile_intake, in every RTL run
+30         a base and width word never meets an operand   assertion config_alone in
+           at the write port                              ume_tile_intake, in every RTL run, and
+                                                          the rule in the Ergene-UME interface,
+                                                          Partition ports
+20, 95     a core reset lasts 4 cycles or more and both   cover points reset_meets_full_write and
+           neighbouring valid bits are reset              reset_meets_result, reached in the
+                                                          reset_traffic run
+105        the bank SRAM returns the old word in a        `make macro-models`
+           write cycle
+=========  =============================================  ==========================================
+
+The assertions are concurrent assertions beside the logic they guard, disabled
+while rst_n is low or scan_en is high. Synthesis reads the RTL with assertions
+ignored, and the synthesized netlists of ume_tile, ume_sched and ume_top are
+byte-identical to those of release 1.1.
+
+Mutants 29 and 107
+^^^^^^^^^^^^^^^^^^
+
+Mutant 29 lets side register 3 be ready while an older operand for its row
+waits in another side register, and mutant 107 drops '~|same_row' from
+intake_direct. A side register's free_q is loaded with whether its row is free
+in the next cycle and then follows every release and write of that row, so it
+equals ~staged[row_q] while the register is valid. All valid side registers of
+one row are therefore ready together, and the oldest of them, loaded before
+the others, holds them back through earlier_ready. older_q never decides, so
+side_write is the same with mutant 29. When the intake's row is free, every
+side register of that row is free as well and the oldest is ready, so
+~|side_ready already blocks the direct write and mutant 107 changes nothing.
+A case that fills several side registers of one row: bank 0 has one full-read
+entry and the lane sends operands of steps 0 to 5 before any record. Rows
+(0,0) and (1,0) take steps 0 and 1, side registers 0 to 3 take steps 2 to 5,
+and step 2's operand is written before step 4's.
+
+free_follows_row holds the invariant, and older_never_decides holds that a valid,
+free register with an older operand pending is held back by an earlier ready
+register, and same_row_never_decides that a valid same-row side register
+never is the only term that blocks a direct write. With scan_en at 1 the side
+registers' clock gates reload row_q while they are valid, which breaks the
+invariant, but scan_en is the shift enable and not a functional input.
+
+Mutant 30
+^^^^^^^^^
+
+Mutant 30 lets an operand be written from the intake register in the cycle in
+which a base and width word is written, and the operand's address is then
+lost. When run is set in cycle c, lane_in_ready is 0 from c+2, cfg_clear drops
+the operand taken in c+1, the first config_valid comes in c+5, and the first
+operand after the copy reaches the intake four cycles after the last
+config_valid, so config_valid never meets intake_valid or a valid side
+register. config_alone holds this, and the rule is stated in the Ergene-UME
+interface, Partition ports. The scratch case copy_edge of the earlier record
+(the nearest transfer 4 cycles after a word at every tile) passes with the
+mutant.
+
+Mutants 20 and 95
+^^^^^^^^^^^^^^^^^
+
+Mutant 20 leaves s3_valid, the address register's valid, out of the reset, and
+mutant 95 leaves aligned_valid out of it. In the first cycle of a tile reset
+s3_valid then takes s2_valid and aligned_valid takes result_valid. Case: a full
+write to word 5 picked in r-3 and a read picked in r-6, core reset from r.
+With mutant 20 the word is written in r+1, during the reset, and with mutant
+95 lane_out_tag and lane_out_data load once while lane_out_valid is 0. Both
+neighbouring valid bits are reset and a reset lasts at least 4 cycles, so both
+registers are 0 from r+2. The word is one whose contents are kept but not
+trusted after a core reset (Ergene-UME interface, Resets), and the spine loads
+fab_out<b>_tag and fab_out<b>_data only with lane_out_valid, so nothing changes
+at the block edge.
+
+The cover points count the cycles in which a tile reset starts with the case
+in place: reset_meets_full_write (a full write in the staging register, whose
+valid s3_valid takes with mutant 20), reset_meets_access (any access there)
+and reset_meets_result (result_valid, which aligned_valid takes with mutant
+95). `make sim` prints their counts, summed over the four tiles:
+
+========================================  ==============  ===============  ==============
+run                                       access          full write       result
+========================================  ==============  ===============  ==============
+test=reset_traffic                        35              15               19
+test=reset_core,ctl_period_ns=3.1         10              1                10
+every other run                           0               0                0
+========================================  ==============  ===============  ==============
+
+The reset_traffic run applies 9 core resets in traffic (FIGURE
+core_resets_in_traffic 9) and passes (runs/bench-latency-and-macros.rst, Core
+resets against full writes and reads in flight).
+
+Mutant 105
+^^^^^^^^^^
 
 Mutant 105 makes a narrow write to a word of row 1 write its access data (the
 field repeated across the word) into the whole word while it is in the address
-register. The bank SRAM has no bit mask, so the word is wrong until the
-write-back. The macro returns the old word in a write cycle, so the merge is
-unchanged, and the write-back two cycles later writes the same merged word as
-without the mutant. A narrow write picked in cycle t makes the bank pick
-nothing in cycle t+2 (Ergene-UME interface, Timing of the pick), so the only
-access that reads the wrong word is one picked in cycle t+1 to the same word.
-A read or narrow write there takes merged_q by forwarding, and a full write
-there replaces the whole word and cancels the write-back. The word stays wrong
-only when a core reset cuts off the write-back, and it is then not trusted
-(Resets). The result rests on the read-before-write behaviour of the project's
-macro model.
+register. Case: a narrow write to word 300 picked in t and a read of it in
+t+1. The mutant writes the repeated field in t+4, the read takes the merged
+word through forwarding and the write-back in t+6 restores the word. A narrow
+write picked in t makes the bank pick nothing in t+2 (Ergene-UME interface,
+Timing of the pick), so the only access that reads the wrong word is one
+picked in t+1 to the same word, which takes merged_q by forwarding, or a full
+write there, which replaces the word and cancels the write-back. The word
+stays wrong only when a core reset cuts off the write-back, and it is then not
+trusted.
 
-Mutant 29 lets side register 3 be ready while an older operand for its row
-waits in another side register. The write port still takes the older one
-first. older_q is loaded with a subset of earlier_q and cleared by the same
-writes, and every valid side register of one row holds the same free_q,
-because free_q is loaded with whether the row is free in the next cycle and
-then follows every release and write of that row. Whenever the mutant makes
-register 3 ready, the oldest register of its row is ready too, was loaded
-before it and blocks it through earlier_ready. side_write and intake_direct,
-and with them every output, are therefore unchanged. This holds for any input
-sequence in which scan_en is 0. With scan_en at 1 the side registers' clock
-gates reload row_q while they are valid, and scan_en is the shift enable
-(Ergene-UME interface, Top-level ports), not a functional input. The check's
-proof found a difference in frame 8 with scan_en free. Its counterexample was
-not read out, so it is not known whether it uses scan_en. A bounded check of
-ume_tile_intake alone, with Yosys's sat on a miter with scan_en at 0 (clock
-gates written as enables, data 64 bits wide, register files cut out), found
-no difference in the first 8 cycles from a zero start. It reached neither
-frame 8 nor a proof, since the 12-cycle run was stopped after 15 minutes. The
-same harness with mutant 30's change showed a difference in cycle 5.
+The equivalence rests on the macro model returning the old word in a write
+cycle, so that the merge of the narrow write reads the word before the
+mutant's write. `make macro-models` checks that behaviour of the bank SRAM
+model (fakeram_256x64) and of the other two macro models, and fails on a copy
+that returns the new word (runs/bench-latency-and-macros.rst, Macro model
+test). The term is kept.
 
-Mutant 30 lets an operand be written from the intake register in the cycle in
-which a base and width word is written. The address file then takes the base
-and width word and the operand's address is lost. This needs a lane transfer
-at the tile in the same cycle as cfg_valid. The copy runs only for a write of
-1 to run, which is performed only while run is 0 and status shows idle
-(Ergene-UME interface, Register map), and the lanes take no operand while the
-copy runs (Staging). In the RTL, cfg_lane_enable is registered from
-~copying, lane_in_ready is registered from it in the tile, and the spine's
-operand buffer adds a register, so the first transfer comes 4 cycles after
-the last cfg_valid at the earliest.
+Assertions seen to fail
+^^^^^^^^^^^^^^^^^^^^^^^
 
-A scratch case (copy_edge) was run for this. In each of 8 rounds it wrote 16
-entries ending at entry NUM_PORTS-1, so that the walk ends right after the last
-base and width word, with random widths and the last word on a different bank
-each round. Every lane offered the first step's operands from before the write
-of 1 to run, and the case then checked 5 steps of reads. A monitor counted the
-cycles from each tile's last cfg_valid to its next lane transfer, and from a
-transfer to the next cfg_valid:
+Each assertion was seen to fail on a scratch copy of the RTL with the
+invariant broken, with `make sim BENCH_JOBS=2` and the testbench of release
+1.1. An assertion that fails stops the run with %Error, which fails it. Where
+one break tripped an earlier assertion first, that assertion was taken out of
+the copy so that the next one could be seen.
 
-=================  =========================  ===========================
-runs               nearest transfer after a   nearest word after a
-                   word (cycles)              transfer (cycles)
-=================  =========================  ===========================
-12 bench runs      22 (workload, tiles 2 and  133 (reset_traffic and
-                   3)                         staging, tile 0)
-copy_edge          4 (every tile)             1,809 or more
-=================  =========================  ===========================
+======================  ==========================================  ====================================
+assertion               break in the copy                           runs stopped by the assertion
+======================  ==========================================  ====================================
+free_follows_row        free_q keeps its value when its row is      5 of 12 (ordering, staging,
+                        filled (free_q <= free_q | row_released)    random seeds 1 to 3)
+older_never_decides     earlier_q loaded with 0                     random seed 1 (the workload and
+                                                                    staging runs stopped on
+                                                                    free_follows_row first)
+same_row_never_decides  free_q loaded with 0, free_follows_row      ordering, random seeds 1 to 3,
+                        taken out                                   reset_control
+config_alone            side registers kept over cfg_clear          staging (with free_follows_row in,
+                        (valid_q <= rst_n & valid_q),               the same run stopped on it two
+                        free_follows_row taken out                  cycles earlier)
+======================  ==========================================  ====================================
 
-The copy_edge case passes without a mutant and with mutant 30. It was not
-added to the bench, since it does not show the mutant.
+For example::
 
-Mutants 95 and 107 are the earlier 97 and 109, and the reasons given for
-those still hold. ume_tile_align.sv and ume_tile_intake.sv are unchanged since
-commit 0813208. Reading the row from the fire ports moves read_enable a cycle
-earlier, and staged and free_q both follow it, so the argument for 109 is
-unchanged. Both mutants pass the workload run with the strict reverse.
+  [20743000] %Error: ume_tile_intake.sv:192: Assertion failed in ume_tb.dut.u_tile1.u_intake.g_side[2].free_follows_row: 'assert' failed.
+  [11281000] %Error: ume_tile_intake.sv:195: Assertion failed in ume_tb.dut.u_tile2.u_intake.g_side[2].older_never_decides: 'assert' failed.
+  [20592000] %Error: ume_tile_intake.sv:219: Assertion failed in ume_tb.dut.u_tile1.u_intake.same_row_never_decides: 'assert' failed.
+  [28656000] %Error: ume_tile_intake.sv:215: Assertion failed in ume_tb.dut.u_tile0.u_intake.config_alone: 'assert' failed.
 
-`signoff run signoff/ume_tile.toml --only mutants,bench -j 3` with the changed
-workload run, on the tile views of the build of commit 18f4fca
-(runs/latency-9-build.rst), passed both checks (290 s for the mutants) and
-caught mutant 94. Its survivors are 20, 29, 30, 95, 105 and 107.
+Line numbers are those of each copy. A copy that only let the tile's
+lane_in_ready rise while cfg_lane_enable was 0 broke nothing that the runs
+reach: all 12 passed, because no run offers an operand to a lane during a
+copy. On the RTL itself every run passes and no assertion fails.
 
-Not run: any gate-level netlist with the scratch cases. The netlist bench runs above were
-built with an earlier wording of the testbench comment, and the code was the
-same. The scratch cases for 20, 29, 95, 105 and 107 were not written, since
-none of them can show the mutant at the block edge by the reasons above.
+The cover point free_behind_older counts the cycles in which a valid, free
+side register has an older operand of its row pending, the state in which
+older_q could decide. On the RTL `make sim` gives 20, 11 and 19 in the random
+runs (seeds 1 to 3), 4 in test=staging, 1 in test=ordering and 0 in the other
+runs, with older_never_decides holding in every cycle.
+
+Not run: the sign-off command's mutant check with the new assertions and the
+extended reset_traffic run at ume_tile (the assertions are not in its mutated
+netlists, since Yosys reads the RTL without them), and any gate-level run with
+the scratch copies.

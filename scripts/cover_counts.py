@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the hit count of every cover point in a Verilator coverage file."""
+"""Print the hit count of every cover point in a Verilator coverage file, summed over instances."""
 
 import sys
 
@@ -13,7 +13,8 @@ def points(path):
             fields = dict(item.split("\x02", 1) for item in key[3:].split("\x01") if "\x02" in item)
             if fields.get("t") != "user":
                 continue
-            yield fields["h"], int(count)
+            module = fields["page"].rpartition("/")[2]
+            yield f"{module}.{fields['o']}", int(count)
 
 
 def main():
@@ -25,7 +26,10 @@ def main():
         sys.exit(f"{sys.argv[1]}: not written, the run stopped before its end")
     if not found:
         sys.exit(f"{sys.argv[1]}: no cover point")
+    totals = {}
     for name, count in found:
+        totals[name] = totals.get(name, 0) + count
+    for name, count in totals.items():
         print(f"COVER {name} {count}")
 
 

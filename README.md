@@ -94,7 +94,7 @@ placed database. Other targets:
 |---|---|
 | `make place-<level>` | synthesis, scan swap, floorplan, power grid and placement of one level |
 | `make check-<level>` | own checks of Vt share, utilization and floorplan |
-| `make -f mk/bench.mk sim` | the testbench, all runs, with Verilator directly |
+| `make -f mk/bench.mk sim` | the testbench, all runs, with Verilator directly, and the hit count of each cover point of the tile in each run |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make macro-models` | the testbench of the three SRAM macro models: writes, reads, masks, deselected cycles and the old word returned in a write cycle |
 | `make xprop` | four-state simulation (Icarus) of the synthesized netlists: no control output unknown after reset |
