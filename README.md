@@ -32,6 +32,14 @@ commit c53e31c, whose own ECO step for the top (flow/ume_top_eco.tcl) closed
 the two misses of the top's edge intake. Only the top's ECO and later stages
 were built again (runs/top-edge-intake.rst).
 
+Since release 1.1 the tile's RTL has gained assertions and cover points only,
+the testbench takes L and D from the interface manual as constants of its own,
+and `make macro-models` tests the SRAM models. Synthesis ignores assertions,
+and the synthesized netlists of all three levels are byte-identical to those
+of release 1.1 (runs/mutants.rst, Equivalent tile mutants). The figures below
+remain those of release 1.1 until a build of the current commit replaces
+them.
+
 | figure, build of c53e31c | ume_tile | ume_sched | ume_top |
 |---|---|---|---|
 | verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
@@ -72,7 +80,7 @@ holds its sign-off runs.
 
 | item | state |
 |---|---|
-| surviving mutants | two macro clock inversions that no legal input shows (top 8, sched 4); six tile mutants of the latency-9 RTL (20, 29, 30, 95, 105, 107: two reset mutants, two intake terms, a narrow write enable, the intake's same-row reduction) that no legal input was found to reach; tile mutant 94 is now caught by the strict reverse lane order (runs/mutants.rst) |
+| surviving mutants | two macro clock inversions that no legal input shows (top 8, sched 4); six tile mutants of the latency-9 RTL (20, 29, 30, 95, 105, 107) recorded as equivalent, each argument held by an RTL assertion, a cover count in the reset-in-traffic run or the macro model test (runs/mutants.rst, Equivalent tile mutants); tile mutant 94 is caught by the strict reverse lane order |
 | tile insertion | 285.2 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 | partition budgets | on the layouts of release 1.1 the budgets in force lie inside their windows in 8 of 10 classes; the minimum windows of the tile's lane outputs and the scheduler's edge inputs are empty, and both crossings pass flat timing (doc/floorplan.rst, Release 1.1 layouts) |
 | ECO route | the incremental route of an ECO round can stop on DRT-1231 at a register that the round did not touch, and the round is run again with the wires around it cleared (the tile once and the top twice in the build of release 1.1, about 15 to 30 minutes each); the cause in the router is not known |
