@@ -474,7 +474,17 @@ older_q could decide. On the RTL `make sim` gives 20, 11 and 19 in the random
 runs (seeds 1 to 3), 4 in test=staging, 1 in test=ordering and 0 in the other
 runs, with older_never_decides holding in every cycle.
 
-Not run: the sign-off command's mutant check with the new assertions and the
-extended reset_traffic run at ume_tile (the assertions are not in its mutated
-netlists, since Yosys reads the RTL without them), and any gate-level run with
-the scratch copies.
+The sign-off command's mutant check at ume_tile, run by .ci/run on a clean
+clone of commit 3b3dfbd (the extended reset_traffic run and the bench's own L
+and D), gave the same survivors. The assertions are not in its mutated
+netlists, since Yosys reads the RTL without them:
+
+=======  =========================  ======================  ============================
+commit   all mutants caught         control mutants caught  survivors
+=======  =========================  ======================  ============================
+3b3dfbd  27 of 30 (3 equivalent)    17 of 20 (2 set aside)  20, 29, 30, 95, 105, 107
+=======  =========================  ======================  ============================
+
+ume_top and ume_sched were unchanged in the same run (survivors 8 and 4, 20 of
+20 control mutants at each). Not run: any gate-level run with the scratch
+copies.
