@@ -38,4 +38,7 @@ package ume_pkg;
   localparam logic [31:0] RESPONSE_BANK_FULL = 32'd3;
   localparam logic [31:0] RESPONSE_UNMAPPED = 32'd4;
 
+  // a core reset has been seen, set and read by assertions alone
+  bit reset_seen = 1'b0;
+
 endpackage

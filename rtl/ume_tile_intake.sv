@@ -35,6 +35,13 @@ module ume_tile_intake
   localparam int SPARE_LOW = ADDRESS_BITS + CFG_WORD_BITS;
   localparam int COUNT_BITS = $clog2(SIDE_REGISTERS + 2);
 
+  // The assertions below are judged only after a reset has acted, because the state
+  // before the first reset is arbitrary. reset_seen is set in the action of
+  // reset_applied, so that synthesis, which drops assertions, sees no logic for it.
+  // It takes two cycles of reset, since a simulator may sample the first clock edge
+  // from values that no register saw.
+  reset_applied: assert property (@(posedge clk) !rst_n |=> rst_n) else reset_seen = 1'b1;
+
   // lane input register
   logic                    lane_take;
   logic                    intake_clk;
@@ -189,11 +196,11 @@ module ume_tile_intake
     // free_q must equal the inverse of its row's staged bit while the register is valid.
     // The arbitration relies on it, because older_q then never holds back a register
     // that an earlier ready one does not hold back already.
-    free_follows_row: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-      valid_q |-> free_q == ~staged[row_q]);
+    free_follows_row: assert property (@(posedge clk)
+      rst_n && reset_seen && !scan_en && valid_q |-> free_q == ~staged[row_q]);
 
-    older_never_decides: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-      valid_q && free_q && |older_q |-> earlier_ready[k]);
+    older_never_decides: assert property (@(posedge clk)
+      rst_n && reset_seen && !scan_en && valid_q && free_q && |older_q |-> earlier_ready[k]);
 
     free_behind_older: cover property (@(posedge clk) valid_q && free_q && |older_q);
 
@@ -216,12 +223,12 @@ module ume_tile_intake
 
   // A base and width word never meets an operand at the write port, because the lanes
   // take no operand while the configuration is copied. port_free relies on it.
-  config_alone: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    !(config_valid && (intake_valid || |side_valid)));
+  config_alone: assert property (@(posedge clk)
+    rst_n && reset_seen && !scan_en |-> !(config_valid && (intake_valid || |side_valid)));
 
   // a same-row side register of a free row is always ready, so ~|side_ready decides
-  same_row_never_decides: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    !(intake_valid && port_free && !(|side_ready) && !staged[intake_row] && |same_row));
+  same_row_never_decides: assert property (@(posedge clk)
+    rst_n && reset_seen && !scan_en |-> !(intake_valid && port_free && !(|side_ready) && !staged[intake_row] && |same_row));
   assign side_free = ~side_valid;
   assign side_load = intake_to_side ? side_free & (~side_free + 1'b1) : '0;
   assign operand_write = |side_write | intake_direct;

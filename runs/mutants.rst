@@ -333,10 +333,44 @@ mutants    the argument rests on                          held by
            write cycle
 =========  =============================================  ==========================================
 
-The assertions are concurrent assertions beside the logic they guard, disabled
-while rst_n is low or scan_en is high. Synthesis reads the RTL with assertions
-ignored, and the synthesized netlists of ume_tile, ume_sched and ume_top are
-byte-identical to those of release 1.1.
+The assertions are concurrent assertions beside the logic they guard. Each is
+judged only in cycles in which rst_n and a flag reset_seen, both as sampled at
+the clock edge, are 1 and scan_en is 0. The flag is a variable of ume_pkg, set
+by the action of the assertion reset_applied when rst_n has been 0 at two
+edges in a row (a reset lasts at least 4 cycles), and that assertion fails
+silently in every reset. Synthesis reads the RTL with assertions ignored, so
+it sees no logic for the flag, and the synthesized netlists of ume_tile,
+ume_sched and ume_top are byte-identical to those of release 1.1.
+
+The gate-level runs of ume_sched and ume_top simulate the tiles' RTL from
+random and all-ones starts. `signoff run --only gatesim` on the netlists of
+the release 1.1 rebuild (runs/release-1.1-rebuild.rst) failed with three
+earlier forms of the condition:
+
+==========================================  ==========================================
+condition                                   gate-level runs passed
+==========================================  ==========================================
+disable iff rst_n low or scan_en high       0 of 24 at ume_sched and at ume_top, in
+                                            the first cycle, before the reset
+                                            reached the tiles
+flag set by one reset cycle, in disable     12 of 24 at ume_top (the final netlist's
+iff                                         runs from seeds 2 and 3)
+flag set by one reset cycle, in the         12 of 24 at ume_top (seed 2, second
+antecedent                                  cycle)
+flag set by two reset cycles, in the        24 of 24 at ume_sched and at ume_top
+antecedent (committed)
+==========================================  ==========================================
+
+The simulator samples the first clock edge from values that no register saw,
+so one reset cycle at that edge could set the flag while the state stayed
+arbitrary::
+
+  fails from seed3, ones: %Error: ume_tile_intake.sv:219: Assertion failed in ume_tb.dut.u_u_tile0.u_intake.config_alone: 'assert' failed.
+  [2000] %Error: ume_tile_intake.sv:198: Assertion failed in ume_tb.dut.u_u_tile2.u_intake.g_side[1].free_follows_row: 'assert' failed.
+
+A register for the flag in ume_tile_intake, even one that nothing reads,
+changed the tile's synthesized netlist (its wire numbering), so it was not
+used.
 
 Mutants 29 and 107
 ^^^^^^^^^^^^^^^^^^
@@ -436,8 +470,8 @@ Assertions seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Each assertion was seen to fail on a scratch copy of the RTL with the
-invariant broken, with `make sim BENCH_JOBS=2` and the testbench of release
-1.1. An assertion that fails stops the run with %Error, which fails it. Where
+invariant broken, with `make sim BENCH_JOBS=2`, the committed RTL and the
+committed testbench. An assertion that fails stops the run with %Error, which fails it. Where
 one break tripped an earlier assertion first, that assertion was taken out of
 the copy so that the next one could be seen.
 
@@ -451,17 +485,17 @@ older_never_decides     earlier_q loaded with 0                     random seed 
                                                                     free_follows_row first)
 same_row_never_decides  free_q loaded with 0, free_follows_row      ordering, random seeds 1 to 3,
                         taken out                                   reset_control
-config_alone            side registers kept over cfg_clear          staging (with free_follows_row in,
-                        (valid_q <= rst_n & valid_q),               the same run stopped on it two
-                        free_follows_row taken out                  cycles earlier)
+config_alone            side registers kept over cfg_clear          staging, the only run that failed
+                        (valid_q <= rst_n & valid_q),               (with free_follows_row in, an
+                        free_follows_row taken out                  earlier copy stopped there first)
 ======================  ==========================================  ====================================
 
 For example::
 
-  [20743000] %Error: ume_tile_intake.sv:192: Assertion failed in ume_tb.dut.u_tile1.u_intake.g_side[2].free_follows_row: 'assert' failed.
-  [11281000] %Error: ume_tile_intake.sv:195: Assertion failed in ume_tb.dut.u_tile2.u_intake.g_side[2].older_never_decides: 'assert' failed.
-  [20592000] %Error: ume_tile_intake.sv:219: Assertion failed in ume_tb.dut.u_tile1.u_intake.same_row_never_decides: 'assert' failed.
-  [28656000] %Error: ume_tile_intake.sv:215: Assertion failed in ume_tb.dut.u_tile0.u_intake.config_alone: 'assert' failed.
+  [20743000] %Error: ume_tile_intake.sv:199: Assertion failed in ume_tb.dut.u_tile1.u_intake.g_side[2].free_follows_row: 'assert' failed.
+  [11281000] %Error: ume_tile_intake.sv:202: Assertion failed in ume_tb.dut.u_tile2.u_intake.g_side[2].older_never_decides: 'assert' failed.
+  [20592000] %Error: ume_tile_intake.sv:228: Assertion failed in ume_tb.dut.u_tile1.u_intake.same_row_never_decides: 'assert' failed.
+  [28656000] %Error: ume_tile_intake.sv:224: Assertion failed in ume_tb.dut.u_tile0.u_intake.config_alone: 'assert' failed.
 
 Line numbers are those of each copy. A copy that only let the tile's
 lane_in_ready rise while cfg_lane_enable was 0 broke nothing that the runs
