@@ -32,7 +32,8 @@ commit c53e31c, whose own ECO step for the top (flow/ume_top_eco.tcl) closed
 the two misses of the top's edge intake. Only the top's ECO and later stages
 were built again (runs/top-edge-intake.rst).
 
-Since release 1.1 the tile's RTL has gained assertions and cover points only,
+Since release 1.1 the tile's RTL has gained assertions and cover points only
+(with a flag in ume_pkg that only assertions set and read),
 the testbench takes L and D from the interface manual as constants of its own,
 and `make macro-models` tests the SRAM models. Synthesis ignores assertions,
 and the synthesized netlists of all three levels are byte-identical to those
