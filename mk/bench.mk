@@ -20,6 +20,8 @@ BENCH_RUNS := \
   test=reset_control,ctl_period_ns=3.1 \
   test=reset_core,ctl_period_ns=3.1 \
   test=reset_traffic \
+  test=reset_fields,ctl_period_ns=3.1 \
+  test=reset_fields,ctl_period_ns=2.5 \
   test=sweep,ctl_period_ns=2.5
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vume_tb

@@ -68,6 +68,19 @@ module ume_control_port (
     end
   end
 
+  // bus driven directly by a test
+  // Call it only while no queued request is served, because access() drives the same lines.
+  task automatic present(input bit request, input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    if (request && !reg_req) begin
+      raise_cycle = cycle;
+      requests++;
+    end
+    reg_req = request;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+  endtask
+
   // four-phase request, dropped when a control reset ends it first
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata, output bit dropped);
     int waited = 0;

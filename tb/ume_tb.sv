@@ -1685,6 +1685,200 @@ module ume_tb;
     latency_probe();
   endtask
 
+  // status read cut by a control reset
+  // The reset falls in mid-cycle, offset cycles after the edge that raises the read (offset -1
+  // raises none). The requester is reset with the port and shows a write on the bus at that moment.
+  task automatic dropped_status_read(int offset, int trial, logic [11:0] address, logic [31:0] wdata, string label, output bit acknowledged, output bit offered);
+    logic [31:0] status = '0;
+    logic [31:0] status_mask = '0;
+    logic [31:0] entry_before;
+    logic [31:0] entry_mask;
+    logic [31:0] errors_before = {16'd0, model.errors, 8'd0};
+    logic [31:0] run_before = 32'(model.run);
+    logic [31:0] data;
+    bit dropped;
+    string where = $sformatf("control reset in cycle %0d of a status read (trial %0d), %s on the bus", offset, trial, label);
+
+    model.read_register(ENTRY_BASE + 12'd7, 1, entry_before, entry_mask);
+    acknowledged = 1'b0;
+    repeat (trial) @(posedge clk);
+
+    // raise
+    @(posedge ctl_clk);
+    if (offset >= 0) begin
+      #(0.05);
+      control.present(1'b1, 1'b0, STATUS_ADDRESS, 32'd0);
+      model.read_register(STATUS_ADDRESS, quiet() ? 1 : 2, status, status_mask);
+    end
+
+    // wait for the offset, noting an acknowledge that comes first
+    @(negedge ctl_clk);
+    for (int count = 0; count < offset; count++) begin
+      @(negedge ctl_clk);
+      if (reg_ack && !acknowledged) begin
+        acknowledged = 1'b1;
+        if (((reg_rdata ^ status) & status_mask) != 0) begin
+          fail($sformatf("%s: status read acknowledged with %h, expected %h (mask %h)", where, reg_rdata, status, status_mask));
+        end
+      end
+    end
+
+    // reset with the other access on the bus
+    offered = record_queue.size() != 0;
+    ctl_rst_n = 1'b0;
+    control.present(1'b0, 1'b1, address, wdata);
+    repeat (6) @(posedge ctl_clk);
+    @(negedge ctl_clk);
+    if (reg_ack || reg_rdata != '0) begin
+      fail($sformatf("%s: reg_ack %b and reg_rdata %h at the end of the control reset", where, reg_ack, reg_rdata));
+    end
+    ctl_rst_n = 1'b1;
+
+    // run
+    control_access(1'b0, CONTROL_ADDRESS, 32'd0, data, dropped);
+    if (dropped || data != run_before) begin
+      fail($sformatf("%s: control reads %h, expected %h", where, data, run_before));
+    end
+    if (!dropped && data[0] != run_before[0]) begin
+      void'(model.write_register(CONTROL_ADDRESS, {31'd0, data[0]}, 1'b1));
+      if (data[0]) begin
+        for (int b = 0; b < BANKS; b++) begin
+          fabric[b].restart();
+        end
+        stop_run();
+      end else begin
+        abandon_steps();
+      end
+    end
+
+    // entry 7
+    control_access(1'b0, ENTRY_BASE + 12'd7, 32'd0, data, dropped);
+    if (dropped || ((data ^ entry_before) & entry_mask) != 0) begin
+      fail($sformatf("%s: entry 7 reads %h, expected %h (mask %h)", where, data, entry_before & entry_mask, entry_mask));
+      if (!dropped) begin
+        model.clock_of[7] = data[3:0];
+        model.edge_of[7] = data[4];
+        model.bank_of[7] = data[6:5];
+        model.write_of[7] = data[7];
+        model.valid_of[7] = data[8];
+        if (!model.run) begin
+          write_register(ENTRY_BASE + 12'd7, entry_before & 32'h0000_01ff);
+        end
+      end
+    end
+
+    // errors
+    control_access(1'b0, ERRORS_ADDRESS, 32'd0, data, dropped);
+    if (dropped || data != errors_before) begin
+      fail($sformatf("%s: errors reads %h, expected %h", where, data, errors_before));
+      if (!dropped) begin
+        model.errors = data[15:8];
+        write_register(ERRORS_ADDRESS, 32'h0000_ff00);
+      end
+    end
+  endtask
+
+  // steps whose records were never taken are given up, with their operands and reads
+  task automatic abandon_steps();
+    int waited = 0;
+    record_queue.delete();
+    while (accepted != done && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_quiet();
+    repeat (20) @(posedge clk);
+    for (int b = 0; b < BANKS; b++) begin
+      send_queue[b].delete();
+      expect_queue[b].delete();
+    end
+  endtask
+
+  // control resets cutting a status read
+  task automatic test_reset_fields();
+    int offsets [14] = '{-1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+    int trials = 3;
+    int cases = 0;
+    int cut = 0;
+    int offered_when_idle = 0;
+    int answered [14];
+    bit acknowledged;
+    bit offered;
+    logic [95:0] record = '0;
+
+    latency_probe();
+    stop_run();
+    clear_table();
+    for (int p = 8; p < 40; p++) begin
+      set_entry(p, (p / BANKS) % 8, 0, p % BANKS, 0, aligned_base(8, 2), 8);
+    end
+    set_run();
+    stop_run();
+    write_register(ERRORS_ADDRESS, 32'h0000_ff00);
+    for (int c = 0; c < 8; c++) begin
+      record = with_edge(record, c, 1'b1, 1'b0, c % 4);
+    end
+    foreach (answered[i]) begin
+      answered[i] = 0;
+    end
+
+    // idle, run 0
+    foreach (offsets[i]) begin
+      for (int trial = 0; trial < trials; trial++) begin
+        dropped_status_read(offsets[i], trial, CONTROL_ADDRESS, 32'd1, "a write of 1 to run", acknowledged, offered);
+        answered[i] += acknowledged;
+        cut += offsets[i] >= 1 && !acknowledged;
+        offered_when_idle += offered;
+        cases++;
+        dropped_status_read(offsets[i], trial, ENTRY_BASE + 12'd7, 32'h0000_01ab, "a write of 1ab to entry 7", acknowledged, offered);
+        answered[i] += acknowledged;
+        cut += offsets[i] >= 1 && !acknowledged;
+        offered_when_idle += offered;
+        cases++;
+      end
+    end
+    if (offered_when_idle != 0) begin
+      fail($sformatf("%0d idle cases had records offered", offered_when_idle));
+    end
+
+    // run 1 with steps offered
+    for (int b = 0; b < BANKS; b++) begin
+      fabric[b].address_span = 4;
+    end
+    foreach (offsets[i]) begin
+      for (int trial = 0; trial < trials; trial++) begin
+        if (!model.run) begin
+          set_run();
+        end
+        while (record_queue.size() < 32) begin
+          issue_step(record, ORDER_SHUFFLE);
+        end
+        dropped_status_read(offsets[i], trial, CONTROL_ADDRESS, 32'd0, "a write of 0 to run", acknowledged, offered);
+        answered[i] += acknowledged;
+        cut += offsets[i] >= 1 && !acknowledged;
+        cases++;
+        if (!offered) begin
+          fail($sformatf("traffic ended before the control reset in cycle %0d of a status read; the case was not exercised", offsets[i]));
+        end
+      end
+    end
+    drain();
+    stop_run();
+    check_register(CONTROL_ADDRESS);
+    check_register(STATUS_ADDRESS);
+    check_register(ERRORS_ADDRESS);
+    check_register(ENTRY_BASE + 12'd7);
+
+    foreach (offsets[i]) begin
+      $display("control reset in cycle %0d: %0d of %0d status reads acknowledged before it", offsets[i], answered[i], 3 * trials);
+    end
+    if (cut == 0) begin
+      fail("no status read was cut by a control reset after the control side took it");
+    end
+    $display("FIGURE control_reset_cases %0d", cases);
+    latency_probe();
+  endtask
+
   // narrow writes at every width code and offset, each read back as a whole word
   task automatic sweep_widths();
     int widths [13] = '{0, 0, 0, 0, 1, 1, 1, 2, 3, 4, 5, 6, 7};
@@ -1936,7 +2130,7 @@ module ume_tb;
     checking = 1'b1;
 
     started = 1'b1;
-    if (!(test inside {"workload", "random", "ordering", "staging", "table", "reset_status", "reset_control", "reset_core", "reset_traffic", "sweep"})) begin
+    if (!(test inside {"workload", "random", "ordering", "staging", "table", "reset_status", "reset_control", "reset_core", "reset_traffic", "reset_fields", "sweep"})) begin
       fail($sformatf("unknown test %s", test));
       finished = 1'b1;
     end
@@ -2014,6 +2208,14 @@ module ume_tb;
     wait (started);
     if (test == "reset_traffic") begin
       test_reset_traffic();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "reset_fields") begin
+      test_reset_fields();
       finished = 1'b1;
     end
   end
