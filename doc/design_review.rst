@@ -334,6 +334,48 @@ runs/bench-latency-and-macros.rst).
      - 9 on every bank in every run; a copy with one more return stage and
        READ_LATENCY 10 fails 12 of 12 runs
 
+Control reset findings
+----------------------
+
+Two cases of a control reset in mid-request were worked after release 1.1.
+The status column gives the result of `make sim` on the RTL of the commit
+that added this table (runs/control-reset-fields.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - A status read is raised and taken at ctl_clk edge E1. ctl_rst_n falls
+       before E2, and the requester, reset with the port, lowers reg_req and
+       shows a write of 1 to run. The reset acts only at E3 or E4, the request
+       is passed on at E2 with the fields seen at E2, and run is set without
+       any run write.
+     - serious
+     - The control side takes the fields at the edge that takes reg_req and
+       holds them until the request is released.
+     - test=reset_fields (126 cases a run), inside test=reset_control at
+       ctl_clk 3.1 ns and alone at 10 and 2.5 ns
+     - passes; the control port of release 1.1 fails 9 cases in each run
+   * - C2
+     - ctl_clk at 0.9 ns against clk at 1.176 ns. A control reset of 4 cycles
+       cuts a request late, and the core sees no low period of its request
+       before the next one, so the next request receives the dropped one's
+       answer, or the core starts a request after its fields were let go.
+     - minor
+     - Not mended. The interface manual (Resets) gives the guarantees of a
+       control reset only for a ctl_clk period above three clk periods, and
+       the signed-off periods are 10 ns and 1.176 ns.
+     - a probe bench, not kept in the repository, that cuts a request by a
+       reset in each of its cycles 1 to 16, held 4 to 6 cycles
+     - fails at 0.9 ns (4 failures); passes at 1.2, 3.1, 4 and 10 ns
+
 Protocol models
 ---------------
 

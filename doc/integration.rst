@@ -399,9 +399,11 @@ Where the chip's offset differs from them, the difference moves the setup and
 hold slacks of the inputs by the same amount in opposite directions, and
 those of the outputs the other way round.
 
-ctl_clk is asynchronous to clk and needs no relation to it. The control port
-budgets count from the mean ctl_clk arrival of 132.0 ps at SS, 96.6 ps at
-TT and 76.6 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
+ctl_clk is asynchronous to clk. The handshake needs no relation between
+them, but a request dropped by a control reset is sure to keep its fields
+only when the ctl_clk period exceeds three clk periods (Ergene-UME interface, Resets).
+The control port budgets count from the mean ctl_clk arrival of 132.0 ps at
+SS, 96.6 ps at TT and 76.6 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
 uncertainty on both clocks, which the chip's jitter and skew must stay
 within.
 

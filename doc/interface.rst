@@ -344,12 +344,17 @@ after it rises. The ports named above are 0 from the cycle in which the
 engine enters reset.
 
 A control reset (ctl_rst_n low) clears the control side of the handshake,
-reg_ack and reg_rdata. A request not yet acknowledged is dropped: its action still
-completes in the core, but it is not acknowledged, and the next request is
-taken only after it. After a control reset the control side waits until it
-sees the core's acknowledge at 0 before it passes a new request. If reg_req
-is still 1 when the control reset ends, it is taken as a new request. Steps
-and lanes carry on.
+reg_ack and reg_rdata. While ctl_rst_n is low the control inputs may take any
+value. A request not yet acknowledged is dropped and never acknowledged. If
+the control side passed it to the core before entering reset and the core was
+free to start it, its action completes in the core with the fields that came
+with its reg_req. Otherwise it has no effect. The core takes a later request
+only after that action. This is ensured when the ctl_clk period exceeds three
+clk periods, because the core must start the action before the control side,
+in reset, lets its held fields follow the port again. After a control reset
+the control side waits until it sees the core's acknowledge at 0 before it
+passes a new request. If reg_req is still 1 when the control reset ends, it is
+taken as a new request. Steps and lanes carry on.
 
 Partition ports
 ---------------

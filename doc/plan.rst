@@ -226,10 +226,11 @@ Control port
 
 The control side (ctl_clk) registers the request at the block edge and
 passes it to the core side only after it has seen the core's acknowledge at
-0. Address, write enable and write data are held in control-side registers
-while the request crosses. The core side (clk) starts the action when the
-synchronized request rises, forwards it to u_sched, holds the answer in its
-read-data register and raises its acknowledge. The control side captures the
+0. Address, write enable and write data are taken into control-side
+registers at the edge that registers the request, and held while it
+crosses. The core side (clk) starts the action when the synchronized request
+rises, forwards it to u_sched, holds the answer in its read-data register and
+raises its acknowledge. The control side captures the
 read data when the synchronized acknowledge rises and then raises reg_ack.
 
 The core-side acknowledge and read data are kept through a core reset until

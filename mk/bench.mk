@@ -20,7 +20,7 @@ BENCH_RUNS := \
   test=reset_control,ctl_period_ns=3.1 \
   test=reset_core,ctl_period_ns=3.1 \
   test=reset_traffic \
-  test=reset_fields,ctl_period_ns=3.1 \
+  test=reset_fields \
   test=reset_fields,ctl_period_ns=2.5 \
   test=sweep,ctl_period_ns=2.5
 

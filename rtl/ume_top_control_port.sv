@@ -38,10 +38,11 @@ module ume_top_control_port (
   end
 
   // port fields
-  // they follow the port until a request is passed on, and stay still while it crosses
+  // they are taken at the edge that takes reg_req and stay still until the request is
+  // released, because a requester reset with the port may change them before the launch
   ume_clock_gate u_field_gate (
     .clk         (ctl_clk),
-    .enable      (~request_q),
+    .enable      (~request_in & ~request_q),
     .test_enable (test_enable),
     .gated_clk   (field_clk)
   );

@@ -2192,6 +2192,7 @@ module ume_tb;
     wait (started);
     if (test == "reset_control") begin
       test_reset_control();
+      test_reset_fields();
       finished = 1'b1;
     end
   end

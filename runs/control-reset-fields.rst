@@ -1,0 +1,59 @@
+Control request fields under a control reset
+============================================
+
+The control side of ume_top took reg_req into request_in at one ctl_clk edge
+and passed the request on (request_q) at the next. The request fields
+(held_write, held_address, held_wdata) sat behind a clock gate enabled by
+~request_q, so they followed the port up to the launch edge and were taken
+one edge after reg_req. Only the handshake rule that software holds the
+fields until reg_ack kept the two in step. A control reset lifts that rule,
+and the synchronized reset acts in the third or fourth ctl_clk cycle, so a
+requester reset with the port could lower reg_req and show another access
+before the launch, and the core performed that access without acknowledge.
+
+The gate is now enabled only while request_in and request_q are both 0. The
+fields are taken at the edge that takes reg_req and stay still until the
+request is released. No other register of the RTL takes a port's fields
+later than the edge that takes its request or valid: the skid buffers of the
+edge intake and of the lanes, the scheduler's record slots, the tiles' lane
+and config registers and the core's table request all load at their transfer
+edge. The core side of the crossing takes held_* at the edge that starts the
+action, two or three clk cycles after the request rises, which the fields
+outlast by one ctl_clk period after a control reset cuts the request. That
+holds when the ctl_clk period exceeds three clk periods (1.176 ns against
+10 ns in the signed-off modes), and the interface manual (Resets) now states
+the bound.
+
+Testbench
+---------
+
+The case reset_fields raises a status read (0x201) and drops ctl_rst_n in
+the middle of a ctl_clk cycle from the one before the raise (offset -1) to
+the twelfth after it. As the reset falls, the requester lowers reg_req and
+shows another access: a write of 1 to run or of 0x1ab to entry 7 on an idle
+engine, or a write of 0 to run while run is 1 and records are offered. The
+reset is held 6 ctl_clk cycles. Control, entry 7 and errors are then read
+and must be unchanged, and reg_ack and reg_rdata must be 0 at the end of the
+reset. Each offset and access runs three times with the raise shifted by 0
+to 2 clk cycles, 126 cases a run. The case runs inside test=reset_control
+(ctl_clk 3.1 ns), which is one of the sign-off command's twelve bench runs,
+and alone at ctl_clk 10 ns and 2.5 ns in `make sim`.
+
+=====================================  ====================  ==========
+run                                    control port before   after
+=====================================  ====================  ==========
+test=reset_control,ctl_period_ns=3.1   FAIL, 9 failures      pass
+test=reset_fields                      FAIL, 9 failures      pass
+test=reset_fields,ctl_period_ns=2.5    FAIL, 9 failures      pass
+=====================================  ====================  ==========
+
+Every failure before the mend is a reset in the cycle after the control side
+took reg_req, in all three trials of each access, for example (ctl_clk
+10 ns)::
+
+  BENCH FAIL [cycle 14435] control reset in cycle 1 of a status read (trial 0), a write of 1 to run on the bus: control reads 00000001, expected 00000000
+  BENCH FAIL [cycle 14996] control reset in cycle 1 of a status read (trial 0), a write of 1ab to entry 7 on the bus: entry 7 reads 000001ab, expected 00000000 (mask fec0ffff)
+  BENCH FAIL [cycle 48491] control reset in cycle 1 of a status read (trial 0), a write of 0 to run on the bus: control reads 00000000, expected 00000001
+
+None of the twelve earlier runs fails on the old control port. The mask
+leaves out slot and narrow, which are undefined for entry 7 in this table.
