@@ -173,14 +173,26 @@ entry of bank b is staged, bank b picks that entry in cycle a+D. A read of
 that entry is therefore returned in cycle a+D+L (cycle a+13). This is how L is
 observed at the block edge.
 
-A bank that finishes a step with the next record already held (accepted at
-least D cycles before) picks the next step's first entry in the next cycle, so
-back-to-back steps in which every bank has the same number of entries take
-that number of cycles each.
+u_sched holds two records, so the first pick of a step comes no earlier than
+2 cycles after the step_done pulse of the step two before it. Within that
+bound, a bank that finishes a step with the next record accepted at least D
+cycles before picks that step's first entry in the next cycle. Back-to-back
+steps with N entries on every bank therefore take N cycles each for N of 4 or
+more, and two such steps take N + 4 cycles for N below 4. A full table of
+NUM_PORTS = 160 entries, 40 on each bank, gives 40 cycles a step.
+
+An operand taken at fab_in<b> in cycle a can be picked from cycle a+4 if its
+row is free. A lane carries one operand a cycle, so when its order within a
+step differs from the fire order, a step waits for its first-fired operands
+unless the lane has run ahead. The step figures above hold while each lane
+runs far enough ahead of the picks for this.
 
 step_done is high for one cycle for every accepted record, in record order,
 once every bank has picked every active entry of that step. A step in which no
-entry is active still gives its pulse.
+entry is active still gives its pulse. step_done comes 3 cycles after the last
+pick of its step, 5 cycles after the record of a step with no active entry
+accepted by an idle engine, and later when an earlier pulse or the two-record
+rule holds it back.
 
 Staging
 -------
@@ -198,8 +210,8 @@ for a step before its record is sent.
 An operand is written into its row only when the row is free. A row is freed
 when the pick of its entry has read it, and at no other time. An operand whose
 row is busy waits in one of SIDE side registers of the tile, and operands
-behind it may pass it. When the side registers are full and the operand on the
-lane needs a busy row, the lane waits (ready 0). An operand waiting for a row
+behind it may pass it. Once SIDE operands wait for busy rows the lane may wait
+(ready 0), whatever row the next operand needs. An operand waiting for a row
 is written before any later operand for the same row.
 
 An operand sent for an entry that does not fire stays in its row and is used
@@ -226,30 +238,30 @@ The control port addresses 32-bit words. A write that is refused is
 acknowledged and not performed. The read data of a write's acknowledge is its
 response code.
 
-===========  ======  ================  ===========================================
+===========  ======  ================  ========================================================
 address      access  name              contents
-===========  ======  ================  ===========================================
+===========  ======  ================  ========================================================
 0x000+p      rw      entry p           port-table entry, fields below
 0x100+p      rw      base p            base and width of entry p, fields below
 0x200        rw      control           bit 0 run
 0x201        r       status            fields below
-0x202        rw1c    errors            sticky refusals, as status bits 15:8
+0x202        rw1c    errors            sticky refusals in bits 11:8, the same bits as in status
 0x203        r       step count        steps finished since run was last set
-===========  ======  ================  ===========================================
+===========  ======  ================  ========================================================
 
 Entry word:
 
-=======  =========  ============================================
+=======  =========  ===============================================================
 bits     field      note
-=======  =========  ============================================
+=======  =========  ===============================================================
 3:0      clock
 4        edge       0 rise, 1 fall
 6:5      bank
 7        write      0 read, 1 write
 8        valid
 21:16    slot       read only, as derived at the last run set
-24       narrow     read only, as derived at the last run set
-=======  =========  ============================================
+24       narrow     read only, 1 for a narrow write, as derived at the last run set
+=======  =========  ===============================================================
 
 Base word:
 
@@ -260,9 +272,9 @@ bits     field       note
 27:24    width code  0 to 8
 =======  ==========  ===================================
 
-Other bits of both words are written as 0 and read as 0. The base words are
-held in an SRAM, whose contents are kept through a core reset but must be
-written again after one.
+Other bits of both words, and bits 31:1 of control, are ignored when written
+and read as 0. The base words are held in an SRAM, whose contents are kept
+through a core reset but must be written again after one.
 
 Status:
 
@@ -302,12 +314,14 @@ the staged operands, and restarts the step parity at 0. A write of 0 to run is
 always performed: edge_ready falls at once, records already accepted are
 fired, and status shows idle when they are done. A read of an unmapped address
 returns 0 and sets error bit 11. Refusals set their error bit. A write that
-is both refused for busy and malformed gets code 1.
+is both refused for busy and malformed gets code 1 and sets error bit 8 alone.
 
 A write of 1 to run that is refused with code 3 still discards the held
-operands, and the slot and narrow fields then read back as that walk derived
-them. Status shows idle from the 13th cycle after the last pick of the last
-held step, when every tile pipeline and write-back has drained.
+operands. Slot and narrow read 0 for an entry that is invalid at a run set.
+After a run set refused with code 3 they are undefined for the entry at which
+the walk stopped and every later entry. Status shows idle from the 13th cycle
+after the last pick of the last held step, when every tile pipeline and
+write-back has drained.
 
 Control handshake
 -----------------
@@ -317,7 +331,10 @@ them until reg_ack is 1. reg_ack rises when the request's action is complete,
 with reg_rdata valid, and stays 1 until reg_req falls. reg_ack then falls, and
 a new request may be raised once reg_ack has been seen at 0. The request and
 acknowledge cross between ctl_clk and clk through two-flop synchronizers, with
-the address and data held while they cross.
+the address and data held while they cross. The handshake is correct at any
+ratio of the two clock periods, and timing is signed off at the periods given.
+ctl_clk may stop while no request is raised and reg_ack is 0, and clk while
+status shows idle and no request is raised.
 
 Resets
 ------

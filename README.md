@@ -95,9 +95,11 @@ command:
     make test
 
 It runs `signoff lock`, the macro model test, the function checks (lock, design, bench, mutants)
-of every level with coverage at the top, the flow through placement of every level with the own
-floorplan, utilization and Vt checks, and `signoff run --early` on each
-placed database. Other targets:
+of every level with coverage at the top, the flow through placement of ume_tile and ume_sched with
+the own floorplan, utilization and Vt checks, synthesis of ume_top, and `signoff run --early` on
+the two placed partitions and on the top's synthesized netlist. The top's floorplan and pin
+checks (its pin sides and the south-to-north order of the lanes) run in `make signoff` only.
+Other targets:
 
 | target | does |
 |---|---|
