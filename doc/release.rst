@@ -21,6 +21,13 @@ The design is signed off. Every level gives SIGNOFF PASS, flat timing passes,
 every own check passes and `signoff run --release` passes at every level. The
 open items below are no failed check.
 
+The control port of this release has a fault found after it: when a control
+reset falls in the ctl_clk cycle after the control side took reg_req, and the
+requester changes reg_we, reg_addr or reg_wdata as the reset falls, the core
+performs the access shown after reg_req fell instead of the one requested
+(runs/control-reset-fields.rst). The RTL after release 1.1 mends it, and the
+layout of ume_top from the mended RTL does not yet pass sign-off (README).
+
 Views
 -----
 

@@ -57,3 +57,30 @@ took reg_req, in all three trials of each access, for example (ctl_clk
 
 None of the twelve earlier runs fails on the old control port. The mask
 leaves out slot and narrow, which are undefined for entry 7 in this table.
+
+Layout
+------
+
+The mend changes only ume_top's RTL, and ume_top was laid out again from
+synthesis in a clean build of commit 1948e02 (runs/build-1948e02.rst). The
+synthesized netlist has 8,970 cells against release 1.1's 8,964, and the
+partitions' netlists and layouts are byte-identical to release 1.1's. No ECO
+script or patch of an earlier layout is left over: the top's own ECO step
+(flow/ume_top_eco.tcl) is part of every build.
+
+The new layout fails the sign-off command's clocks check on one port
+register, so the mend is not yet signed off::
+
+  FAIL  clocks       13 of 16 items passed, 276 s
+        fail port_skew/func/SS/clk: 0.077587 ns (at most 0.0588), edge_ready$_SDFF_PN0_/CLK at 0.7101, mean 0.6325; 1 of 3509 port registers over
+        fail port_skew/func/TT/clk: 0.068452 ns (at most 0.0588), edge_ready$_SDFF_PN0_/CLK at 0.5504, mean 0.4819; 1 of 3509 port registers over
+        fail port_skew/func/FF/clk: 0.06292 ns (at most 0.0588), edge_ready$_SDFF_PN0_/CLK at 0.4592, mean 0.3963; 1 of 3509 port registers over
+
+edge_ready belongs to the north-east box's launch group. Its register
+stands at (291.9, 297.3) um, near its pin, and the ECO's far-register rule
+(flow/eco.tcl) gave it a leaf buffer of its own, clkleaf_3, fed from the
+group's leaf clkbuf_1_0__f_top_clk_box_launch_registers at (319.5, 250.8) um.
+The buffer and the 75 um of wire between them put it behind every other port
+register. The top's ECO step brings clock leaves that lie early against their
+group's aim to it, behind delay buffers, but leaves late ones as they are. A
+functional ECO on the released database of release 1.1 was not tried.

@@ -16,7 +16,8 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Version 1.1 is the current release, and it is signed off** (doc/release.rst).
+**Version 1.1 is the current release, and it is signed off** (doc/release.rst),
+but its control port has the fault mended since (below).
 Every level gives SIGNOFF PASS, flat timing passes in func and shift at SS and
 FF, every own check passes, and `signoff run --release` passes at every level.
 Release 1.0 (commit 606d454) missed one own check, `make throughput-reverse`: a
@@ -33,13 +34,23 @@ the two misses of the top's edge intake. Only the top's ECO and later stages
 were built again (runs/top-edge-intake.rst).
 
 Since release 1.1 the tile's RTL has gained assertions and cover points only
-(with a flag in ume_pkg that only assertions set and read),
-the testbench takes L and D from the interface manual as constants of its own,
-and `make macro-models` tests the SRAM models. Synthesis ignores assertions,
-and the synthesized netlists of all three levels are byte-identical to those
-of release 1.1 (runs/mutants.rst, Equivalent tile mutants). The figures below
-remain those of release 1.1 until a build of the current commit replaces
-them.
+(with a flag in ume_pkg that only assertions set and read), the testbench takes
+L and D from the interface manual as constants of its own, and `make
+macro-models` tests the SRAM models. The control port of ume_top now takes
+the request fields at the edge that takes reg_req, so that a request passed
+on after a control reset carries its own address and data
+(runs/control-reset-fields.rst). The synthesized netlists of ume_tile and
+ume_sched are byte-identical to those of release 1.1, and ume_top's has 8,970
+cells instead of 8,964.
+
+The current RTL is not yet signed off. A build of commit 1948e02 from a clean
+checkout (runs/build-1948e02.rst) gave partitions byte-identical to those of
+release 1.1, each with SIGNOFF PASS, and a new layout of ume_top that fails
+the sign-off command's clocks check on one port register: edge_ready is
+clocked 77.6 ps after the mean of the 3,509 port registers at SS, where 58.8
+ps is the limit. The top's own ECO step brings early clock leaves to their
+group's aim, not late ones. Every other check of the top passed, setup and
+hold included. The figures below are those of release 1.1.
 
 | figure, build of c53e31c | ume_tile | ume_sched | ume_top |
 |---|---|---|---|
@@ -81,6 +92,8 @@ holds its sign-off runs.
 
 | item | state |
 |---|---|
+| ume_top of the current RTL | the layout of commit 1948e02 fails sign-off on the port skew of edge_ready (77.6 ps at SS, 68.5 ps at TT, 62.9 ps at FF, limit 58.8 ps); the likely mend is for the top's ECO step to bring a late port register to its group's aim as it does an early one, then the top's ECO and later stages again (runs/build-1948e02.rst) |
+| control reset at fast ctl_clk | a request cut by a control reset keeps its fields and answer only while the ctl_clk period exceeds three clk periods; at ctl_clk 0.9 ns a probe bench saw the next request take the dropped one's answer (doc/design_review.rst, C2) |
 | surviving mutants | two macro clock inversions that no legal input shows (top 8, sched 4); six tile mutants of the latency-9 RTL (20, 29, 30, 95, 105, 107) recorded as equivalent, each argument held by an RTL assertion, a cover count in the reset-in-traffic run or the macro model test (runs/mutants.rst, Equivalent tile mutants); tile mutant 94 is caught by the strict reverse lane order |
 | tile insertion | 285.2 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
 | partition budgets | on the layouts of release 1.1 the budgets in force lie inside their windows in 8 of 10 classes; the minimum windows of the tile's lane outputs and the scheduler's edge inputs are empty, and both crossings pass flat timing (doc/floorplan.rst, Release 1.1 layouts) |
