@@ -16,10 +16,11 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Version 1.1 is the current release, and it is signed off** (doc/release.rst),
-but its control port has the fault mended since (below).
+**Version 1.1 is the current release, and it is signed off** (doc/release.rst).
 Every level gives SIGNOFF PASS, flat timing passes in func and shift at SS and
 FF, every own check passes, and `signoff run --release` passes at every level.
+Its control port has a fault under a control reset, mended in the RTL since
+and not yet signed off (below).
 Release 1.0 (commit 606d454) missed one own check, `make throughput-reverse`: a
 lane that sends each full-bank step in the exact reverse of its fire order
 took 64.50 cycles a step where 64 are due.
