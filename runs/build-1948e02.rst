@@ -55,11 +55,25 @@ check fails.
 Own checks
 ----------
 
-The floorplan, utilization and Vt checks passed at every level (the top: 5
-macros, 3,685 scan flops, 0 checks failed, SLVT 0 of 16,594 cells). The scan
-shift simulation, four-state simulation, make throughput-reverse, flat timing,
-bus plan and budgets of `make signoff` had not ended when this record was
-written, and no figure of them is given here.
+The own checks of `make signoff` all passed: floorplan, utilization and Vt at
+every level (the top: 5 macros, 3,685 scan flops, 0 checks failed, SLVT 0 of
+16,594 cells), and::
+
+  SCAN PASS
+  XPROP PASS 1520 samples of 11 control outputs
+  THROUGHPUT PASS: every full-bank step after the first four took 64 cycles, 64.00 a step with lane tail 0
+  FLAT func_SS whole setup 0.006 hold 0.018
+  FLAT PASS func_SS
+  FLAT func_FF whole setup 0.246 hold 0.003
+  FLAT PASS func_FF
+  FLAT PASS shift_SS
+  FLAT PASS shift_FF
+  BUS PLAN DONE
+  BUDGETS DONE 10 classes, build/checks/budgets/budgets.tsv
+
+The closest boundary classes in flat timing are tile 1 to spine (hold +13 ps
+at FF) and top to sched (+28 ps at FF). `make signoff` ended after 8,296 s with
+exit 2, from the top's sign-off failure alone.
 
 Partitions
 ----------

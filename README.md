@@ -51,7 +51,8 @@ the sign-off command's clocks check on one port register: edge_ready is
 clocked 77.6 ps after the mean of the 3,509 port registers at SS, where 58.8
 ps is the limit. The top's own ECO step brings early clock leaves to their
 group's aim, not late ones. Every other check of the top passed, setup and
-hold included. The figures below are those of release 1.1.
+hold included (+24.8 ps at SS, +14.0 ps at FF), and flat timing and every own
+check passed on this build. The figures below are those of release 1.1.
 
 | figure, build of c53e31c | ume_tile | ume_sched | ume_top |
 |---|---|---|---|
