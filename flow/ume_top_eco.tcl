@@ -128,6 +128,79 @@ proc pad_early_leaves {offsets} {
   return $padded
 }
 
+# late leaves of the far-register rule
+# The far-register rule (flow/eco.tcl) gives registers over 50 um from their leaf buffer a
+# leaf buffer of their own at their centre, which clocks them a buffer and a long wire
+# after their group. In the build of the mended control port the tree stage had put the
+# box launch group's three registers on two leaves: tbl_req with edge_ready, 75 um apart,
+# and step_done, 5 um from edge_ready. The rule gave edge_ready a leaf of its own
+# (clkleaf_3), fed from tbl_req's leaf, and it stood 47 ps after the group's other two
+# registers and 77.6 ps after the mean of the port registers at SS, against a limit of
+# 58.8. A leaf that the rule made, whose registers lie more than half a delay buffer after
+# their group's aim at both corners, hands its registers to the group's nearest other leaf
+# buffer that stands within 50 um of each of them, and is removed.
+proc join_late_leaves {offsets} {
+  set block [ord::get_db_block]
+  set steps {15e-12 25e-12}
+  set reach [ord::microns_to_dbu 50.0]
+  set joined 0
+  foreach group $::top_clock_groups {
+    lassign $group name branch side
+    set aim [top_group_aim $branch $side $offsets]
+    set leaves [group_leaves [[[$block findInst $name] findITerm Y] getNet]]
+    foreach leaf $leaves {
+      lassign $leaf inst kind terms
+      if {$kind ne "leaf" || ![string match clkleaf_* [$inst getName]] || ![llength $terms]} {
+        continue
+      }
+      set latency [mean_latency $terms]
+      set late [lmap a $aim l $latency step $steps {expr {($l - $a) / $step}}]
+      if {[lindex $late 0] < 0.5 || [lindex $late 1] < 0.5} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $leaves {
+        lassign $other other_inst other_kind
+        if {$other_kind ne "leaf" || $other_inst eq $inst} {
+          continue
+        }
+        lassign [[$other_inst findITerm Y] getAvgXY] found ox oy
+        set farthest 0
+        foreach term $terms {
+          lassign [$term getAvgXY] found x y
+          set farthest [expr {max($farthest, abs($x - $ox) + abs($y - $oy))}]
+        }
+        if {$farthest <= $reach && ($best eq "" || $farthest < $best_distance)} {
+          set best $other_inst
+          set best_distance $farthest
+        }
+      }
+      if {$best eq ""} {
+        puts [format "top late leaf %s (%s, %d registers): at %.1f and %.1f ps (FF, SS), aim %.1f and %.1f, no leaf of the group within 50 um" \
+          [$inst getName] $name [llength $terms] [expr {[lindex $latency 0] * 1e12}] [expr {[lindex $latency 1] * 1e12}] \
+          [expr {[lindex $aim 0] * 1e12}] [expr {[lindex $aim 1] * 1e12}]]
+        continue
+      }
+      puts [format "top late leaf %s (%s, %d registers): at %.1f and %.1f ps (FF, SS), aim %.1f and %.1f, joined to %s, %.1f um away" \
+        [$inst getName] $name [llength $terms] [expr {[lindex $latency 0] * 1e12}] [expr {[lindex $latency 1] * 1e12}] \
+        [expr {[lindex $aim 0] * 1e12}] [expr {[lindex $aim 1] * 1e12}] [$best getName] \
+        [expr {[ord::dbu_to_microns $best_distance]}]]
+      set target [[$best findITerm Y] getNet]
+      foreach term $terms {
+        $term disconnect
+        $term connect $target
+      }
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr joined
+    }
+  }
+  puts "top late leaves joined: $joined"
+  return $joined
+}
+
 # hold cells beyond need on paths short of setup
 # The tree stage pads every input on placement parasitics, on which the north-east box's
 # capture gates stood 38 ps after their aim at SS. Once routed they stood at the mean, and
@@ -200,6 +273,9 @@ proc trim_hold_cells {setup_target hold_floor} {
 # round's changed nets takes some more, so the top's last setup repair keeps 15 ps.
 set top_setup_margin 15.0
 
+if {[join_late_leaves $top_clock_offset]} {
+  eco_parasitics
+}
 if {[pad_early_leaves $top_clock_offset]} {
   eco_parasitics
 }
