@@ -103,3 +103,4 @@ run,level,stage reached,synth cells,placed cells,taps,cell area um2,core um,util
 49,ume_top,final (ECO round 1 with two DRT-1231 retries; signoff FAIL: setup on edge_record[56] and port skew of the edge intake's capture registers; flat func SS -11 ps),8964,11347,,2551.4,354.7 x 304.3,78.9,-0.0012,-0.0012,0.0139,0,0,106,8,latency-9-build.rst
 50,ume_top,final (ECO with the top's own step: early clock leaves to their group's aim, hold cells trimmed on setup-short paths; two DRT-1231 retries in round 1; signoff PASS; flat PASS),8964,11347,,2551.4,354.7 x 304.3,78.9,0.0177,0.000,0.0144,0,0,106,8,top-edge-intake.rst
 51,ume_top,final (control port fields taken with reg_req; ECO round 1 with two DRT-1231 retries; signoff FAIL: port skew of edge_ready 77.6 ps at SS),8970,11340,,2541.9,354.7 x 304.3,78.9,0.0248,0.000,0.0140,0,0,87,8,build-1948e02.rst
+52,ume_top,final (far-register leaves late against their group joined to a near leaf of the group in the top ECO; ECO round 1 with one DRT-1231 retry; signoff PASS; flat PASS),8970,11340,,2541.8,354.7 x 304.3,78.9,0.0213,0.000,0.0142,0,0,87,8,build-18bee14.rst

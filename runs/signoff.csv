@@ -1,4 +1,6 @@
 name,figure,value
+ume_sched,bench_control_reset_cases,126
+ume_sched,bench_core_resets_in_traffic,9
 ume_sched,bench_full_bank_step_cycles,64
 ume_sched,bench_port_entries,160
 ume_sched,bench_read_latency_bank0,9
@@ -20,6 +22,8 @@ ume_sched,setup_slack_ns,0.004984
 ume_sched,synth_cells,51820
 ume_sched,timed_endpoints,32046
 ume_sched,wire_length_um,400483
+ume_tile,bench_control_reset_cases,126
+ume_tile,bench_core_resets_in_traffic,9
 ume_tile,bench_full_bank_step_cycles,64
 ume_tile,bench_port_entries,160
 ume_tile,bench_read_latency_bank0,9
@@ -41,6 +45,8 @@ ume_tile,setup_slack_ns,0.006539
 ume_tile,synth_cells,13590
 ume_tile,timed_endpoints,20700
 ume_tile,wire_length_um,250089
+ume_top,bench_control_reset_cases,126
+ume_top,bench_core_resets_in_traffic,9
 ume_top,bench_full_bank_step_cycles,64
 ume_top,bench_port_entries,160
 ume_top,bench_read_latency_bank0,9
@@ -50,20 +56,20 @@ ume_top,bench_read_latency_bank3,9
 ume_top,bench_step_cycles,40
 ume_top,bench_workload_end_ns,19033.6
 ume_top,bench_workload_start_ns,14658.8
-ume_top,cell_area_um2,2551.44
+ume_top,cell_area_um2,2541.78
 ume_top,core_area_um2,107923
 ume_top,die_area_um2,108636
 ume_top,excepted_endpoints,324
 ume_top,exceptions,18
-ume_top,hold_slack_ns,0.014424
+ume_top,hold_slack_ns,0.014243
 ume_top,max_delays_ns,11.176
 ume_top,period_ns,1.176
-ume_top,power_mw,315.885
+ume_top,power_mw,315.891
 ume_top,read_latency_bank1_minus_bank0,0
 ume_top,read_latency_bank2_minus_bank0,0
 ume_top,read_latency_bank3_minus_bank0,0
-ume_top,setup_slack_ns,0.017729
+ume_top,setup_slack_ns,0.021313
 ume_top,step_cycles_over_quarter_entries,1
-ume_top,synth_cells,8964
+ume_top,synth_cells,8965
 ume_top,timed_endpoints,20040
-ume_top,wire_length_um,126024
+ume_top,wire_length_um,125528
