@@ -9,13 +9,13 @@ intake and control port. The fabric lanes leave on the west edge, the edge
 record, step done, control port, clocks and resets on the north edge, and the
 scan ports on the east edge.
 
-These notes describe release 1.1, built from commit c53e31c. The partitions'
-final layouts come from the build of commit 18f4fca in a clean clone with an
-empty build folder (runs/latency-9-build.rst), and commit c53e31c leaves them
-unchanged. In the same build folder, `make signoff SIGNOFF_ARGS=--record` at
-commit c53e31c rebuilt ume_top from its ECO stage and then ran the sign-off
-command and the project's own checks on all three levels. Paths under build/
-are those of that build. Every figure names the run or script that it comes
+These notes describe release 1.2, built from commit 18bee14
+(runs/build-18bee14.rst). The partitions' final layouts are those of release
+1.1, byte for byte but for the run dates in their GDS and SPEF files. ume_top was laid out from synthesis in a clean build of
+commit 1948e02 (runs/build-1948e02.rst), and in a copy of that build folder
+commit 18bee14 rebuilt ume_top from its ECO stage; the sign-off command and
+the project's own checks then ran on all three levels, as make signoff runs
+them. Paths under build/ are those of that build. Every figure names the run or script that it comes
 from, so that it can be refreshed when the layouts are rebuilt. Positions are
 in um from the lower left corner of the level named, and delays are in ps.
 
@@ -63,16 +63,15 @@ the netlist with and without fill, decap and tap cells, SPEF and one SDC for
 each mode, with a manifest of sizes, checksums and the commit. `make
 check-handoff` reads each view back with the tool that consumes it and
 times each level from its netlist, SPEF and SDC against the layout's database.
-For the layouts of release 1.1 the views of all three levels were written at
-commit 1ff6e50, which changes no source of the layouts or views from c53e31c,
-and `make check-handoff` passed every check on them (123 in all,
-build/handoff/check/). The top's LEF is a BLOCK of 355.752 x 305.370 with
+For the layouts of release 1.2 the views of all three levels were written at
+commit 18bee14, and `make check-handoff` passed every check on them (123 in
+all, build/handoff/check/). The top's LEF is a BLOCK of 355.752 x 305.370 with
 2,419 signal pins, its VDD and VSS pins on M7 and obstructions on M1 to M7.
 Timed from its hand-off netlist, SPEF and SDC, ume_top gives the slacks of
-its database in the check's session of SS and FF together (setup +22.7 ps at
+its database in the check's session of SS and FF together (setup +21.7 ps at
 SS and hold +14.4 ps at FF in the func mode). The constraints choose their
 reference register over all corners of a session, so a session of SS alone
-gives +17.7 ps, as the sign-off run does.
+gives +21.3 ps, as the sign-off run does.
 
 Pins
 ----
@@ -262,8 +261,10 @@ ume_sched  0.23% (1.60 mV)   0.23% (1.59 mV)   1.0%   VDD at macro clock buffer
                                                       clkbuf_macro_1 (84.132, 145.53),
                                                       VSS at u_table.u_base_sram
                                                       (89.764, 124.56)
-ume_top    0.40% (2.83 mV)   0.39% (2.75 mV)   1.0%   delay buffer clkdelay_41 in the
-                                                      spine (9.45, 53.19 and 52.92)
+ume_top    0.39% (2.76 mV)   0.39% (2.71 mV)   1.0%   VDD at delay buffer clkdelay_72
+                                                      (8.154, 248.13), VSS at the clock
+                                                      buffer top_clk_h_high (7.884,
+                                                      263.52), both in the spine
 =========  ================  ================  =====  ===================================
 
 The figures are those of each level's sign-off run in that build, ir check
@@ -278,10 +279,10 @@ estimate.
 The requirements allow 2% per rail in all. The implementation plan (Power)
 gives 1% to each partition and 1% to the top, which spends the whole 2% on the
 engine's two levels and leaves the chip grid no share. On the measured figures
-the tile and the top together take at most 1.14% on VDD and 1.22% on VSS. That
+the tile and the top together take at most 1.13% on VDD and 1.21% on VSS. That
 sum adds two worst points that do not lie in one place (the top's lie in the
 spine, the tile's beside its first staging stack), so it is an upper bound.
-The chip's grid may therefore add up to 0.86% on VDD and 0.78% on VSS (6.0 and
+The chip's grid may therefore add up to 0.87% on VDD and 0.79% on VSS (6.1 and
 5.5 mV) between its supply and the M7 straps. What M8 pitch keeps the chip
 within that figure was not measured. A trial on the grid stage of an earlier
 build of the top, with the M7 straps as they are now, fed the top only where
@@ -307,10 +308,10 @@ budgets count it:
 ==========================  =====================  =====================  =====================
 registers                   SS                     TT                     FF
 ==========================  =====================  =====================  =====================
-ume_top on clk (3,599)      613.3                  465.0                  380.9
-                            (560.6 to 660.1)       (433.1 to 499.5)       (360.0 to 409.6)
-ume_top on ctl_clk (86)     132.0                  96.6                   76.6
-                            (127.1 to 135.7)       (93.6 to 99.5)         (74.7 to 79.1)
+ume_top on clk (3,599)      632.6                  481.9                  396.3
+                            (599.3 to 681.2)       (453.2 to 522.6)       (370.5 to 432.6)
+ume_top on ctl_clk (86)     130.7                  95.6                   75.8
+                            (126.8 to 133.9)       (93.5 to 98.0)         (74.3 to 77.8)
 ume_tile (4,353)            463.3                  350.9                  285.2
                             (441.8 to 493.9)       (339.5 to 369.5)       (270.7 to 302.3)
 ume_sched (7,697)           347.5                  256.0                  204.7
@@ -327,10 +328,13 @@ The top's ECO round measures the partitions' registers from the top's clk
 pin on the flow's own extraction before it makes its changes
 (build/ume_top/eco.log)::
 
-  top clock: tiles' registers at 386.8 and 618.4 ps (FF, SS), scheduler's at 393.9 and 610.8, 0 delay buffers
+  top clock: tiles' registers at 405.1 and 642.0 ps (FF, SS), scheduler's at 400.4 and 620.1, 1 delay buffers
+  top clock: tiles' registers at 405.1 and 642.0 ps (FF, SS), scheduler's at 416.7 and 645.3, 0 delay buffers
 
-The tiles' and the scheduler's means lie within 13 ps of the top's own mean
-in the sign-off run at SS and at FF. The round reports no figure at TT.
+The second line is the round's own figure after the delay buffer that the
+first asked for. On it the tiles' means lie within 10 ps of the top's own
+mean in the sign-off run at SS and at FF, and the scheduler's 12.7 ps after
+it at SS and 20.4 ps at FF. The round reports no figure at TT.
 
 The Liberty views of each level give the insertion of all its registers, a
 partition's own included, as the min and max clock tree arcs of its clock
@@ -339,13 +343,13 @@ pins, taken without derates and without a driving cell. For a rising edge:
 ================  ==============  ==============  ==============
 view and pin      SS              TT              FF
 ================  ==============  ==============  ==============
-ume_top, clk      538.3 to 655.8  417.1 to 501.4  349.0 to 416.7
-ume_top, ctl_clk  109.5 to 122.3  81.9 to 90.8    66.0 to 73.0
+ume_top, clk      571.8 to 684.6  437.0 to 525.5  358.4 to 436.6
+ume_top, ctl_clk  109.7 to 121.1  81.5 to 89.6    65.6 to 71.9
 ume_tile, clk     422.4 to 487.9  326.0 to 364.2  261.9 to 300.4
 ume_sched, clk    228.2 to 330.5  180.0 to 248.7  151.3 to 203.0
 ================  ==============  ==============  ==============
 
-These are the figures of make check-handoff on the views of release 1.1,
+These are the figures of make check-handoff on the views of release 1.2,
 which compares each with the database's clock latency. The partitions' views
 are the same files as build/ume_tile/abstract/ume_tile_*.lib and
 build/ume_sched/abstract/ume_sched_*.lib, which the top was built and signed
@@ -362,25 +366,25 @@ reaches):
 ============================  ===================  ===================  =================
 group                         SS                   TT                   FF
 ============================  ===================  ===================  =================
-fab_in0 (valid, data)         591.0 to 656.6       446.8 to 499.2       364.9 to 409.6
-fab_in1                       577.4 to 646.8       438.5 to 491.0       360.3 to 402.5
-fab_in2                       594.0 to 642.4       449.2 to 487.3       367.0 to 399.5
-fab_in3                       586.6 to 648.9       445.9 to 494.0       366.5 to 406.3
-fab_out0                      649.8 to 657.7       492.1 to 499.1       402.7 to 409.4
-fab_out1                      646.8 to 660.1       491.0 to 499.5       402.5 to 408.7
-fab_out2                      642.7 to 658.1       487.6 to 498.7       399.7 to 408.4
-fab_out3                      626.6 to 648.6       475.4 to 493.8       389.6 to 406.2
-edge_valid, edge_record       578.2 to 636.5       445.7 to 489.3       370.6 to 406.7
-edge_ready, step_done         636.5                489.3                406.6 to 406.7
-control inputs (ctl_clk)      127.9 to 135.7       94.3 to 99.5         75.4 to 79.1
-control outputs (ctl_clk)     127.8 to 131.3       94.3 to 95.9         74.9 to 76.0
+fab_in0 (valid, data)         601.1 to 667.5       455.2 to 508.0       372.5 to 417.3
+fab_in1                       599.3 to 666.8       453.2 to 507.1       370.5 to 416.3
+fab_in2                       625.0 to 681.2       477.0 to 521.7       392.4 to 430.5
+fab_in3                       626.6 to 631.7       478.9 to 483.3       394.3 to 398.8
+fab_out0                      662.1 to 668.7       502.1 to 507.7       411.4 to 417.0
+fab_out1                      664.7 to 673.4       504.2 to 510.7       412.8 to 418.6
+fab_out2                      656.0 to 680.7       501.3 to 521.3       413.0 to 430.1
+fab_out3                      660.8 to 680.4       505.8 to 522.5       417.4 to 432.6
+edge_valid, edge_record       630.2 to 659.9       485.6 to 510.4       403.8 to 425.8
+edge_ready, step_done         659.9 to 660.2       510.4 to 510.6       425.8 to 426.0
+control inputs (ctl_clk)      126.8 to 133.9       93.5 to 98.0         74.7 to 77.8
+control outputs (ctl_clk)     126.9 to 129.8       93.6 to 94.9         74.3 to 75.2
 ============================  ===================  ===================  =================
 
 Sign-off holds every port register within 58.8 ps (5% of the clk period) of
 the mean arrival. In the sign-off run of ume_top the worst of its 3,509 port
-registers on clk lies 46.9 ps from the mean at SS and 34.6 ps at TT
-(fab_out1_data[49] at both), and 28.7 ps at FF (fab_in0_ready), and none is
-over the limit. On ctl_clk the worst of 80 lies 4.9 ps from the mean at SS.
+registers on clk lies 48.6 ps from the mean at SS (fab_in2_ready), 40.6 ps
+at TT (fab_in3_ready) and 36.3 ps at FF (fab_out3_valid), and none is over
+the limit. On ctl_clk the worst of 80 lies 3.9 ps from the mean at SS.
 In the tile the worst is 27.2, 18.6 and 14.5 ps (none of 774 over), and in
 u_sched 37.1, 27.1 and 22.0 ps (none of 3,275 over), in their own sign-off
 runs.
@@ -392,8 +396,8 @@ Every port budget counts from the mean arrival at the engine's registers,
 because constraints/ume_top.func.sdc sets each port delay against the
 register nearest that mean (at_mean_arrival). The budgets therefore hold as
 stated only when the chip clocks the registers on the other side of each port
-later than the engine's clk pin by that mean, which is 613.3 ps at SS,
-465.0 ps at TT and 380.9 ps at FF. The offset must follow these figures at
+later than the engine's clk pin by that mean, which is 632.6 ps at SS,
+481.9 ps at TT and 396.3 ps at FF. The offset must follow these figures at
 every corner, because the engine's insertion at SS is 1.61 times that at FF.
 Where the chip's offset differs from them, the difference moves the setup and
 hold slacks of the inputs by the same amount in opposite directions, and
@@ -402,8 +406,8 @@ those of the outputs the other way round.
 ctl_clk is asynchronous to clk. The handshake needs no relation between
 them, but a request dropped by a control reset is sure to keep its fields
 only when the ctl_clk period exceeds three clk periods (Ergene-UME interface, Resets).
-The control port budgets count from the mean ctl_clk arrival of 132.0 ps at
-SS, 96.6 ps at TT and 76.6 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
+The control port budgets count from the mean ctl_clk arrival of 130.7 ps at
+SS, 95.6 ps at TT and 75.8 ps at FF. The constraints take 35 ps of setup and 10 ps of hold
 uncertainty on both clocks, which the chip's jitter and skew must stay
 within.
 
@@ -420,29 +424,29 @@ The table gives the worst slack of each group in the func mode, from the
 timing reports of the top's sign-off run in that build
 (timing/func/<corner>/sta.tsv, one worst path for every endpoint). Setup is
 given at SS, where it is least. The worst input setup is the run's own worst
-setup, +17.7 ps at SS on edge_record[77], and the worst output hold is its
-own worst output hold, on reg_rdata at every corner.
+setup, +21.3 ps at SS from edge_valid to edge_ready, and the worst output
+hold is its own worst output hold, on reg_rdata at every corner.
 
 =================================  ======  ========  =======  =======  =======
 group                              budget  setup SS  hold SS  hold TT  hold FF
 =================================  ======  ========  =======  =======  =======
-fab_in0_valid, fab_in0_data        470     +259.6    +55.4    +35.2    +20.4
-fab_in1_valid, fab_in1_data        470     +211.7    +56.4    +36.0    +26.2
-fab_in2_valid, fab_in2_data        470     +207.8    +56.7    +35.9    +21.6
-fab_in3_valid, fab_in3_data        470     +151.5    +57.5    +35.5    +24.8
-fab_in0_ready                      470     +447.7    +190.2   +132.5   +96.9
-fab_in1_ready                      470     +454.3    +186.1   +126.5   +91.0
-fab_in2_ready                      470     +498.5    +140.7   +97.4    +70.9
-fab_in3_ready                      470     +480.9    +155.0   +109.4   +81.3
-fab_out0_*                         470     +447.4    +130.3   +89.2    +64.3
-fab_out1_*                         470     +437.5    +128.9   +87.9    +63.0
-fab_out2_*                         470     +448.3    +134.6   +92.1    +66.3
-fab_out3_*                         470     +488.9    +108.1   +73.3    +51.8
-edge_valid, edge_record            640     +17.7     +119.8   +71.6    +45.4
-edge_ready, step_done              640     +313.4    +147.1   +105.3   +80.8
-reg_req, reg_we, reg_addr, wdata   5000    +4793.7   +43.9    +27.9    +15.8
-reg_ack, reg_rdata                 5000    +4813.8   +83.7    +55.3    +38.4
-rst_n (set_max_delay 1176)                 +1133.8
+fab_in0_valid, fab_in0_data        470     +196.1    +65.1    +42.3    +25.9
+fab_in1_valid, fab_in1_data        470     +212.1    +71.0    +48.1    +29.3
+fab_in2_valid, fab_in2_data        470     +136.5    +45.4    +25.6    +14.2
+fab_in3_valid, fab_in3_data        470     +160.0    +47.4    +26.3    +14.6
+fab_in0_ready                      470     +453.8    +182.3   +124.4   +90.5
+fab_in1_ready                      470     +452.1    +183.8   +124.0   +89.5
+fab_in2_ready                      470     +472.5    +161.6   +115.5   +87.8
+fab_in3_ready                      470     +459.3    +171.8   +124.1   +95.6
+fab_out0_*                         470     +455.1    +119.4   +80.1    +57.5
+fab_out1_*                         470     +463.7    +120.5   +81.2    +58.4
+fab_out2_*                         470     +465.2    +109.3   +76.2    +56.3
+fab_out3_*                         470     +459.2    +118.5   +83.7    +62.9
+edge_valid, edge_record            640     +21.3     +111.9   +65.9    +40.6
+edge_ready, step_done              640     +301.9    +154.1   +113.8   +90.1
+reg_req, reg_we, reg_addr, wdata   5000    +4788.0   +45.6    +29.2    +16.9
+reg_ack, reg_rdata                 5000    +4806.2   +83.8    +55.7    +38.6
+rst_n (set_max_delay 1176)                 +1132.6
 ctl_rst_n (set_max_delay 10000)            +9951.0
 =================================  ======  ========  =======  =======  =======
 
@@ -618,8 +622,8 @@ each side of every port, and times bits 0 to 22 on clk and bit 23 on ctl_clk.
 =========  =============================  ===========================
 port       setup SS                       hold (worst corner)
 =========  =============================  ===========================
-scan_in    +5449.8 (scan_in[22])          +38.7 at FF (scan_in[18])
-scan_out   +5392.6 (scan_out[20])         +79.3 at FF (scan_out[12])
+scan_in    +5500.7 (scan_in[22])          +23.2 at FF (scan_in[14])
+scan_out   +5423.7 (scan_out[21])         +84.2 at FF (scan_out[0])
 =========  =============================  ===========================
 
 The scan_out setup is the run's own worst output setup in the shift mode.
@@ -627,19 +631,17 @@ The scan_out setup is the run's own worst output setup in the shift mode.
 Open items
 ----------
 
-In the make signoff of release 1.1, ume_tile and ume_sched gave SIGNOFF PASS
-(28 checks passed at each), and ume_top failed only on its rows in
-signoff/pending, under which nothing failed any more. With those rows removed
-(commit 1ff6e50), `signoff run signoff/ume_top.toml` on the same layouts gave
-SIGNOFF PASS with 29 checks passed: setup +17.7 ps at SS, hold +14.4 ps at FF,
-and the worst port register 46.9 ps from the mean against 58.8. Every own
-check of the make signoff passed: floorplan, utilization and Vt at every
+In the build of release 1.2, ume_tile and ume_sched gave SIGNOFF PASS (28
+checks passed at each), and ume_top gave SIGNOFF PASS with 29 checks passed:
+setup +21.3 ps at SS, hold +14.2 ps at FF, and the worst port register
+48.6 ps from the mean against 58.8. Every own check passed: floorplan, utilization and Vt at every
 level, the scan shift simulation (4, 4 and 24 chains), the four-state
 simulation (1,520 samples of 11 control outputs), make throughput-reverse
 (64.00 cycles a step with every full-bank step in the exact reverse of its
 fire order) and flat timing in all four runs (FLAT PASS in func and shift at
-SS and FF, whole design +7 ps of setup at SS and +3 ps of hold at FF). `signoff run
---release` then passed at every level on the same layouts (doc/release.rst).
+SS and FF, whole design +4 ps of setup at SS and +3 ps of hold at FF).
+`signoff run --release` then passed at every level on the same layouts
+(doc/release.rst).
 
 These items are open for integration.
 

@@ -90,7 +90,7 @@ test=reset_control), gate-level runs (24 of 24 on the synthesized and the
 final netlist), mutants, coverage (656 of 656 lines, 216 of 216 branches),
 DRC (224 of 1,116 windows), LVS, IR drop (0.39% of VDD, 0.39% of VSS) and
 slack checks passed. The partitions' runs give release 1.1's figures, their
-layouts being byte-identical to it.
+layouts being those of release 1.1 (Views and release runs).
 
 Own checks
 ----------
@@ -115,6 +115,29 @@ The closest boundary classes in flat timing are tile 1 to spine (hold +13 ps
 at FF) and top to sched (+28 ps at FF). The budgets in force lie inside their
 windows in 9 of 10 classes; the minimum window of the tile's lane outputs is
 empty (doc/floorplan.rst, Release 1.2 layouts).
+
+Views and release runs
+----------------------
+
+`make handoff` and then `make check-handoff` ran in the same clone and
+build folder after the sign-off runs (23:47 to 00:05). The check passed all
+123 checks; the top timed from its hand-off netlist, SPEF and SDC gives its
+database's slacks (setup +21.7 ps at SS and hold +14.4 ps at FF in the func
+mode, in the check's session of SS and FF together). runs/release-1.2-digest.txt
+lists the build's files, written by scripts/build_digest.py. Compared with
+runs/release-1.1-digest.txt (`scripts/build_digest.py --compare`), all 40
+files of the partitions are identical (32) or differ only in their run dates
+(8: GDS and SPEF), and every file of ume_top differs.
+
+`signoff run --release` ran on each level from the same clone, each with a
+report folder of its own::
+
+  SIGNOFF PASS ume_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ume_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's and the scheduler's ran from 23:14 and ended at 23:46 and 00:04;
+the top's ran from 23:47 to 00:13.
 
 Stage times
 -----------

@@ -64,12 +64,12 @@ Layout
 The mend changes only ume_top's RTL, and ume_top was laid out again from
 synthesis in a clean build of commit 1948e02 (runs/build-1948e02.rst). The
 synthesized netlist has 8,970 cells against release 1.1's 8,964, and the
-partitions' netlists and layouts are byte-identical to release 1.1's. No ECO
-script or patch of an earlier layout is left over: the top's own ECO step
-(flow/ume_top_eco.tcl) is part of every build.
+partitions' netlists and layouts are byte-identical to release 1.1's. No
+functional ECO and no script or patch of an earlier layout was used: the
+top's own ECO step (flow/ume_top_eco.tcl) is part of every build.
 
-The new layout fails the sign-off command's clocks check on one port
-register, so the mend is not yet signed off::
+That layout failed the sign-off command's clocks check on one port
+register::
 
   FAIL  clocks       13 of 16 items passed, 276 s
         fail port_skew/func/SS/clk: 0.077587 ns (at most 0.0588), edge_ready$_SDFF_PN0_/CLK at 0.7101, mean 0.6325; 1 of 3509 port registers over
@@ -81,6 +81,18 @@ stands at (291.9, 297.3) um, near its pin, and the ECO's far-register rule
 (flow/eco.tcl) gave it a leaf buffer of its own, clkleaf_3, fed from the
 group's leaf clkbuf_1_0__f_top_clk_box_launch_registers at (319.5, 250.8) um.
 The buffer and the 75 um of wire between them put it behind every other port
-register. The top's ECO step brings clock leaves that lie early against their
-group's aim to it, behind delay buffers, but leaves late ones as they are. A
-functional ECO on the released database of release 1.1 was not tried.
+register. The top's ECO step brought clock leaves that lay early against
+their group's aim to it, behind delay buffers, but left late ones as they
+were. A functional ECO on the released database of release 1.1 was not
+tried.
+
+Commit 18bee14 adds a rule to the top's ECO step: a leaf that the
+far-register rule made, whose registers lie more than half a delay buffer
+after their group's aim at both corners, hands them to the group's nearest
+other leaf within 50 um and is removed. edge_ready went to step_done's leaf,
+36.8 um away. The top's ECO and later stages were built again from the build
+folder of commit 1948e02, and ume_top gave SIGNOFF PASS with 29 checks
+passed: the worst port register 48.6 ps from the mean at SS
+(fab_in2_ready), edge_ready 27.3 ps, setup +21.3 ps at SS and hold +14.2 ps
+at FF. Flat timing and every own check passed, and the layouts are those of
+release 1.2 (runs/build-18bee14.rst).

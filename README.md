@@ -16,65 +16,55 @@ The picture shows the routed ume_top: the four tiles stacked from bank 0 in
 the south, the scheduler east of tiles 1 and 2, the lane spine along the west
 edge and the control and edge-intake logic in the north-east corner.
 
-**Version 1.1 is the current release, and it is signed off** (doc/release.rst).
+**Version 1.2 is the current release, and it is signed off** (doc/release.rst).
 Every level gives SIGNOFF PASS, flat timing passes in func and shift at SS and
 FF, every own check passes, and `signoff run --release` passes at every level.
-Its control port has a fault under a control reset, mended in the RTL since
-and not yet signed off (below).
-Release 1.0 (commit 606d454) missed one own check, `make throughput-reverse`: a
-lane that sends each full-bank step in the exact reverse of its fire order
-took 64.50 cycles a step where 64 are due.
 
-Release 1.1 fixes that miss. The tile reads and releases the staging row
-straight from its fire ports, a cycle sooner, so the read latency L is 9
-instead of 10 and a reversed lane keeps 64.00 cycles a step. Its layouts come
-from one `make signoff` of commit 18f4fca from a clean checkout with an empty
-build folder (runs/latency-9-build.rst), continued in the same build folder at
-commit c53e31c, whose own ECO step for the top (flow/ume_top_eco.tcl) closed
-the two misses of the top's edge intake. Only the top's ECO and later stages
-were built again (runs/top-edge-intake.rst).
+Release 1.2 mends a fault of release 1.1's control port: a control reset in
+the ctl_clk cycle after the control side took reg_req, with the requester
+changing reg_we, reg_addr or reg_wdata as the reset fell, made the core
+perform the access shown after reg_req fell. The control port now takes the
+request fields at the edge that takes reg_req (runs/control-reset-fields.rst).
+Only ume_top's RTL changed, and its synthesized netlist has 8,970 cells
+instead of 8,964; the partitions' layouts and views are those of release
+1.1, byte for byte but for the run dates in their GDS and SPEF files. ume_top was laid out again from synthesis in a build of
+commit 1948e02 (runs/build-1948e02.rst), whose top failed the clocks check on
+edge_ready alone, clocked 77.6 ps after the mean of the port registers at SS.
+The top's ECO step of commit 18bee14 joins such a late leaf to a near leaf of
+its clock group, and the top's ECO and later stages were built again from
+that build folder (runs/build-18bee14.rst).
 
-Since release 1.1 the tile's RTL has gained assertions and cover points only
-(with a flag in ume_pkg that only assertions set and read), the testbench takes
-L and D from the interface manual as constants of its own, and `make
-macro-models` tests the SRAM models. The control port of ume_top now takes
-the request fields at the edge that takes reg_req, so that a request passed
-on after a control reset carries its own address and data
-(runs/control-reset-fields.rst). The synthesized netlists of ume_tile and
-ume_sched are byte-identical to those of release 1.1, and ume_top's has 8,970
-cells instead of 8,964.
+Release 1.1 (commit c53e31c) reduced the read latency L from 10 to 9 cycles,
+so that a lane that sends each full-bank step in the exact reverse of its
+fire order keeps 64.00 cycles a step; release 1.0 (commit 606d454) took 64.50
+there and missed the own check `make throughput-reverse`. Since release 1.1
+the tile's RTL has also gained assertions and cover points only (with a flag
+in ume_pkg that only assertions set and read), the testbench takes L and D
+from the interface manual as constants of its own, and `make macro-models`
+tests the SRAM models.
 
-The current RTL is not yet signed off. A build of commit 1948e02 from a clean
-checkout (runs/build-1948e02.rst) gave partitions byte-identical to those of
-release 1.1, each with SIGNOFF PASS, and a new layout of ume_top that fails
-the sign-off command's clocks check on one port register: edge_ready is
-clocked 77.6 ps after the mean of the 3,509 port registers at SS, where 58.8
-ps is the limit. The top's own ECO step brings early clock leaves to their
-group's aim, not late ones. Every other check of the top passed, setup and
-hold included (+24.8 ps at SS, +14.0 ps at FF), and flat timing and every own
-check passed on this build. The figures below are those of release 1.1.
-
-| figure, build of c53e31c | ume_tile | ume_sched | ume_top |
+| figure, build of 18bee14 | ume_tile | ume_sched | ume_top |
 |---|---|---|---|
 | verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| setup at SS, extracted | +6.5 ps | +5.0 ps | +17.7 ps |
-| hold at FF, extracted | +9.7 ps | +1.0 ps | +14.4 ps |
-| port registers, worst from the mean | 27.2 ps | 37.1 ps | 46.9 ps |
+| setup at SS, extracted | +6.5 ps | +5.0 ps | +21.3 ps |
+| hold at FF, extracted | +9.7 ps | +1.0 ps | +14.2 ps |
+| port registers, worst from the mean | 27.2 ps | 37.1 ps | 48.6 ps |
 | power | 75.1 mW | 6.5 mW | 315.9 mW |
 | read latency, banks 0 to 3 | 9, 9, 9, 9 | 9, 9, 9, 9 | 9, 9, 9, 9 |
 
 ## Targets and results
 
-Every figure comes from the build of release 1.1 (commit c53e31c,
-runs/top-edge-intake.rst) unless a row names another source. runs/signoff.csv
-holds its sign-off runs.
+Every figure comes from the build of release 1.2 (commit 18bee14,
+runs/build-18bee14.rst) unless a row names another source; its partitions
+are those of release 1.1. runs/signoff.csv holds its
+sign-off runs.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, SS, extracted | 1.176 ns, no setup violation | tile +6.5 ps, sched +5.0 ps, top +17.7 ps; flat +7 ps for the whole | `signoff run`; make flat-timing |
-| hold, SS and FF, extracted | no violation | tile +9.7 ps, sched +1.0 ps, top +14.4 ps, all at FF; flat +3 ps at FF, top to sched +5 ps at FF the closest boundary class | `signoff run`; make flat-timing |
-| port budgets and skew | port registers within 58.8 ps of the mean at every corner | pass at SS, TT and FF at every level; the top's worst 46.9 ps at SS | `signoff run`, clocks check |
-| clock latency | top registers about 450 ps at FF or less | top 360.0-409.6 ps at FF, mean 380.9; tile 270.7-302.3 ps, mean 285.2 | doc/integration.rst, Clock |
+| core clock, SS, extracted | 1.176 ns, no setup violation | tile +6.5 ps, sched +5.0 ps, top +21.3 ps; flat +4 ps for the whole | `signoff run`; make flat-timing |
+| hold, SS and FF, extracted | no violation | tile +9.7 ps, sched +1.0 ps, top +14.2 ps, all at FF; flat +3 ps at FF, tile 1 to spine +13 ps at FF the closest boundary class | `signoff run`; make flat-timing |
+| port budgets and skew | port registers within 58.8 ps of the mean at every corner | pass at SS, TT and FF at every level; the top's worst 48.6 ps at SS | `signoff run`, clocks check |
+| clock latency | top registers about 450 ps at FF or less | top 370.5-432.6 ps at FF, mean 396.3; tile 270.7-302.3 ps, mean 285.2 | doc/integration.rst, Clock |
 | read latency, every bank | at most 12 cycles, equal for all banks | 9, 9, 9, 9 on RTL and in all 48 gate-level runs of the top's final netlist (release 1.0: 10) | `signoff run` bench and gatesim; make -f mk/bench.mk sim |
 | throughput, step cycles x 4 / entries | at most 1.0 | 40 x 4 / 160 = 1.00; 64.00 cycles a step at 64 entries on banks 0 and 1 with the two first-fired entries sent last; with each step in the exact reverse of its fire order 64.00 (release 1.0: 64.50) | testbench run test=workload; make throughput-reverse |
 | size | about 115,000 cells, NUM_PORTS 160 to 256 | 114,985 synthesized at NUM_PORTS 160 | first synthesis, commit 1b37bb0 |
@@ -82,7 +72,7 @@ holds its sign-off runs.
 | utilization, tiles and scheduler | 56% at the start | 55.8% and 55.9% at the floorplan | doc/plan.rst, Floorplan |
 | outline | aspect ratio at most 1.2:1; die areas within the locked goals | 1.17 (355.8 x 305.4 um); 108,636, 17,190.2 and 13,829.1 um2 | `signoff run`, goals |
 | SLVT share | at most 32% per level | tile 0%, sched 0.2% (127 of 52,369 cells), top 0% | scripts/check_vt.tcl, make checks |
-| static IR drop | 1% per level, 2% in all | tile 0.73% VDD, 0.82% VSS; sched 0.23%; top 0.40% and 0.39% | `signoff run`, ir check |
+| static IR drop | 1% per level, 2% in all | tile 0.73% VDD, 0.82% VSS; sched 0.23%; top 0.39% and 0.39% | `signoff run`, ir check |
 | scan chains, balanced per partition | within one flop | tile 1,089 and 1,088 x 3, sched 1,925 and 1,924 x 3 | build/<level>/chains.txt |
 | DRC, LVS | clean | pass at every level (DRC on sampled windows: tile 40 of 200, sched 36 of 150, top 224 of 1,116) | `signoff run` |
 | scan chains flushed | every chain of every level | tile 4, sched 4 and top 24 chains pass on the final netlists | make scan-sim |
@@ -94,12 +84,11 @@ holds its sign-off runs.
 
 | item | state |
 |---|---|
-| ume_top of the current RTL | the layout of commit 1948e02 fails sign-off on the port skew of edge_ready (77.6 ps at SS, 68.5 ps at TT, 62.9 ps at FF, limit 58.8 ps); the likely mend is for the top's ECO step to bring a late port register to its group's aim as it does an early one, then the top's ECO and later stages again (runs/build-1948e02.rst) |
 | control reset at fast ctl_clk | a request cut by a control reset keeps its fields and answer only while the ctl_clk period exceeds three clk periods; at ctl_clk 0.9 ns a probe bench saw the next request take the dropped one's answer (doc/design_review.rst, C2) |
 | surviving mutants | two macro clock inversions that no legal input shows (top 8, sched 4); six tile mutants of the latency-9 RTL (20, 29, 30, 95, 105, 107) recorded as equivalent, each argument held by an RTL assertion, a cover count in the reset-in-traffic run or the macro model test (runs/mutants.rst, Equivalent tile mutants); tile mutant 94 is caught by the strict reverse lane order |
 | tile insertion | 285.2 ps mean at FF, over the 200 ps aim; its floor is the east end's 8 stages (runs/clock-distribution.rst) |
-| partition budgets | on the layouts of release 1.1 the budgets in force lie inside their windows in 8 of 10 classes; the minimum windows of the tile's lane outputs and the scheduler's edge inputs are empty, and both crossings pass flat timing (doc/floorplan.rst, Release 1.1 layouts) |
-| ECO route | the incremental route of an ECO round can stop on DRT-1231 at a register that the round did not touch, and the round is run again with the wires around it cleared (the tile once and the top twice in the build of release 1.1, about 15 to 30 minutes each); the cause in the router is not known |
+| partition budgets | on the layouts of release 1.2 the budgets in force lie inside their windows in 9 of 10 classes; the minimum window of the tile's lane outputs is empty, and the crossing passes flat timing (doc/floorplan.rst, Release 1.2 layouts) |
+| ECO route | the incremental route of an ECO round can stop on DRT-1231 at a register that the round did not touch, and the round is run again with the wires around it cleared (in the builds of release 1.2 the top's first round once, at lane_in_data[720], 23 minutes, and the tile's second round once, at u_intake.g_side[1].data_q[198]); the cause in the router is not known |
 | drop share and mirroring | the plan gives the chip's grid no share of the 2% drop, and no mirrored copy of the engine has been built (doc/integration.rst, Open items) |
 
 ## Running it
