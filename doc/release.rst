@@ -21,8 +21,8 @@ was laid out again from synthesis in a clean build of commit 1948e02
 register, and its ECO and later stages were built again from that build
 folder at commit 18bee14, whose top ECO step joins a clock leaf split off a
 group and lying late to a near leaf of the group (runs/build-18bee14.rst).
-The views were written by `make handoff` at commit 18bee14, and the commit
-tagged release-1.2 adds only records and documents to it.
+The views were written by `make handoff` at commit 18bee14, and the commits
+of release 1.2 after it change only records and documents.
 
 The design is signed off. Every level gives SIGNOFF PASS, flat timing passes,
 every own check passes and `signoff run --release` passes at every level. The
