@@ -14,14 +14,18 @@ check on edge_ready alone, 77.6 ps after the mean of the port registers at SS
 against a limit of 58.8 ps. The box launch group holds three registers:
 tbl_req, step_done and edge_ready. The tree stage had put tbl_req and
 edge_ready on one leaf buffer, at (319.6, 251.0) um, and step_done on the
-other, at (307.9, 277.2) um. edge_ready stands 74 um (Manhattan) from the leaf
-buffer that it shared with tbl_req and 5.9 um from step_done. The far-register rule then gave
-edge_ready a leaf buffer of its own (clkleaf_3), fed from tbl_req's leaf, so
-its clock came a BUFx4 and 74 um of wire after the group's other two
-registers. Read on the
-final database of that build at SS (a scratch OpenSTA session with the
-final SPEF): clkbuf_1_0 out at 702.7 ps, clkleaf_3 in at 718.8 ps with a
-54 ps slew, edge_ready's clock pin at 756.2 ps, and step_done's at 704.1 ps.
+other, at (307.9, 277.2) um. edge_ready stands 74 um (Manhattan) from the
+leaf buffer that it shared with tbl_req and 5.9 um from step_done. The
+far-register rule then gave edge_ready a leaf buffer of its own (clkleaf_3),
+fed from tbl_req's leaf, so its clock came a BUFx4 and 74 um of wire after
+the group's other two registers. Read on the final database of that build at
+SS in a scratch OpenSTA session with the final SPEF: clkbuf_1_0 out at
+702.7 ps, clkleaf_3 in at 718.8 ps with a 54 ps slew, edge_ready's clock pin
+at 756.2 ps and step_done's at 704.1 ps. That session's arrivals lie 46 ps
+above the sign-off run's for the same pin (edge_ready at 710.1 ps there);
+the difference was not traced. scripts/clock_report.tcl on the same
+database and SPEF gives the sign-off run's figures: edge_ready 47.2 ps after
+tbl_req and 49.3 ps after step_done.
 
 How it was run
 --------------
