@@ -181,11 +181,12 @@ steps with N entries on every bank therefore take N cycles each for N of 4 or
 more, and two such steps take N + 4 cycles for N below 4. A full table of
 NUM_PORTS = 160 entries, 40 on each bank, gives 40 cycles a step.
 
-An operand taken at fab_in<b> in cycle a can be picked from cycle a+4 if its
-row is free. A lane carries one operand a cycle, so when its order within a
-step differs from the fire order, a step waits for its first-fired operands
-unless the lane has run ahead. The step figures above hold while each lane
-runs far enough ahead of the picks for this.
+An operand taken at fab_in<b> in cycle a is picked no earlier than cycle a+4,
+and can be picked in cycle a+4 if its row is free and no earlier operand of
+the lane waits in a side register. A lane carries one operand a cycle, so when
+its order within a step differs from the fire order, a step waits for its
+first-fired operands unless the lane has run ahead. The step figures above
+hold while each lane runs far enough ahead of the picks for this.
 
 step_done is high for one cycle for every accepted record, in record order,
 once every bank has picked every active entry of that step. A step in which no
@@ -210,9 +211,10 @@ for a step before its record is sent.
 An operand is written into its row only when the row is free. A row is freed
 when the pick of its entry has read it, and at no other time. An operand whose
 row is busy waits in one of SIDE side registers of the tile, and operands
-behind it may pass it. Once SIDE operands wait for busy rows the lane may wait
-(ready 0), whatever row the next operand needs. An operand waiting for a row
-is written before any later operand for the same row.
+behind it may pass it. The lane may wait (ready 0) while SIDE - 1 or more
+operands are held in side registers, whatever row the next operand needs. An
+operand waiting for a row is written before any later operand for the same
+row.
 
 An operand sent for an entry that does not fire stays in its row and is used
 by that entry's next fire of the same parity. This is the specified outcome,
