@@ -131,8 +131,8 @@ The layouts come from one `make signoff SIGNOFF_ARGS=--record` of commit
 c53e31c. That commit adds the top's own ECO step (flow/ume_top_eco.tcl), so
 only the top's ECO and the stages after it were built again, and the partitions
 are those of the first run (runs/top-edge-intake.rst). The views were written
-by `make handoff` at commit 1ff6e50, and the commit tagged release-1.1 adds
-only records and documents to it.
+by `make handoff` at commit 1ff6e50, and commit 66809af, which carries the
+release 1.1 note, adds only records and documents to it.
 
 Release 1.1 was signed off: every level gave SIGNOFF PASS, flat timing
 passed, every own check passed and `signoff run --release` passed at every
